@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only
+the statement of work and the plan. Each finding below is a concrete case that broke the
+plan, with the fix that the specification now carries and the test or run that covers
+it. A second round of cases, found by reading the plan after the first, follows in the
+same form (S1 to S5).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Row turn: with one strip per block, blocks near the row end wait for strips that
+       never come; with padding strips and the old release rule the 12-slot ring
+       deadlocks or overwrites strips still being read.
+     - high
+     - Strips numbered in stream order, a slot released only when the last block that
+       reads it has issued its last read, edge columns replicated by the read path.
+       Padding strips (S2) are dropped by the loader and use no slot.
+     - bench runs ``widths`` (1, 2, 12, 13 blocks) and ``workload`` (160 blocks); the
+       same-word assertion in every window bank
+   * - R2
+     - One-cycle path: the address precomputed for "winner B" uses B itself, but the
+       pixel needs median(B, N, W), so the patch is read from the wrong lines.
+     - high
+     - Corners are read first; each corner's three possible medians and their
+       addresses are registered at the banks, and the level-2 winner selects among them.
+       The other 60 pixels use a pipelined median and address path.
+     - bench run ``vectors`` (distinct B, N, S, W, E in both components); the one-cycle
+       path reported at every placement
+   * - R3
+     - Odd vector components halve the complete pairs per read, so level 1 needs 40
+       reads and the block more than 103 cycles.
+     - high
+     - ``dp = -floor(v/2)``, ``dn = ceil(v/2)``. The held-read alignment was not
+       built; the fixed 40-read schedule gives 110 cycles a block, inside the limit of
+       128, and the miss against 103 is recorded.
+     - bench run ``vectors`` (even, odd, mixed); ``FIGURE block_cycles`` of ``workload``
+   * - R4
+     - A core reset alone loses the luma alignment for good, since nothing marks a frame
+       start.
+     - high
+     - ``luma_tag[6]`` marks the first beat of a frame; after a core reset both inputs
+       drop beats until a frame start (with matching parity, S1) and ``RESTART`` is set.
+     - bench run ``core_reset`` (mid-strip, mid-row, between frames)
+   * - R5
+     - Out-of-range vector codes read strips that the loader may be writing, or wrap
+       vertically.
+     - medium
+     - Components saturated to +-32 and +-16 at the vector input, with the sticky
+       ``SAT`` bit.
+     - bench run ``vectors`` (+63, -64, +31, -32 and the vertical codes)
+   * - R6
+     - The core reset reaches the AXI4-Lite side unsafely: through a plain synchroniser
+       a transfer can still be accepted, and an asynchronous copy races the state.
+     - medium
+     - Replaced by the fixes of S3 and S4: the AXI4-Lite flops are reset by ``aresetn``
+       alone, and a synchronised copy of the core reset lowers ready and answers pending
+       requests with ``SLVERR``.
+     - bench run ``axi_sweep`` (every ``aclk`` phase around both edges of both resets);
+       crossings check in sign-off
+   * - R7
+     - The later tie-break rule has no defined winner among three candidates inside the
+       margin.
+     - medium
+     - Lowest error first, then the nearest to the parent among those within the
+       margin, equal distances in the fixed order; the margin resets to zero.
+     - ECO revision (not built yet); the reserved field reads 0 in run ``registers``
+   * - R8
+     - The north row of macros and the outline do not fit as estimated, and utilisation
+       measured on the synthesised netlist misses tie cells and scan flops.
+     - high
+     - Utilisation measured after global placement of the RTL-freeze netlist, on all
+       placed cells and macros; the north gap takes the remaining width.
+     - floorplan check in CI; the placed run that fixes the outline
+   * - R9
+     - The select phases were left out of the cycle count.
+     - medium
+     - The schedule counts six idle slots between level 1 and the pixel phase.
+     - ``FIGURE block_cycles`` against the model's count
+   * - R10
+     - Lanes beyond 16 have no work, since one read holds at most 16 complete pairs.
+     - low
+     - ``LANES`` is 16; the planned size is corrected from the first synthesis.
+     - first synthesis cell count in the run records
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset after the vector stream has entered frame k+1 and before the luma
+       has: each input locks on its own next frame start, so luma k+1 is paired with
+       vectors k+2.
+     - high
+     - Frame parity in ``bvec_data[15]`` and in bit 0 of the luma frame-start beat; the
+       loader locks only on the parity that the vector input locked on.
+     - bench run ``core_reset``, case at the frame boundary
+   * - S2
+     - The last three blocks of a row have no strip ``c+3``, become ready with block
+       ``W-4`` and leave up to about 390 cycles after their last input.
+     - high
+     - The upstream sends three padding strips after each row, which the loader counts
+       and drops, so every block has its own strip ``c+3``.
+     - ``FIGURE latency_cycles`` of ``workload`` (paced source, all blocks)
+   * - S3
+     - An asynchronous copy of the core reset clears a valid AXI4-Lite response or races
+       an address handshake at an ``aclk`` edge.
+     - high
+     - No AXI4-Lite flop is reset by the core reset; a synchronised copy lowers ready
+       and answers pending requests with ``SLVERR``; responses stay valid until taken.
+     - bench run ``axi_sweep``
+   * - S4
+     - A core reset pulse shorter than an ``aclk`` period is missed by a plain
+       synchroniser, and the handshake hangs.
+     - high
+     - The synchronised copy is taken from a reset synchroniser on ``aclk`` fed by
+       ``rst_n``, which holds any pulse for at least one ``aclk`` edge.
+     - bench run ``axi_sweep``, one-cycle ``rst_n`` pulse during a write
+   * - S5
+     - With an odd frame height, row 0 of the next frame lands on a live row of the same
+       vector SRAM.
+     - medium
+     - SRAM and row slot are chosen from a row count that runs on across frames.
+     - bench run ``widths`` with an odd height

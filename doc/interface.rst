@@ -1,0 +1,158 @@
+Tillite-MVR interface
+=====================
+
+This is what the chip sees of ``tillite_mvr``: its ports, its registers and the outcome
+wherever two requests can meet on one register, word or port. The function behind the
+data is in the *Tillite-MVR specification*.
+
+Ports
+-----
+
+=================  =====  ======  ======  ============================================
+port               dir    width   clock   meaning
+=================  =====  ======  ======  ============================================
+``clk``            in     1               core clock, 117.5 MHz
+``rst_n``          in     1       async   core reset, active low
+``aclk``           in     1               control clock, 58.75 MHz
+``aresetn``        in     1       async   control reset, active low
+``luma_valid``     in     1       clk     luma beat offered
+``luma_ready``     out    1       clk     luma beat taken when both are high
+``luma_data``      in     64      clk     eight pixels, pixel ``k`` in bits ``8k+7:8k``
+``luma_tag``       in     8       clk     frame, frame start, window line
+``bvec_valid``     in     1       clk     block vector offered
+``bvec_ready``     out    1       clk     block vector taken when both are high
+``bvec_data``      in     16      clk     vector, row and frame start, frame parity
+``pvec_valid``     out    1       clk     four pixel vectors offered
+``pvec_ready``     in     1       clk     beat taken when both are high
+``pvec_data``      out    56      clk     four pixel vectors with pass flags
+``s_axi_awaddr``   in     12      aclk    AXI4-Lite write address
+``s_axi_awprot``   in     3       aclk    ignored
+``s_axi_awvalid``  in     1       aclk
+``s_axi_awready``  out    1       aclk
+``s_axi_wdata``    in     32      aclk
+``s_axi_wstrb``    in     4       aclk    byte enables
+``s_axi_wvalid``   in     1       aclk
+``s_axi_wready``   out    1       aclk
+``s_axi_bresp``    out    2       aclk    ``OKAY`` (0) or ``SLVERR`` (2)
+``s_axi_bvalid``   out    1       aclk
+``s_axi_bready``   in     1       aclk
+``s_axi_araddr``   in     12      aclk    AXI4-Lite read address
+``s_axi_arprot``   in     3       aclk    ignored
+``s_axi_arvalid``  in     1       aclk
+``s_axi_arready``  out    1       aclk
+``s_axi_rdata``    out    32      aclk
+``s_axi_rresp``    out    2       aclk    ``OKAY`` (0) or ``SLVERR`` (2)
+``s_axi_rvalid``   out    1       aclk
+``s_axi_rready``   in     1       aclk
+``scan_en``        in     1               scan shift enable
+``scan_mode``      in     1               test mode: reset synchronisers bypassed,
+                                          clock gates open
+``scan_in``        in     8               chain inputs; chain 7 is on ``aclk``
+``scan_out``       out    8               chain outputs, low until the chains are stitched
+=================  =====  ======  ======  ============================================
+
+All streams use the usual valid/ready rule: a beat is taken on a rising ``clk`` edge
+where valid and ready are both high, valid may not fall and the data may not change
+until the beat is taken, and ready may depend on valid.
+
+Stream formats
+--------------
+
+============  ========  ========================================================
+stream        bits      content
+============  ========  ========================================================
+luma          63:0      pixels 0 to 7 of one window line of one strip
+luma_tag      7         0 previous frame, 1 next frame
+luma_tag      6         first beat of a frame
+luma_tag      5:0       window line 0 to 39; on the frame-start beat, bit 0 is the
+                        frame parity and bits 5:1 are zero
+bvec          6:0       horizontal component, two's complement
+bvec          12:7      vertical component, two's complement
+bvec          13        first block of a row
+bvec          14        first block of a frame
+bvec          15        frame parity, equal on every beat of a frame
+pvec          14k+6:14k     horizontal component of pixel ``k``
+pvec          14k+12:14k+7  vertical component of pixel ``k``
+pvec          14k+13        pass flag of pixel ``k``
+============  ========  ========================================================
+
+A row of the luma stream has ``W + 3`` strips of 80 beats: lines 0 to 39 of the
+previous frame, then lines 0 to 39 of the next. The last three strips are padding and
+only their beat count matters. The vector stream has one beat per block and the east
+stream sixteen, in raster order: beat ``b`` of a block holds row ``b/2``, columns
+``4 (b mod 2)`` to ``4 (b mod 2) + 3``, left pixel in the low bits.
+
+A vector component outside -32..+32 (horizontal) or -16..+16 (vertical) is saturated to
+the limit and sets ``STATUS.SAT``. A luma beat whose tag disagrees with the loader's count
+(frame bit, line, or a frame-start mark where none is due) and a vector beat whose row or
+frame start flag disagrees with the block count set ``STATUS.ORDER``; the beat is used as
+counted.
+
+Registers
+---------
+
+Addresses are byte addresses on the AXI4-Lite port. Bits not listed read 0 and ignore
+writes. Every access is answered ``OKAY`` except during a core reset (see below).
+
+=======  ==============  ======  =====================================================
+offset   name            access  content
+=======  ==============  ======  =====================================================
+0x000    ``CTRL``        RW      bit 0 ``ENABLE`` (reset 1); bits 7:4 reserved, read 0
+0x004    ``FRAME_SIZE``  RW      bits 7:0 ``WIDTH`` in blocks (reset 160); bits 23:16
+                                 ``HEIGHT`` in blocks (reset 90)
+0x008    ``STATUS``      R/W1C   bit 0 ``SAT``, bit 1 ``RESTART`` (reset 1), bit 2
+                                 ``ORDER``, all sticky; bit 8 ``BUSY`` (read only)
+0x00C    ``BLOCKS``      RO      blocks sent on the east stream since reset, modulo 2^32
+0x010    ``ID``          RO      0x4D56_5201
+other    none            RO      read 0, writes ignored
+=======  ==============  ======  =====================================================
+
+- ``CTRL.ENABLE`` resets to 1, so the block runs a 160 by 90 block frame after reset
+  with no register access. At 0 it holds the loader, the vector input, the schedule and
+  the east stream in their reset state (ready and valid low) while the registers keep
+  their values. Setting it again starts the same frame search as after a core reset,
+  without setting ``RESTART``.
+- ``FRAME_SIZE`` is written only while ``ENABLE`` is 0; a write while it is 1 is
+  ignored. A ``WIDTH`` outside 1 to 160 is stored as the nearer limit, and a ``HEIGHT``
+  outside 2 to 90 likewise, so the register always reads a size that is used.
+- ``CTRL`` bits 7:4 are the field that a later revision uses for a tie-break margin. Here
+  they read 0 whatever is written.
+- ``STATUS`` bits 2:0 are cleared by writing 1. A set event in the same cycle as the clear
+  wins, so the bit stays 1. ``BUSY`` is 1 while a block is in the schedule or the east
+  stream holds unsent beats.
+- Byte strobes apply to every writable register.
+
+Where requests meet
+-------------------
+
+=====================================  =================================================
+requests                               outcome
+=====================================  =================================================
+AXI write and read offered together    the write is done first, so a read of the same
+while idle                             register returns the new value
+AXI write of ``STATUS`` and a set      the bit stays 1
+event in the same core cycle
+luma write and window read             never on one word: the loader writes only
+                                       released slots
+vector write and vector read           never on one entry; on one SRAM in one cycle the
+                                       read goes first and the write waits
+``ENABLE`` written 0 during a frame    the frame is dropped; beats in flight are lost
+AXI access during a core reset         ready stays low; a request already accepted is
+                                       answered ``SLVERR`` with read data 0
+core reset during an AXI access        as above; a response already valid stays valid
+                                       until taken
+control reset during an AXI access     no response; a write the core has seen takes
+                                       effect, otherwise none
+=====================================  =================================================
+
+Resets
+------
+
+While ``rst_n`` is low, ``luma_ready``, ``bvec_ready`` and ``pvec_valid`` are low. While
+``aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low. The control reset does not disturb the
+streams, and the core reset does not disturb a pending AXI4-Lite response. Each reset
+may be asserted alone, at any time, and the first access after either ends is served
+normally: an AXI4-Lite request in the first ``aclk`` cycle after ``aresetn`` rises is taken
+as soon as the slave sees ``ack`` low, and stream beats in the first ``clk`` cycle after
+``rst_n`` rises are taken (and dropped until the frame start).

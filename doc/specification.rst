@@ -1,0 +1,483 @@
+Tillite-MVR specification
+=========================
+
+Tillite-MVR refines the motion estimator's block vectors into per-pixel vectors for the
+720p 120 Hz frame-rate converter. For every 8x8 block of the interpolated frame it takes
+the block's own vector and the vectors of its four neighbours, tries them on the two
+source frames at three levels (4x4 quadrants, 2x2 sub-blocks and single pixels) and sends
+one vector and one pass flag per pixel to the interpolator. It is one flat hardened block,
+``tillite_mvr``, in IHP SG13G2, clocked at 117.5 MHz (8.51 ns), with eight two-port window
+SRAMs, two single-port vector SRAMs and a standard-cell count that is settled below.
+
+The ports and registers are specified in the interface document, *Tillite-MVR interface*.
+This document is the plan: function, storage, schedule, clocks, resets, test and floorplan.
+
+Function
+--------
+
+Coordinates
+~~~~~~~~~~~
+
+Frames are processed in blocks of 8x8 pixels, in raster order. The frame size is set in
+blocks, ``W`` blocks wide (1 to 160) and ``H`` blocks high (2 to 90). Within a block,
+pixel ``(y, x)`` has row ``y`` and column ``x``, both 0 to 7. Pixel coordinates outside
+0 to 7 are used for the borders that the 3x3 errors need.
+
+A vector ``v = (vx, vy)`` has a 7-bit horizontal and a 6-bit vertical component in two's
+complement, limited to -32..+32 and -16..+16. It displaces the previous frame by
+``dp = -floor(v/2)`` and the next frame by ``dn = ceil(v/2)`` in each axis, so that
+``dn - dp = v``. For ``v = 3`` the previous frame moves by -1 and the next by +2; for
+``v = -3`` by +2 and -1. In the RTL, ``dp = -(v >>> 1)`` and ``dn = (v + 1) >>> 1``.
+
+The absolute difference of vector ``v`` at block pixel ``(y, x)`` is
+
+``d_v(y, x) = | P(8r + y + dp_y, 8c + x + dp_x) - N(8r + y + dn_y, 8c + x + dn_x) |``
+
+where ``P`` and ``N`` are the previous and next frames' luma and ``(r, c)`` is the block.
+Frame columns outside ``0 .. 8W-1`` are replaced by the nearest edge column (the read
+path clamps them). Frame lines outside the frame are replaced by the upstream, which
+repeats the top and bottom lines into the window (see `Window store`_).
+
+Candidate vectors
+~~~~~~~~~~~~~~~~~
+
+Each block has five block-level vectors: its own ``B`` and its neighbours' ``N`` (row
+``r-1``), ``S`` (row ``r+1``), ``W`` (column ``c-1``) and ``E`` (column ``c+1``). A
+neighbour outside the frame is replaced by ``B``. Every candidate at every level is one
+of these five.
+
+Level 1: quadrants
+~~~~~~~~~~~~~~~~~~
+
+The block has four 4x4 quadrants ``(qy, qx)``. Each quadrant chooses among three
+candidates, in this order: its parent ``B``, its vertical neighbour (``N`` for ``qy = 0``,
+``S`` for ``qy = 1``) and its horizontal neighbour (``W`` for ``qx = 0``, ``E`` for
+``qx = 1``). The error of a candidate is the sum of ``d_v`` over the quadrant's 16
+pixels. The lowest error wins, and equal errors go to the earlier candidate in the
+order, so the parent wins every tie. The winner is ``Q(qy, qx)``.
+
+Level 2: sub-blocks
+~~~~~~~~~~~~~~~~~~~
+
+The block has sixteen 2x2 sub-blocks ``(sy, sx)``, 0 to 3 each, inside quadrant
+``(sy/2, sx/2)``. A sub-block's candidates, in order, are its parent ``Q(sy/2, sx/2)``,
+its vertical neighbour and its horizontal neighbour. The neighbours are the level-1
+regions on the sub-block's outer sides, that is the sides that face away from its own
+quadrant's centre:
+
+- vertical: for even ``sy``, the region above (``N`` if ``sy = 0``, else ``Q(0, sx/2)``);
+  for odd ``sy``, the region below (``S`` if ``sy = 3``, else ``Q(1, sx/2)``);
+- horizontal: for even ``sx``, the region to the left (``W`` if ``sx = 0``, else
+  ``Q(sy/2, 0)``); for odd ``sx``, the region to the right (``E`` if ``sx = 3``, else
+  ``Q(sy/2, 1)``).
+
+The error is the sum of ``d_v`` over the sub-block's four pixels, and ties go to the
+earlier candidate. The winner is ``R(sy, sx)``. Because every candidate is one of the
+five block vectors, level 2 needs no new reads: it uses the 2x2 sums that level 1 made.
+
+Level 3: pixels
+~~~~~~~~~~~~~~~
+
+Pixel ``(y, x)`` lies in sub-block ``(y/2, x/2)``. Its vector ``m`` is the
+component-wise median of three vectors: its parent ``R(y/2, x/2)``, its vertical
+neighbour (for even ``y`` the sub-block above, or ``N`` on row 0; for odd ``y`` the
+sub-block below, or ``S`` on row 7) and its horizontal neighbour (for even ``x`` the
+sub-block to the left, or ``W`` on column 0; for odd ``x`` the sub-block to the right, or
+``E`` on column 7).
+
+For example, with ``B = (4, 0)``, ``N = (10, 6)``, ``W = (-6, 6)`` and ``B`` winning
+sub-block (0, 0), pixel (0, 0) takes ``median(4, 10, -6) = 4`` and
+``median(0, 6, 6) = 6``, so ``m = (4, 6)``.
+
+The 3x3 match error of a vector at a pixel is the sum of ``d_v`` over the pixel and its
+eight neighbours (block coordinates -1 to 8 occur at the block edge). The pixel keeps
+``m`` and sets its pass flag when ``err_m(y, x) <= err_B(y, x)``. Otherwise it takes
+``B`` and clears the flag. A median equal to ``B`` therefore always passes.
+
+Streams
+-------
+
+West luma stream
+~~~~~~~~~~~~~~~~
+
+A beat carries eight pixels of one window line of one strip (``luma_data[8k+7:8k]`` is
+pixel ``k``, left to right). For each block row ``r`` the upstream sends ``W + 3``
+strips, left to right. Strip ``s`` of row ``r`` covers frame columns ``8s`` to ``8s+7``
+and carries the 40-line window of the row, frame lines ``8r-16`` to ``8r+23``, with lines
+outside the frame replaced by the nearest frame line. A strip has 80 beats: window lines
+0 to 39 of the previous frame, then lines 0 to 39 of the next frame.
+
+The last three strips of a row (``s = W .. W+2``) are padding. Their pixels are never
+used, and the loader accepts and drops them. They exist so that every block ``c`` of a
+row has a strip ``c + 3`` whose arrival starts it, at the same pace as the rest of the row
+(see `Latency`_). Without them the last four blocks of a row would all become ready at the
+end of strip ``W - 1`` and the last one would leave about 390 cycles after its input.
+
+The tag says where a beat belongs. ``luma_tag[7]`` is 0 for the previous frame and 1 for
+the next. ``luma_tag[6]`` marks the first beat of a frame (row 0, strip 0, previous
+frame, line 0). On every other beat ``luma_tag[5:0]`` is the window line, 0 to 39. On the
+frame-start beat the line is 0 by definition, and ``luma_tag[0]`` carries the frame
+parity instead (``luma_tag[5:1]`` is zero). The parity toggles from frame to frame and
+matches ``bvec_data[15]`` of the same frame.
+
+West vector stream
+~~~~~~~~~~~~~~~~~~
+
+One beat per block, in raster order. ``bvec_data[6:0]`` is ``vx``, ``bvec_data[12:7]``
+is ``vy``, ``bvec_data[13]`` marks the first block of a row, ``bvec_data[14]`` the first
+block of a frame and ``bvec_data[15]`` is the frame parity. A component outside
+-32..+32 or -16..+16 is saturated to the nearest limit, and the sticky status bit
+``SAT`` is set. Codes such as +63 or -64 horizontally would otherwise reach strip
+``c + 4``, which the loader may be writing.
+
+The vector stream must lead the luma stream. Block ``(r, c)`` cannot start before the
+vector of ``(r+1, c)`` has arrived (or the last vector of the row, in the last row).
+The vector store accepts at most two rows beyond the row being processed.
+
+East stream
+~~~~~~~~~~~
+
+Sixteen beats per block, blocks in raster order. Beat ``b`` carries pixels
+``(b/2, 4(b mod 2) + k)`` for ``k = 0..3``. Pixel ``k`` occupies
+``pvec_data[14k+13:14k]``: bits 6:0 are ``vx``, bits 12:7 ``vy`` and bit 13 the pass flag.
+
+Window store
+------------
+
+Each of the eight window SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist) holds one quarter of one
+frame's window. The window is 40 lines by 96 pixels, a ring of 12 strips. A 32-bit word
+is a 2x2 tile: bits 7:0, 15:8, 23:16 and 31:24 are pixels (0,0), (0,1), (1,0) and (1,1)
+of the tile. Window line ``l`` and ring column ``u`` (0 to 95) lie in tile row ``l/2`` and
+tile column ``u/2``. The tile goes to bank ``2 (tile_row mod 2) + (tile_col mod 2)`` at
+address ``(tile_row / 2) * 24 + tile_col / 2``, so a bank holds 240 tiles at addresses 0
+to 239. One read of a frame's four banks returns any 4x4-pixel square whose top-left
+corner has even coordinates, which covers every 3x3 patch and every 3x3 or aligned 4x4
+step of the schedule.
+
+Stored strips are numbered in stream order across rows and frames, padding strips left
+out. Strip number ``n`` lives in slot ``n mod 12`` (ring columns ``8 (n mod 12)`` to
+``8 (n mod 12) + 7``). Both the loader and the read path start at slot 0 after reset.
+
+Block ``c`` reads strips ``c-3`` to ``c+3`` that exist, because ``|dp|, |dn| <= 16``
+and the 3x3 border adds one pixel, and the even alignment of a read adds at most one
+more. The vertical extent is window lines 6 to 35 (block rows -1 to 8 are window lines 15
+to 24, and ``|dp_y|, |dn_y| <= 8``).
+
+A slot is released when the last block that reads its strip has issued its last read.
+Strip ``s`` of a row is last read by block ``min(s + 3, W - 1)``. The loader writes a strip
+only into a released slot, so a read and a write never meet on one word, and the macro's
+missing collision logic does not matter. At the end of a row the last block holds at most
+four strips, and the next row's first strips load into the free slots while it runs.
+
+The loader pairs window lines ``2k`` and ``2k+1``. It holds line ``2k``, and when line
+``2k+1`` arrives it writes the four tiles of the pair over the next two cycles: tiles 0
+and 1 in the first cycle (one to each bank of tile row parity ``k mod 2``), tiles 2 and 3
+in the second. It takes one beat every cycle.
+
+Vector store
+------------
+
+The two vector SRAMs (RM_IHPSG13_1P_512x16_c2_bm_bist) hold four block rows. A running
+row count ``q`` continues across frame boundaries and selects the SRAM (``q mod 2``) and
+the row slot inside it (``(q / 2) mod 2``); entry ``c`` of a row lies at address
+``160 * slot + c``. Counting within the frame instead would put row 0 of the next frame
+on top of live rows whenever ``H`` is odd. Bits 12:0 of an entry are the saturated
+vector.
+
+Row ``q`` may be written once row ``q - 2`` is the row being processed, so the store holds
+north, current, south and the row being written. A block reads ``N`` and ``S`` from one
+SRAM and ``E`` from the other; ``B`` and ``W`` are the previous block's ``E`` and ``B``.
+The write of an arriving vector waits for a cycle in which its SRAM is not being read
+(``bvec_ready`` is low in that cycle). A read and a write never meet on one entry, since
+the written row is never one of the three being read.
+
+Per-block schedule
+------------------
+
+The window read is the limiting resource: eight tiles a cycle, one 4x4 square per frame.
+The schedule is fixed and does not depend on the vectors. A block takes 110 read slots:
+level 1 in slots 0 to 39, six idle slots (40 to 45) while the sums settle and the two
+selects run, and the pixel phase in slots 46 to 109. The next block's slot 0 follows
+slot 109 of this one when it is ready to start.
+
+A lane is one absolute-difference unit. The 16 lanes form a 4x4 grid; lane ``(i, j)``
+takes row ``i`` and column ``j`` of a step.
+
+Level 1 (slots 0 to 39)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each candidate sweeps a region of the block in steps. A step pairs a square of pixels
+whose previous-frame pixels lie in one aligned 4x4 read and whose next-frame pixels lie
+in another.
+
+========  ======  =========================  ===============  =========================
+slots     vector  region (rows x columns)    steps (y x x)    use
+========  ======  =========================  ===============  =========================
+0-15      B       -1..8 x -1..8              4 x 4, always 3   2x2 sums, 3x3 errors of B
+16-21     N       0..5 x 0..7                2 x 3            2x2 sums of rows 0..5
+22-27     S       2..7 x 0..7                2 x 3            2x2 sums of rows 2..7
+28-33     W       0..7 x 0..5                3 x 2            2x2 sums of columns 0..5
+34-39     E       0..7 x 2..7                3 x 2            2x2 sums of columns 2..7
+========  ======  =========================  ===============  =========================
+
+Slots inside a candidate run in raster order of steps, ``slot = first + ky * nx + kx``
+with ``nx`` the column count of the table.
+
+``B`` always steps by 3 from origin (-1, -1), so step ``(ky, kx)`` covers rows
+``3 ky - 1 .. 3 ky + 1`` and columns ``3 kx - 1 .. 3 kx + 1``, and lane ``(i, j)`` with
+``i, j < 3`` takes pixel ``(3 ky - 1 + i, 3 kx - 1 + j)`` if it is no more than 8. Its
+difference goes to the 2x2 sum of its sub-block (pixels 0 to 7) and to the store of the
+100 differences from which the 3x3 errors of ``B`` are taken.
+
+``N``, ``S``, ``W`` and ``E`` step by 4 in an axis where their component is even and by
+3 where it is odd. With step 3 the origin is the region's start ``s``. With step 4 the
+origin is ``s - ((s + dp) mod 2)``, which puts both frames' reads on even coordinates.
+Steps that begin past the region's end are idle slots: no read, and no lane valid. Lane
+``(i, j)`` is valid when ``i`` and ``j`` are below the step sizes and its pixel lies in
+the region. At worst alignment (both components odd) every slot reads; with both even,
+``N`` takes 4 of its 6.
+
+For a step whose first pixel is ``(y0, x0)`` the previous-frame read starts at
+``(even(y0 + dp_y), even(x0 + dp_x))`` in block coordinates, where ``even(a)`` clears
+bit 0, and the next-frame read at ``(even(y0 + dn_y), even(x0 + dn_x))``. Lane ``(i, j)``
+takes previous pixel ``(i + oy_p, j + ox_p)`` of its read and next pixel
+``(i + oy_n, j + ox_n)`` of the other, where ``oy_p = (y0 + dp_y) mod 2`` and so on. The
+alignment muxes therefore choose between two positions per axis and frame. Block
+coordinates become window coordinates as line ``y + 16`` and frame column ``8c + x``,
+which is clamped to ``0 .. 8W-1`` tile by tile and then mapped to its strip's slot.
+
+Select (slots 40 to 45)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The last level-1 sums are complete a few cycles after slot 39. The quadrant sums
+(each the sum of four 2x2 sums) are compared and the quadrant winners registered. One
+cycle later the three candidate medians of each corner pixel, and their window
+addresses, are registered at every window bank. In the next cycle the sixteen sub-block
+compares run, and the one-hot winner of sub-block (0, 0) chooses among the three
+registered addresses at the macros' address pins. This is the one-cycle path, and its
+first read is slot 46.
+
+Pixel phase (slots 46 to 109)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One pixel per slot: the corners (0,0), (0,7), (7,0) and (7,7) first, then the other 60 in
+raster order. A pixel reads its median's 3x3 patch from each frame in one read, with the
+first read at ``(even(y - 1 + dp_y), even(x - 1 + dp_x))`` and lanes ``(i, j)``,
+``i, j < 3``, valid. The nine differences are added, compared with ``err_B`` of the same
+pixel and the result is written into the output buffer.
+
+Each corner's median depends on a single sub-block winner, so it has three possible
+values. Those addresses are ready a cycle early, and the later corners use registered
+winners. The other 60 pixels use a pipelined median and address path of four cycles.
+
+Lane use
+~~~~~~~~
+
+========================  =================  ======================================
+phase                     lanes that work    slots
+========================  =================  ======================================
+B sweep                   9 (rows, columns   16 (fewer lanes in the last row and
+                          0..2)              column of steps)
+N, S, W, E, odd/odd       9                  6 each
+N, S, W, E, even/even     16                 4 to 6 each
+N, S, W, E, mixed         12                 4 to 6 each
+pixel phase               9                  64
+========================  =================  ======================================
+
+At most 16 pairs are complete in one read, so no schedule can feed more than 16 lanes,
+and ``LANES`` is 16. The range 16 to 24 of the statement of work allows this.
+
+Cycles per block
+~~~~~~~~~~~~~~~~
+
+With a steady supply the block period is 110 cycles, within the limit of 128. The plan's
+103 cycles assumed that the alignment muxes would hold earlier reads of the sweep, so
+that ``B`` needed 9 reads instead of 16 and the selects 3 slots instead of 6. That was not
+built: held reads need about 2,300 more flip-flops and a pairing network per lane, and
+the fixed 110-cycle schedule meets the limit. The miss against 103 is recorded in the
+README.
+
+The loader needs 80 cycles a strip and a row brings ``W + 3`` strips for ``W`` blocks, so
+the luma stream needs ``80 (W + 3) / W`` cycles a block (81.5 at ``W = 160``, 320 at
+``W = 1``). For narrow frames the input, not the schedule, sets the rate.
+
+Latency
+~~~~~~~
+
+Latency is counted from the last west beat that a block needs (the end of its strip
+``c + 3``, a padding strip for the last three blocks, or the vector of its south
+neighbour, whichever is later) to its first east beat, with the source paced at the
+block rate and the sink always ready. A block starts a few cycles after that beat. Its
+first east beat needs pixels (0,0) to (0,3), which are read in slots 46, 50, 51 and 52, so
+it leaves about 60 cycles after the start, against the limit of 150.
+
+Blocks start in order. A block starts when the previous block has issued slot 109, its
+strip ``c + 3`` has arrived in full, the vector of ``(r+1, c)`` (or of ``(r, c+1)``,
+or ``(r, c)`` on the last row) is stored, and its output buffer is free.
+
+Output buffer
+~~~~~~~~~~~~~
+
+Two 64-pixel buffers alternate between blocks. A block writes its buffer during its pixel
+phase, and the east stream sends a beat as soon as its four pixels are written and the
+previous beats have gone. A block cannot start while the buffer it would use still holds
+unsent beats, so east backpressure stalls the schedule at block boundaries only.
+
+Control
+-------
+
+The control port is AXI4-Lite on ``aclk``. Registers live in the core domain (the
+register file) and are reached through a four-phase request and acknowledge handshake.
+
+- The slave takes one transaction at a time. A write needs ``AWVALID`` and ``WVALID``
+  together. When a write and a read are both offered while it is idle, the write goes first.
+- The slave holds the write flag, address, data and strobes in registers without reset
+  and then raises ``req``. ``req`` crosses into ``clk`` through a two-flop synchroniser.
+- The core performs the access when it sees ``req`` high, holds read data in a register
+  without reset and raises ``ack``. ``ack`` crosses back through a two-flop synchroniser.
+  The held read data is used only when the synchronised ``ack`` is high.
+- The slave answers, drops ``req``, and the core drops ``ack`` when it sees ``req`` low.
+  The slave starts the next request only once it sees ``ack`` low.
+
+A register access therefore takes about ten ``aclk`` cycles.
+
+Clocks
+------
+
+``clk`` (8.51 ns) clocks everything but the AXI4-Lite slave, which runs on ``aclk``
+(17.02 ns). Both come from one generator, but the phase of ``aclk`` at the block is not
+known, so the two are timed as asynchronous: every path between them goes through a
+synchroniser or is a held register qualified by one, and carries a maximum delay of 8.5
+ns instead of a false path. The phase-detect sampling crossing of the reference document
+*Phase-detect synchronizer for mesochronous clocks* was considered and not used: at a 2:1
+ratio it needs falling-edge flops and half-cycle paths, and register traffic does not
+need its throughput.
+
+Clock gates (sg13g2_slgcp_1 behind ``mvr_clock_gate``) stop the lane array while no
+read is in flight and the loader while no beat arrives.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` are active low, assert asynchronously and leave through a reset
+synchroniser in their own domain. In scan mode the synchronisers are bypassed.
+
+Core reset alone (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, ``luma_ready``, ``bvec_ready`` and ``pvec_valid`` are low and
+the registers return to their reset values. After it:
+
+- the vector input accepts and drops beats until a frame-start beat, and locks on that
+  frame, whose parity is ``P``;
+- the loader accepts and drops beats until a frame-start beat whose parity is ``P``;
+  frame starts of the other parity are dropped with their frame;
+- the east stream resumes with block (0, 0) of that frame, and ``STATUS.RESTART`` reads 1
+  until it is cleared.
+
+Because the vector stream leads the luma by less than two frames (the vector store holds
+two rows beyond the current one, and ``H >= 2``), the parity picks the same frame on both
+streams. Without it a reset that falls after the vector stream has entered frame ``k+1``
+and before the luma has would pair frame ``k+1``'s luma with frame ``k+2``'s vectors.
+
+The AXI4-Lite side sees the core reset through a reset synchroniser on ``aclk`` fed by
+``rst_n``, which catches any pulse and holds its output low for at least one ``aclk``
+edge, followed by a two-flop synchroniser. That synchronised copy changes only on ``aclk``
+edges. While it is asserted, ``AWREADY``, ``WREADY`` and ``ARREADY`` are low and a request
+that has not been acknowledged is answered with ``SLVERR`` (read data zero), with
+priority over an acknowledge that arrives in the same cycle. No AXI4-Lite flop is reset by
+``rst_n``, so a response that is already valid stays valid until it is taken. A transfer
+accepted in the two ``aclk`` cycles before the copy asserts reaches the core never, or
+reaches a core that completes it before its reset, and is answered with ``SLVERR`` in
+both cases. After its reset the core ignores ``req`` until it has seen it low.
+
+Control reset alone (``aresetn``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``aresetn`` is low the slave's ready and valid flops are low and ``req`` is low.
+The core runs on and keeps its registers. A request in flight is either completed by
+the core (a write takes effect) or not seen; no response is given. After the reset the
+slave waits for ``ack`` to be low before its first request.
+
+Scan
+----
+
+Full scan with muxed scan flops: seven chains on ``clk`` and one on ``aclk``, stitched by
+placement, none ending on a synchroniser's first stage. ``scan_mode`` bypasses the reset
+synchronisers and holds the clock gates open. In ``shift`` both clock pins carry the 40
+ns tester clock. ``scan_in`` and ``scan_out`` are declared in the RTL, where ``scan_out``
+is tied low until the flow stitches the chains.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side west to east, sized for 52% utilisation after
+global placement of the RTL-freeze netlist, where utilisation counts every placed
+standard cell (scan flops and tie cells included) and the macros over the core area.
+
+========================  ===============================================================
+place                     contents
+========================  ===============================================================
+north edge                previous-frame banks 0, 1, 2 in a row, pins facing south, 20 um
+                          apart; the AXI4-Lite, scan, clock and reset pins in the gap
+south edge                next-frame banks 0, 1, 2, mirrored, pins facing north
+east edge, middle         previous-frame bank 3 over next-frame bank 3, back to back,
+                          pins facing north and south; east ports above and below them
+west edge, middle         the two vector SRAMs back to back; west ports above and below
+west third                loader, candidate fetch
+centre                    lane array between the previous (north) and next (south)
+                          alignment muxes, level select beside it
+east third                verification and output packing
+each window pin face      its window bank: capture flops, address mux, ties
+========================  ===============================================================
+
+No macro is rotated, so Metal5 straps cross every SRAM's Metal4 power pins. Halos are at
+least 40 um on open sides. Signals route on Metal1 to Metal5, the grid uses Metal1 rails,
+Metal5 and TopMetal1 straps and TopMetal1 block pins, and TopMetal2 is left to the chip.
+The region around the level select is kept below about 60% density for the ECO.
+
+Units
+-----
+
+===========================  ===================  =========================================
+unit                         module               job
+===========================  ===================  =========================================
+window loader                ``mvr_window_loader``  luma input, frame lock, tile pairing,
+                                                  writes through port A, strip count
+window bank (eight)          ``mvr_window_bank``  read-address register and corner mux,
+                                                  macro, read-data capture, tie-offs
+candidate fetch              ``mvr_candidate_fetch``  vector input and store, block start,
+                                                  slot sequencer, read addresses
+absolute-difference lanes    ``mvr_lane_array``   alignment muxes, 16 lanes, 2x2 sums,
+                                                  differences of ``B``
+select and median            ``mvr_select_median``  level-1 and level-2 compares, medians,
+                                                  corner addresses
+verification and packing     ``mvr_verify_pack``  3x3 errors, pass flags, output buffers,
+                                                  east stream
+register file                ``mvr_regfile``      registers in the core domain
+control port                 ``mvr_axil_slave``,  AXI4-Lite on ``aclk``, request and
+                             ``mvr_ctrl_cdc``     acknowledge handshake
+wrappers                     ``mvr_sram_window``, ``mvr_sram_vector``, ``mvr_clock_gate``,
+                             ``mvr_sync``, ``mvr_reset_sync``
+===========================  ===================  =========================================
+
+Window bank timing
+~~~~~~~~~~~~~~~~~~
+
+A read address given to a bank in cycle ``t`` is registered at the bank at the end of
+``t``, sampled by the macro at the end of ``t + 1``, and its data is captured at the end
+of ``t + 2``, so the lanes see it in cycle ``t + 3``. For the corner reads the three
+candidate addresses are registered the same way, and the one-hot winner arrives in
+cycle ``t + 1`` straight from the sub-block compare. The read slots of the schedule are
+counted at the macro's sampling edge.
+
+Loader and schedule
+~~~~~~~~~~~~~~~~~~~
+
+The loader reports the end of every strip, padding included. The schedule counts them
+against the row it is working on, and a block ``c`` needs ``c + 4`` strips of its row.
+When a block has issued its last read it releases the slots that no later block reads:
+one for ``c >= 3`` in the middle of a row, none before, and all that the row still holds
+after its last block. The loader keeps a count of free slots and writes a strip only
+when one is free. Both count slots from 0 after reset, so they agree on where strip
+``n`` lives.
