@@ -131,7 +131,8 @@ block of a frame and ``bvec_data[15]`` is the frame parity. A component outside
 ``c + 4``, which the loader may be writing.
 
 The vector stream must lead the luma stream. Block ``(r, c)`` cannot start before the
-vector of ``(r+1, c)`` has arrived (or the last vector of the row, in the last row).
+vector of ``(r+1, c)`` has arrived (on the last row, that of ``(r, c+1)``, or its own for
+the last block).
 The vector store accepts at most two rows beyond the row being processed.
 
 East stream
@@ -244,7 +245,8 @@ takes previous pixel ``(i + oy_p, j + ox_p)`` of its read and next pixel
 ``(i + oy_n, j + ox_n)`` of the other, where ``oy_p = (y0 + dp_y) mod 2`` and so on. The
 alignment muxes therefore choose between two positions per axis and frame. Block
 coordinates become window coordinates as line ``y + 16`` and frame column ``8c + x``,
-which is clamped to ``0 .. 8W-1`` tile by tile and then mapped to its strip's slot.
+and each column is clamped to ``0 .. 8W-1`` before it is mapped to its strip's slot, so
+column -1 reads column 0. A clamped read never needs two different tiles of one bank.
 
 Select (slots 40 to 45)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,6 +333,8 @@ register file) and are reached through a four-phase request and acknowledge hand
 
 - The slave takes one transaction at a time. A write needs ``AWVALID`` and ``WVALID``
   together. When a write and a read are both offered while it is idle, the write goes first.
+  Ready is registered, so it rises in the cycle after the valids are seen, which keeps the
+  port paths inside their 8.5 ns budgets.
 - The slave holds the write flag, address, data and strobes in registers without reset
   and then raises ``req``. ``req`` crosses into ``clk`` through a two-flop synchroniser.
 - The core performs the access when it sees ``req`` high, holds read data in a register
@@ -386,10 +390,17 @@ edge, followed by a two-flop synchroniser. That synchronised copy changes only o
 edges. While it is asserted, ``AWREADY``, ``WREADY`` and ``ARREADY`` are low and a request
 that has not been acknowledged is answered with ``SLVERR`` (read data zero), with
 priority over an acknowledge that arrives in the same cycle. No AXI4-Lite flop is reset by
-``rst_n``, so a response that is already valid stays valid until it is taken. A transfer
-accepted in the two ``aclk`` cycles before the copy asserts reaches the core never, or
-reaches a core that completes it before its reset, and is answered with ``SLVERR`` in
-both cases. After its reset the core ignores ``req`` until it has seen it low.
+``rst_n``, so a response that is already valid stays valid until it is taken.
+
+A short ``rst_n`` pulse ends in the core several ``clk`` cycles before the slave sees it,
+so a transfer accepted in that gap could reach a core that has already left its reset and
+still be answered ``SLVERR``. Two rules close the gap. After its reset the core trusts
+``req`` only once it has seen it low for eight consecutive ``clk`` cycles, and the slave
+starts no transfer until four ``aclk`` cycles after its copy of the core reset falls. A
+transfer accepted before the slave sees the reset therefore either completes in the core
+before the reset (and is still answered ``SLVERR``, its effect undone by the reset) or
+never reaches it. Both synchronisers of the handshake reset to 1, so each side waits for a
+real low from the other after its own reset.
 
 Control reset alone (``aresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
