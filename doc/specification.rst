@@ -251,13 +251,20 @@ column -1 reads column 0. A clamped read never needs two different tiles of one 
 Select (slots 40 to 45)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The last level-1 sums are complete a few cycles after slot 39. The quadrant sums
-(each the sum of four 2x2 sums) are compared and the quadrant winners registered. One
-cycle later the three candidate medians of each corner pixel, and their window
-addresses, are registered at every window bank. In the next cycle the sixteen sub-block
-compares run, and the one-hot winner of sub-block (0, 0) chooses among the three
-registered addresses at the macros' address pins. This is the one-cycle path, and its
-first read is slot 46.
+A read's differences reach the sums four cycles after the macro reads it (capture, lane
+difference, sub-block increment, accumulators), and the quadrant sums are accumulated
+beside the 2x2 sums, so the last level-1 sums are complete in slot 43. The quadrant
+compare runs in slot 44 and its winners are registered. In slot 45 the three candidate
+addresses of corner (0, 0) are registered at every window bank. In slot 46 the sixteen
+sub-block compares run, and the one-hot winner of sub-block (0, 0) chooses among the
+three registered addresses at the macros' address pins. This is the one-cycle path.
+
+The three candidates of a corner follow from its sub-block's three candidates. If the
+quadrant winner ``Q`` is ``B``, the parent's median is ``median(B, V, H)``, otherwise it is
+``Q`` itself, and the other two are the corner's vertical and horizontal block neighbours
+``V`` and ``H``. The banks hold one set of three addresses, so each corner's set is
+registered in the slot before its read (slots 45 to 48). Corners (0, 7), (7, 0) and (7, 7)
+are selected by the registered winners of sub-blocks (0, 3), (3, 0) and (3, 3).
 
 Pixel phase (slots 46 to 109)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,9 +316,11 @@ Latency
 Latency is counted from the last west beat that a block needs (the end of its strip
 ``c + 3``, a padding strip for the last three blocks, or the vector of its south
 neighbour, whichever is later) to its first east beat, with the source paced at the
-block rate and the sink always ready. A block starts a few cycles after that beat. Its
-first east beat needs pixels (0,0) to (0,3), which are read in slots 46, 50, 51 and 52, so
-it leaves about 60 cycles after the start, against the limit of 150.
+block rate and the sink always ready. A block's slot count starts three cycles after that
+beat, and slot ``s`` is read four cycles after the start. The first east beat needs
+pixels (0,0) to (0,3), which are read in slots 46, 50, 51 and 52, and a beat leaves eight
+cycles after the read of its last pixel, so the latency is 3 + 4 + 52 + 8 = 67 cycles,
+against the limit of 150.
 
 Blocks start in order. A block starts when the previous block has issued slot 109, its
 strip ``c + 3`` has arrived in full, the vector of ``(r+1, c)`` (or of ``(r, c+1)``,
@@ -358,7 +367,11 @@ ratio it needs falling-edge flops and half-cycle paths, and register traffic doe
 need its throughput.
 
 Clock gates (sg13g2_slgcp_1 behind ``mvr_clock_gate``) stop the lane array while no
-read is in flight and the loader while no beat arrives.
+read is in flight and the loader while no beat arrives. The lane gate is open in every
+level-1 slot, in every pixel slot and the cycle before it, and for three cycles after
+each slot, so it closes in the select gap and between blocks. The loader's gate covers its
+line, tile, address and write-data registers and opens for a taken beat or a pending
+second tile write; its control flops stay on the free clock.
 
 Resets
 ------
@@ -486,7 +499,12 @@ Loader and schedule
 ~~~~~~~~~~~~~~~~~~~
 
 The loader reports the end of every strip, padding included. The schedule counts them
-against the row it is working on, and a block ``c`` needs ``c + 4`` strips of its row.
+in one counter across rows, subtracts ``W + 3`` when a row's last block starts, and a
+block ``c`` needs ``c + 4`` strips of its row. A vector of row ``q`` is taken only while
+``q`` is at most two rows beyond the row of the most recently started block (row 0 after
+reset), and waits in a one-entry register for a cycle in which its SRAM is not read.
+``SAT`` and ``ORDER`` are raised only for beats that are used, from the locking frame
+start on.
 When a block has issued its last read it releases the slots that no later block reads:
 one for ``c >= 3`` in the middle of a row, none before, and all that the row still holds
 after its last block. The loader keeps a count of free slots and writes a strip only

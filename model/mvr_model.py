@@ -26,9 +26,11 @@ PADDING_STRIPS = 3
 RING_SLOTS = 12
 EAST_BEATS = 16
 
-# Pipeline depths that the specification leaves as "a few cycles". They only move the
-# latency estimate, never the block period.
+# Pipeline depths of the built schedule: a block's slot count starts three cycles after
+# its last needed beat, slot s is read four cycles after that, and a beat leaves eight
+# cycles after the read of its last pixel. They move the latency, never the period.
 START_DELAY = 3
+READ_OFFSET = 4
 PIXEL_TO_BEAT = 8
 
 
@@ -224,7 +226,7 @@ def pixel_beat_ready(start):
     for b in range(EAST_BEATS):
         y = b // 2
         slots = [PIXEL_SLOT[(y, 4 * (b % 2) + k)] for k in range(4)]
-        ready.append(start + max(slots) + PIXEL_TO_BEAT)
+        ready.append(start + READ_OFFSET + max(slots) + PIXEL_TO_BEAT)
     return ready
 
 

@@ -1,0 +1,102 @@
+# Views, constraints and checks shared by the flow's OpenROAD stages
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+
+proc read_views {} {
+  global platform_dir sram_dir srams
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach sram $srams {
+    read_lef $sram_dir/lef/$sram.lef
+  }
+
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach sram $srams {
+    read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+  }
+}
+
+proc load_stage {name} {
+  read_views
+  read_db $::env(BUILD)/$name.odb
+}
+
+proc save_stage {name} {
+  write_db $::env(BUILD)/$name.odb
+}
+
+# The functional SDC may name only what exists.
+proc read_constraints {} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc flow/sdc/func.sdc} message]
+  set warnings [utl::redirectStringEnd]
+  puts -nonewline $warnings
+  if {$failed} {
+    utl::error FLW 1 "flow/sdc/func.sdc: $message"
+  }
+  if {[regexp {WARNING STA-} $warnings]} {
+    utl::error FLW 2 "flow/sdc/func.sdc has constraints that match nothing or do not apply"
+  }
+  source $::platform_dir/setRC.tcl
+}
+
+# No endpoint may be left unconstrained.
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set findings [utl::redirectStringEnd]
+  puts -nonewline $findings
+  if {[string trim $findings] ne ""} {
+    utl::error FLW 3 "check_setup is not clean"
+  }
+}
+
+# Every supply pin is on its net, and each net's grid holds together.
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        utl::warn FLW 4 "[$inst getName]/[[$iterm getMTerm] getName] is not on $wanted."
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 5 "$open supply pins are unconnected."
+  }
+  set floorplan [expr {"-floorplan" in $args ? "-floorplanning" : ""}]
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$floorplan} message]} {
+      utl::error FLW 6 "The $net grid fails its check: $message"
+    }
+  }
+}
+
+# Standard-cell and macro area in um2, as utilisation counts them
+proc instance_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
