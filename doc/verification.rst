@@ -63,6 +63,11 @@ motion, often off by up to 6 in each component, so that the candidates' errors d
      - 13 x 3
      - 2
      - one strip more than the ring, odd height
+   * - ``tall``
+     - 5 x 5
+     - 3
+     - an odd height above the four rows of the vector store, so that each frame
+       boundary puts the rows of two frames into the store in a different pattern
    * - ``vectors``
      - 12 x 3
      - 6
@@ -129,20 +134,30 @@ Runs
        to its first east beat, in the paced part.
      - design review findings R1, R3, R9 and S2
    * - ``+test=widths``
-     - ``width1``, ``width2``, ``width12`` and ``width13`` in turn, the frame size changed
-       with ``ENABLE`` low
-     - every east beat; ``RESTART`` stays 0 when ``ENABLE`` is set again
+     - ``width1``, ``width2``, ``width12``, ``width13`` and ``tall`` in turn, the frame
+       size changed with ``ENABLE`` low, the vector stream at its full lead
+     - every east beat; ``RESTART`` stays 0 when ``ENABLE`` is set again; in ``tall``,
+       the first vector of each frame is taken before the last block of the frame before
+       has left, so row 0 of a frame is stored while the last row of the previous one runs
      - design review findings R1 and S5
    * - ``+test=vectors``
-     - ``vectors``, with one luma beat carrying a wrong window line and one vector missing
-       its row start
-     - every east beat; ``SAT`` and ``ORDER`` 0 after frame 0, ``ORDER`` 1 after frame 2,
-       both 1 at the end and cleared one at a time
+     - ``vectors``, with luma beats carrying a wrong window line (frame 1), a wrong frame
+       bit (frame 3) and a frame-start mark where none is due (frame 4), and one vector
+       missing its row start (frame 2); each waits until the one before has been checked
+     - every east beat, so each wrong beat is used as counted; ``SAT`` and ``ORDER`` 0
+       after frame 0; ``ORDER`` 1 after each wrong beat on its own and 0 after its clear,
+       and still 1 at the end of frame 2; both 1 at the end and cleared one at a time
      - design review findings R2, R3, R5 and R7
    * - ``+test=stalls +seed=3``
-     - ``stalls`` with random gaps on both west streams, the sink ready in 55% of the
-       cycles and stopped for 1500 cycles, random AXI4-Lite response delays
-     - every east beat; ``BUSY`` 1 while the sink holds beats, 0 at the end
+     - ``stalls`` (frames 0, 1, 0) with random gaps on both west streams, the sink ready in
+       55% of the cycles and stopped for 1500 cycles, random AXI4-Lite response delays;
+       ``ENABLE`` written 0 in the middle of an east block of frame 1, with beats offered
+       on every stream, and set again 200 cycles later, the vectors held before frame 2
+       meanwhile
+     - every east beat; ``BUSY`` 1 while the sink holds beats, 0 at the end; after the
+       drop no stream port is active, ``BUSY`` is 0 and ``FRAME_SIZE`` is kept; the east
+       stream resumes with block (0, 0) of the following frame, ``RESTART`` stays 0
+       and ``BLOCKS`` counts only whole blocks
      - design review finding R1
    * - ``+test=core_reset +where=strip``
      - ``restart_small``, core reset in the middle of strip 2 of row 1
@@ -238,6 +253,9 @@ Checks in every run
      - ``aclk`` edges while ``aresetn`` is low
    * - no AXI4-Lite transfer taken
      - ``rst_n`` low at this and the three previous ``aclk`` edges
+   * - no AXI4-Lite transfer taken
+     - the second to seventh ``aclk`` edge after the last one that saw ``rst_n`` low (a
+       pulse between two edges counts for the later one)
    * - a write address or write data taken only with the other offered
      - every ``aclk`` edge
    * - ``BVALID`` or ``RVALID`` only with a transfer outstanding
@@ -245,7 +263,8 @@ Checks in every run
    * - a response and its data unchanged until taken
      - every ``aclk`` edge out of control reset
    * - ``pvec_valid`` and ``pvec_data`` unchanged until taken
-     - every ``clk`` edge out of core reset
+     - every ``clk`` edge out of core reset (``pvec_valid`` may fall while ``ENABLE`` is
+       being written 0)
    * - no east beat beyond the expected ones, and none before the restart frame is locked
      - every beat
    * - an east beat at least every 20000 cycles while one is due
@@ -257,9 +276,13 @@ each window bank, not by the testbench.
 Results
 -------
 
-All eleven runs pass on the RTL. They take about 2.7 s together. The workload gives
-``block_cycles`` 110, as the model predicts, and ``latency_cycles`` 67 against the
-model's estimate of 63.
+All eleven runs pass on the RTL. They take about 3 s together. The workload gives
+``block_cycles`` 110 and ``latency_cycles`` 67, both as the model predicts.
+
+Every check added to a run was seen to fail once, in a copy of the testbench with the
+expectation inverted. The mutant check of the sign-off tool catches the loss of the luma
+tag error from ``ORDER`` (run ``vectors``) and a slave that starts a transfer without its
+hold-off after a core reset (the hold-off rule above, in ``core_reset`` and ``axi_sweep``).
 
 What is not checked
 -------------------
@@ -272,6 +295,14 @@ What is not checked
   checked. A full 160 by 90 frame would take about 1.6 million cycles.
 - Between frames, the luma frame start waits for the vector lead, so no luma beat is
   offered in the first cycle after that reset.
-- ``ENABLE`` written 0 in the middle of a frame, which drops the frame.
+- The cycle in which a ``CTRL`` write takes effect is not visible at the ports, so the
+  east stream may drop a beat that it offers while ``ENABLE`` is being written 0, and the
+  bench does not require a particular beat to be the last one sent.
+- A transfer that the slave would start without its hold-off after a core reset still
+  completes normally in zero-delay simulation, because the core's eight-cycle wait for a
+  low request ends in time. The hold-off is seen only as the earliest edge at which a
+  transfer is taken.
+- ``ENABLE`` written 0 only once, in one place of one frame, and never during a core or
+  control reset.
 - The tie-break margin of the later revision, scan and clock gating.
-- Frame heights above 4 rows, and frames of 160 blocks beyond 3 rows.
+- Frame heights above 5 rows, and frames of 160 blocks beyond 3 rows.

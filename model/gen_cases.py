@@ -274,6 +274,11 @@ def build(seed):
         frames = [textured_frame(rng, width, height) for _ in range(2)]
         plan.append((f"width{width}", width, height, frames, None))
 
+    # Odd and taller than the four rows of the vector store, so that rows of consecutive
+    # frames share SRAM rows in a different pattern at every frame boundary.
+    rng = rng_for(15)
+    plan.append(("tall", 5, 5, [textured_frame(rng, 5, 5) for _ in range(3)], None))
+
     rng = rng_for(20)
     example = example_frame(rng, 12, 3)
     check_example(example, 12, 3)

@@ -24,8 +24,15 @@ module tillite_mvr_tb;
   // bounds on the bench's own waits
   localparam int STREAM_SILENCE = 20000;
   localparam int FIRST_ACCESS_CYCLES = 16;
+  localparam int BAD_TAGS = 3;
   localparam int AXI_TIMEOUT = 300;
   localparam int HISTORY = 1 << 17;
+
+  // The slave's copy of the core reset is up by the second aclk edge of any rst_n pulse
+  // and falls no earlier than the third edge after rst_n rises, and the slave then waits
+  // four aclk cycles before it registers ready. No transfer can therefore be taken at the
+  // second to seventh edge after the last edge that saw rst_n low.
+  localparam int CORE_RELEASE_EDGES = 8;
 
   // register map
   localparam logic [11:0] CTRL = 12'h000;
@@ -324,7 +331,8 @@ module tillite_mvr_tb;
   int vector_gap_percent = 0;
   int east_ready_percent = 100;
   bit east_stall = 1'b0;
-  longint bad_tag_beat = -1;
+  longint bad_tag_beat [BAD_TAGS];
+  logic [7:0] bad_tag_mask [BAD_TAGS];
   int bad_flag_vector = -1;
   bit luma_busy = 1'b0;
   bit vector_busy = 1'b0;
@@ -342,6 +350,7 @@ module tillite_mvr_tb;
   int block_number [MAX_BLOCKS];
   bit restart_pending = 1'b0;
   int restart_segment = -1;
+  bit enable_dropping = 1'b0;
 
   function automatic void reset_streams();
     luma_taken = 0;
@@ -354,7 +363,10 @@ module tillite_mvr_tb;
     last_east_cycle = cycle;
     luma_gate = OPEN;
     vector_gate = OPEN;
-    bad_tag_beat = -1;
+    foreach (bad_tag_beat[j]) begin
+      bad_tag_beat[j] = -1;
+      bad_tag_mask[j] = '0;
+    end
     bad_flag_vector = -1;
     restart_segment = -1;
   endfunction
@@ -407,8 +419,9 @@ module tillite_mvr_tb;
               @(negedge clk);
             luma_data = luma_beat(k, r, s, i);
             luma_tag = luma_beat_tag(k, r, s, i);
-            if (n == bad_tag_beat)
-              luma_tag = luma_tag ^ 8'h02;
+            foreach (bad_tag_beat[j])
+              if (n == bad_tag_beat[j])
+                luma_tag = luma_tag ^ bad_tag_mask[j];
             luma_valid = 1'b1;
             do
               @(posedge clk);
@@ -574,7 +587,7 @@ module tillite_mvr_tb;
     if (!rst_n) begin
       east_waiting <= 1'b0;
     end else begin
-      if (east_waiting && !pvec_valid)
+      if (east_waiting && !pvec_valid && !enable_dropping)
         fail("pvec_valid fell before the beat was taken");
       if (east_waiting && pvec_valid && pvec_data !== east_held)
         fail("pvec_data changed before the beat was taken");
@@ -585,6 +598,7 @@ module tillite_mvr_tb;
 
   // always-on checks: control port
   int core_reset_edges = 0;
+  int core_release_edges = 0;
   int writes_open = 0;
   int reads_open = 0;
   bit address_taken_alone = 1'b0;
@@ -610,6 +624,10 @@ module tillite_mvr_tb;
     w_taken = s_axi_wvalid && s_axi_wready;
     ar_taken = s_axi_arvalid && s_axi_arready;
     core_low_history[aclk_cycle % HISTORY] = !rst_n || core_reset_fell;
+    if (!rst_n || core_reset_fell)
+      core_release_edges = 0;
+    else if (core_release_edges < CORE_RELEASE_EDGES)
+      core_release_edges++;
     core_reset_fell = 1'b0;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
 
@@ -621,6 +639,10 @@ module tillite_mvr_tb;
     // the core has been in reset for longer than the crossing needs to tell the slave
     if (core_reset_edges >= 4 && (aw_taken || w_taken || ar_taken))
       fail("AXI transfer accepted while the core is in reset");
+
+    // nor during the slave's hold-off after it
+    if (core_release_edges >= 2 && core_release_edges < CORE_RELEASE_EDGES && (aw_taken || w_taken || ar_taken))
+      fail($sformatf("AXI transfer accepted %0d aclk edges after the core reset", core_release_edges));
 
     // a write is taken only with both channels offered
     if (aw_taken && !w_taken && !data_taken_alone && !s_axi_wvalid)
@@ -1007,9 +1029,25 @@ module tillite_mvr_tb;
     expect_final_status(1'b0, cases[0].saturated != 0, 1'b0);
   endtask
 
+  // With more rows than the vector store holds, the first vector of a frame must be taken
+  // while the last row of the frame before is still in the schedule.
+  task automatic check_frame_overlap();
+    case_info_t info;
+    int last_block;
+    info = cases[0];
+    for (int k = 0; k + 1 < segment_count; k++) begin
+      last_block = (k + 1) * info.east_blocks - 1;
+      check(vector_time[vector_base[k + 1]] < block_first[last_block],
+            $sformatf("row 0 of frame %0d taken at cycle %0d, after the last block of frame %0d left at %0d",
+                      k + 1, vector_time[vector_base[k + 1]], k, block_first[last_block]));
+      $display("row 0 of frame %0d taken %0d cycles before the last block of frame %0d left", k + 1,
+               block_first[last_block] - vector_time[vector_base[k + 1]], k);
+    end
+  endtask
+
   task automatic run_widths();
-    string names [4];
-    names = '{"width1", "width2", "width12", "width13"};
+    string names [5];
+    names = '{"width1", "width2", "width12", "width13", "tall"};
     clear_restart();
     foreach (names[n]) begin
       load_case(0, names[n]);
@@ -1017,12 +1055,22 @@ module tillite_mvr_tb;
       expect_register(STATUS, 32'h0, "RESTART after ENABLE set again", RESTART);
       clear_segments();
       parity_origin = n[0];
-      add_segment(0, 0);
-      add_segment(0, 1);
+      for (int f = 0; f < cases[0].frames; f++)
+        add_segment(0, f);
       start_streams();
       wait_streams_done();
+      if (cases[0].height > 4)
+        check_frame_overlap();
     end
     expect_final_status(1'b0, cases[0].saturated != 0, 1'b0);
+  endtask
+
+  task automatic expect_order_error(string what);
+    repeat (4)
+      @(posedge clk);
+    expect_register(STATUS, ORDER, {"ORDER after ", what}, ORDER);
+    write_register(STATUS, ORDER);
+    expect_register(STATUS, 32'h0, {"ORDER cleared after ", what}, ORDER);
   endtask
 
   task automatic run_vectors();
@@ -1037,14 +1085,36 @@ module tillite_mvr_tb;
       add_segment(0, f);
     start_streams();
 
-    // a wrong window line in frame 1 and a missing row start in frame 2, both used as counted
-    bad_tag_beat = luma_base[1] + (1 * info.luma_strips + 2) * STRIP_BEATS + 7;
+    // A wrong window line in frame 1, a missing row start in frame 2, a wrong frame bit in
+    // frame 3 and a frame-start mark where none is due in frame 4, all used as counted.
+    // Each waits at its stream until the one before has been seen in STATUS and cleared.
+    bad_tag_beat[0] = luma_base[1] + (1 * info.luma_strips + 2) * STRIP_BEATS + 7;
+    bad_tag_mask[0] = 8'h02;
     bad_flag_vector = vector_base[2] + info.width;
+    bad_tag_beat[1] = luma_base[3] + 5 * STRIP_BEATS + STRIP_LINES + 12;
+    bad_tag_mask[1] = 8'h80;
+    bad_tag_beat[2] = luma_base[4] + (2 * info.luma_strips + 1) * STRIP_BEATS + 20;
+    bad_tag_mask[2] = 8'h40;
+    vector_gate = bad_flag_vector;
+    luma_gate = bad_tag_beat[1];
 
     wait (east_segment >= 1);
     expect_register(STATUS, 32'h0, "status after the first frame", SAT | ORDER);
+    wait (luma_taken > bad_tag_beat[0]);
+    expect_order_error("a wrong window line");
+    vector_gate = OPEN;
+    wait (vectors_taken > bad_flag_vector);
+    repeat (4)
+      @(posedge clk);
+    expect_register(STATUS, ORDER, "ORDER after a missing row start", ORDER);
     wait (east_segment >= 3);
     expect_register(STATUS, ORDER, "status after the tag and flag errors", SAT | ORDER);
+    write_register(STATUS, ORDER);
+    expect_register(STATUS, 32'h0, "ORDER cleared after the flag error", ORDER);
+    luma_gate = bad_tag_beat[2];
+    wait (luma_taken > bad_tag_beat[1]);
+    expect_order_error("a wrong frame bit");
+    luma_gate = OPEN;
     wait_streams_done();
     expect_final_status(1'b0, cases[0].saturated != 0, 1'b1);
     write_register(STATUS, SAT);
@@ -1053,13 +1123,36 @@ module tillite_mvr_tb;
     expect_register(STATUS, 32'h0, "status after clearing ORDER", SAT | ORDER | RESTART | BUSY);
   endtask
 
+  // The frame in flight is dropped, the ports stay quiet while ENABLE is low, and the
+  // registers keep their values.
+  task automatic drop_enable(case_info_t info);
+    $display("ENABLE dropped: luma beat %0d, vector %0d, east beat %0d", luma_taken, vectors_taken,
+             east_beats_seen);
+    enable_dropping = 1'b1;
+    write_register(CTRL, 32'h0);
+    restart_pending = 1'b1;
+    repeat (2)
+      @(posedge clk);
+    enable_dropping = 1'b0;
+    repeat (200) begin
+      @(posedge clk);
+      check(!luma_ready && !bvec_ready && !pvec_valid, "stream port active after ENABLE was dropped");
+    end
+    expect_register(STATUS, 32'h0, "BUSY after the frame was dropped", BUSY | RESTART);
+    expect_register(FRAME_SIZE, {8'd0, 8'(info.height), 8'd0, 8'(info.width)}, "frame size with ENABLE low");
+    write_register(CTRL, 32'h1);
+  endtask
+
   task automatic run_stalls();
+    case_info_t info;
     load_case(0, "stalls");
-    configure_frame(cases[0].width, cases[0].height);
+    info = cases[0];
+    configure_frame(info.width, info.height);
     clear_restart();
     clear_segments();
     add_segment(0, 0);
     add_segment(0, 1);
+    add_segment(0, 0);
     luma_gap_percent = 30;
     vector_gap_percent = 40;
     east_ready_percent = 55;
@@ -1076,7 +1169,17 @@ module tillite_mvr_tb;
       @(posedge clk);
     east_stall = 1'b0;
     last_east_cycle = cycle;
+
+    // ENABLE dropped in the middle of a block of frame 1 and set again. The vectors are held
+    // before frame 2, whose frame start is then the first one after the drop.
+    vector_gate = vector_base[2];
+    wait (east_segment == 1 && east_block == info.width + 3 && east_beat_index == 7);
+    check(vectors_taken <= vector_base[2], "the vector stream reached frame 2 before ENABLE was dropped");
+    drop_enable(info);
+    vector_gate = OPEN;
     wait_streams_done();
+    check(restart_segment == 2, $sformatf("east stream restarted with segment %0d after ENABLE, expected 2",
+                                          restart_segment));
     expect_final_status(1'b0, cases[0].saturated != 0, 1'b0);
   endtask
 
