@@ -377,7 +377,8 @@ Resets
 ------
 
 ``rst_n`` and ``aresetn`` are active low, assert asynchronously and leave through a reset
-synchroniser in their own domain. In scan mode the synchronisers are bypassed.
+synchroniser of two flops in their own domain. In scan mode the synchronisers are
+bypassed.
 
 Core reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,6 +432,33 @@ placement, none ending on a synchroniser's first stage. ``scan_mode`` bypasses t
 synchronisers and holds the clock gates open. In ``shift`` both clock pins carry the 40
 ns tester clock. ``scan_in`` and ``scan_out`` are declared in the RTL, where ``scan_out``
 is tied low until the flow stitches the chains.
+
+Size
+----
+
+The statement of work estimated about 32,000 standard cells at 20 lanes. With ``LANES``
+at 16, the first synthesis of the complete RTL (ORFS, slow corner, area-oriented ABC
+script) gave 41,309 logic cells, buffers and ties not counted, 6,706 of them flip-flops,
+and 0.635 mm2 of cell area. The planned size is therefore corrected to about 41,000 logic
+cells. The excess over the estimate is storage that the schedule needs, not lanes:
+
+==========================================  =====  ==========================================
+storage                                     flops  why
+==========================================  =====  ==========================================
+output buffers (``u_verify.buffer``)        1,792  two blocks of 64 pixels at 14 bits, so that
+                                                   east backpressure stalls only at block
+                                                   boundaries
+differences of ``B``                          800  100 pixels at 8 bits for the 64 3x3 errors
+2x2 and quadrant sums of the five vectors     784  level 2 needs every candidate's sums
+lane pipeline (windows, differences,          808  aligned windows, 16 differences, sub-block
+increments, running sums)                          increments and running totals
+read capture at the window banks              256  eight 32-bit words
+schedule, vectors, addresses, loader,       2,266
+control
+==========================================  =====  ==========================================
+
+The figures come from the run recorded in the run log as the first synthesis. Lanes are
+not added to reach the estimate, and no function is removed to meet it.
 
 Floorplan
 ---------

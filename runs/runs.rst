@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(slow_1p08V_125C, 5% derates, 250 ps setup uncertainty on ``clk``); placed figures use
+placement parasitics. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - ``clk`` WNS (ns)
+     - ``clk`` TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - S1
+     - RTL of commit b0940e8
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 634,702 logic, 748,117 with buffers
+   * - P1
+     - RTL of b0940e8, placement without repair
+     - global and detailed placement
+     - -8.572
+     - -904.2
+     - not run
+     - not run
+     - not run
+     - 739,589
+   * - P2
+     - commit bcee2c6 (placement with repair)
+     - placement, repair_design and repair_timing
+     - -0.823
+     - -3.393
+     - not run
+     - not run
+     - not run
+     - 739,589 before repair
+   * - B1
+     - commit 2750147
+     - bench and mutants on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``b1-bench.rst``.
