@@ -170,10 +170,13 @@ only into a released slot, so a read and a write never meet on one word, and the
 missing collision logic does not matter. At the end of a row the last block holds at most
 four strips, and the next row's first strips load into the free slots while it runs.
 
-The loader pairs window lines ``2k`` and ``2k+1``. It holds line ``2k``, and when line
-``2k+1`` arrives it writes the four tiles of the pair over the next two cycles: tiles 0
-and 1 in the first cycle (one to each bank of tile row parity ``k mod 2``), tiles 2 and 3
-in the second. It takes one beat every cycle.
+The loader registers every beat at the port before it decodes the tag, since the beat
+arrives 3.8 ns into the cycle, and ``luma_ready`` is a register output. It pairs window
+lines ``2k`` and ``2k+1``. It holds line ``2k``, and when line ``2k+1`` arrives it writes
+the four tiles of the pair over the next two cycles: tiles 0 and 1 in the first cycle (one
+to each bank of tile row parity ``k mod 2``), tiles 2 and 3 in the second. It takes one
+beat every cycle. The first beat of a stored strip waits in the port register until a
+slot is free, and ``luma_ready`` is low while it waits.
 
 Vector store
 ------------
@@ -188,8 +191,9 @@ vector.
 Row ``q`` may be written once row ``q - 2`` is the row being processed, so the store holds
 north, current, south and the row being written. A block reads ``N`` and ``S`` from one
 SRAM and ``E`` from the other; ``B`` and ``W`` are the previous block's ``E`` and ``B``.
-The write of an arriving vector waits for a cycle in which its SRAM is not being read
-(``bvec_ready`` is low in that cycle). A read and a write never meet on one entry, since
+Vector beats are also registered at the port. The registered beat moves on when the store
+has room for its row and its SRAM is not being read, and the port takes a new beat only if
+the store will still have room after the registered one. A read and a write never meet on one entry, since
 the written row is never one of the three being read.
 
 Per-block schedule
@@ -264,7 +268,9 @@ quadrant winner ``Q`` is ``B``, the parent's median is ``median(B, V, H)``, othe
 ``Q`` itself, and the other two are the corner's vertical and horizontal block neighbours
 ``V`` and ``H``. The banks hold one set of three addresses, so each corner's set is
 registered in the slot before its read (slots 45 to 48). Corners (0, 7), (7, 0) and (7, 7)
-are selected by the registered winners of sub-blocks (0, 3), (3, 0) and (3, 3).
+are selected by the registered winners of sub-blocks (0, 3), (3, 0) and (3, 3), and take
+their quadrant winners from a register loaded one stage earlier, which keeps the load on
+the quadrant compare small.
 
 Pixel phase (slots 46 to 109)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,10 +322,10 @@ Latency
 Latency is counted from the last west beat that a block needs (the end of its strip
 ``c + 3``, a padding strip for the last three blocks, or the vector of its south
 neighbour, whichever is later) to its first east beat, with the source paced at the
-block rate and the sink always ready. A block's slot count starts three cycles after that
+block rate and the sink always ready. A block's slot count starts four cycles after that
 beat, and slot ``s`` is read four cycles after the start. The first east beat needs
 pixels (0,0) to (0,3), which are read in slots 46, 50, 51 and 52, and a beat leaves eight
-cycles after the read of its last pixel, so the latency is 3 + 4 + 52 + 8 = 67 cycles,
+cycles after the read of its last pixel, so the latency is 4 + 4 + 52 + 8 = 68 cycles,
 against the limit of 150.
 
 Blocks start in order. A block starts when the previous block has issued slot 109, its
@@ -368,10 +374,11 @@ need its throughput.
 
 Clock gates (sg13g2_slgcp_1 behind ``mvr_clock_gate``) stop the lane array while no
 read is in flight and the loader while no beat arrives. The lane gate is open in every
-level-1 slot, in every pixel slot and the cycle before it, and for three cycles after
+level-1 slot, in every pixel slot and the two cycles before it, and for three cycles after
 each slot, so it closes in the select gap and between blocks. The loader's gate covers its
-line, tile, address and write-data registers and opens for a taken beat or a pending
-second tile write; its control flops stay on the free clock.
+line, tile, address and write-data registers and opens for a beat taken at the port, a
+beat leaving the port register or a pending second tile write; its control flops stay on
+the free clock.
 
 Resets
 ------

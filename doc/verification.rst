@@ -23,9 +23,9 @@ full-rate and a paced source should see::
     python3 model/mvr_model.py --width 160 --height 3 --frames 2
 
 The period and the pixel-phase slots are named constants at the top of the model. The
-two pipeline depths that the specification leaves open (3 cycles from the last needed
-beat to slot 0, 8 cycles from a pixel's slot to its east beat) only move the latency
-estimate.
+pipeline depths of the built schedule (4 cycles from the last needed beat to the start,
+4 more to slot 0, and 8 cycles from a pixel's read to its east beat) only move the
+latency.
 
 ``model/gen_cases.py`` writes ``tests/cases/`` with a fixed seed. Each case has four
 ``$readmemh`` files: ``NAME_info.hex`` (sizes), ``NAME_luma.hex`` (the previous and next
@@ -277,7 +277,7 @@ Results
 -------
 
 All eleven runs pass on the RTL. They take about 3 s together. The workload gives
-``block_cycles`` 110 and ``latency_cycles`` 67, both as the model predicts.
+``block_cycles`` 110 and ``latency_cycles`` 68, both as the model predicts.
 
 Every check added to a run was seen to fail once, in a copy of the testbench with the
 expectation inverted. The mutant check of the sign-off tool catches the loss of the luma

@@ -26,10 +26,10 @@ PADDING_STRIPS = 3
 RING_SLOTS = 12
 EAST_BEATS = 16
 
-# Pipeline depths of the built schedule: a block's slot count starts three cycles after
+# Pipeline depths of the built schedule: a block's slot count starts four cycles after
 # its last needed beat, slot s is read four cycles after that, and a beat leaves eight
 # cycles after the read of its last pixel. They move the latency, never the period.
-START_DELAY = 3
+START_DELAY = 4
 READ_OFFSET = 4
 PIXEL_TO_BEAT = 8
 

@@ -1,10 +1,11 @@
 // Candidate fetch: vector input and store, block start, slot sequencer and read addresses.
-// Vectors are saturated, counted against the frame and written into two single-port SRAMs
-// by running row count. The next block's vectors are read ahead into a holding context,
-// and the block starts once its strips, its vectors and an output buffer are there. The
-// slot counter then runs the fixed 110-slot schedule through a four-stage address
-// pipeline (decode, displacement, tile coordinates, bank addresses), and the lane
-// controls follow the read for three more cycles to meet the data at the lanes.
+// Vectors are registered at the port, then saturated, counted against the frame and
+// written into two single-port SRAMs by running row count. The next block's vectors are
+// read ahead into a holding context, and the block starts once its strips, its vectors
+// and an output buffer are there. The slot counter then runs the fixed 110-slot schedule
+// through a four-stage address pipeline (decode, displacement, tile coordinates, bank
+// addresses), and the lane controls follow the read for three more cycles to meet the
+// data at the lanes, where the alignment selects and the window row are registered.
 module mvr_candidate_fetch (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -115,9 +116,12 @@ module mvr_candidate_fetch (
   // vector input
 
   logic              input_active;
+  logic              input_valid;
+  logic [15:0]       input_data;
   logic              input_locked;
   logic              locked_parity;
   logic [7:0]        input_column;
+  logic              input_row_end;
   logic [6:0]        input_row;
   logic [1:0]        input_row_count;
   logic              pending_valid;
@@ -131,34 +135,50 @@ module mvr_candidate_fetch (
   logic signed [6:0] saturated_x;
   logic signed [5:0] saturated_y;
   logic              saturated;
+  logic              input_accept;
   logic              beat_taken;
   logic              beat_used;
   logic              row_first;
   logic              frame_first;
   logic              flags_wrong;
   logic              input_room;
+  logic [1:0]        rows_ahead;
+  logic              room_after_row;
+  logic              pending_free;
   logic [1:0]        current_row_count;
 
-  assign input_x = signed'(bvec_data[6:0]);
-  assign input_y = signed'(bvec_data[12:7]);
+  assign input_x = signed'(input_data[6:0]);
+  assign input_y = signed'(input_data[12:7]);
   assign saturated_x = input_x > 7'sd32 ? 7'sd32 : input_x < -7'sd32 ? -7'sd32 : input_x;
   assign saturated_y = input_y > 6'sd16 ? 6'sd16 : input_y < -6'sd16 ? -6'sd16 : input_y;
   assign saturated = saturated_x != input_x || saturated_y != input_y;
 
-  assign input_room = 2'(input_row_count - current_row_count) != 2'd3;
-  assign bvec_ready = input_active && (!input_locked || (input_room && (!pending_valid || pending_write)));
-  assign beat_taken = bvec_valid && bvec_ready;
-  assign beat_used = beat_taken && (input_locked || bvec_data[14]);
+  // The registered beat is taken under the store's rules, and the port refills the
+  // register in the same cycle. The port takes a beat only if the store will have room
+  // for it after the registered beat, so that a beat never waits here for a row to
+  // finish, only for a cycle or two while its SRAM is read. Before the lock only a
+  // frame-start beat counts.
+  assign rows_ahead = input_row_count - current_row_count;
+  assign input_room = rows_ahead != 2'd3;
+  assign room_after_row = !(rows_ahead == 2'd2 && input_row_end);
+  assign pending_free = !pending_valid || pending_write;
+  assign input_accept = input_active && (!input_locked || (input_room && pending_free));
+  assign bvec_ready = input_active && (input_locked ? input_room && (!input_valid || (pending_free && room_after_row))
+                                                    : !(input_valid && input_data[14]) || (input_room && room_after_row));
+  assign beat_taken = input_valid && input_accept;
+  assign beat_used = beat_taken && (input_locked || input_data[14]);
   assign row_first = input_column == 8'd0;
   assign frame_first = row_first && input_row == 7'd0;
-  assign flags_wrong = bvec_data[13] != row_first || bvec_data[14] != frame_first;
+  assign flags_wrong = input_data[13] != row_first || input_data[14] != frame_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_active <= 1'b0;
+      input_valid <= 1'b0;
       input_locked <= 1'b0;
       locked_parity <= 1'b0;
       input_column <= 8'd0;
+      input_row_end <= 1'b0;
       input_row <= 7'd0;
       input_row_count <= 2'd0;
       pending_valid <= 1'b0;
@@ -166,9 +186,11 @@ module mvr_candidate_fetch (
       order_set <= 1'b0;
     end else if (!enable) begin
       input_active <= 1'b0;
+      input_valid <= 1'b0;
       input_locked <= 1'b0;
       locked_parity <= 1'b0;
       input_column <= 8'd0;
+      input_row_end <= frame_width == 8'd1;
       input_row <= 7'd0;
       input_row_count <= 2'd0;
       pending_valid <= 1'b0;
@@ -176,19 +198,25 @@ module mvr_candidate_fetch (
       order_set <= 1'b0;
     end else begin
       input_active <= 1'b1;
+      input_valid <= (bvec_valid && bvec_ready) || (input_valid && !input_accept);
       sat_set <= beat_used && saturated;
       order_set <= beat_used && flags_wrong;
-      if (beat_taken && !input_locked && bvec_data[14]) begin
+      if (beat_taken && !input_locked && input_data[14]) begin
         input_locked <= 1'b1;
-        locked_parity <= bvec_data[15];
+        locked_parity <= input_data[15];
       end
+      // The last column of a row is kept as a flag, which keeps the frame width out of
+      // the path to bvec_ready. The width changes only while ENABLE is low, and it is
+      // 160 after a core reset.
       if (beat_used) begin
-        if (input_column == frame_width - 8'd1) begin
+        if (input_row_end) begin
           input_column <= 8'd0;
+          input_row_end <= frame_width == 8'd1;
           input_row <= {1'b0, input_row} == frame_height - 8'd1 ? 7'd0 : input_row + 7'd1;
           input_row_count <= input_row_count + 2'd1;
         end else begin
           input_column <= input_column + 8'd1;
+          input_row_end <= input_column + 8'd2 == frame_width;
         end
       end
       if (beat_used) begin
@@ -200,6 +228,9 @@ module mvr_candidate_fetch (
   end
 
   always_ff @(posedge clk) begin
+    if (bvec_ready) begin
+      input_data <= bvec_data;
+    end
     if (beat_used) begin
       pending_vector <= {saturated_y, saturated_x};
       pending_row_count <= input_row_count;
@@ -209,6 +240,17 @@ module mvr_candidate_fetch (
 
   assign vec_locked = input_locked;
   assign vec_parity = locked_parity;
+
+  // A locked beat in the input register always has room in the store, and the row end
+  // flag follows the column.
+  always_ff @(posedge clk) begin
+    if (rst_n && enable) begin
+      assert (!(input_valid && input_locked && !input_room))
+      else $error("candidate fetch: vector beat held without room in the store");
+      assert (input_row_end == (input_column == frame_width - 8'd1))
+      else $error("candidate fetch: row end flag wrong at column %0d", input_column);
+    end
+  end
 
   // vector store
   // Row q lives in SRAM q mod 2 at 160 * ((q / 2) mod 2) + c. A vector of row q is taken
@@ -958,13 +1000,17 @@ module mvr_candidate_fetch (
   end
 
   // The parent candidate of a corner is median(B, V, H) if Q is B, else Q itself.
-  logic [2:0]  corner_quadrant;
-  logic [12:0] corner_vertical;
-  logic [12:0] corner_horizontal;
+  // The quadrant winners are registered just before corner (0, 0) reaches this stage, so
+  // only its winner comes straight from the compare. The later corners take theirs from
+  // a register loaded a stage ahead, to keep the compare's load small.
+  logic [2:0] corner_quadrant;
+  logic [2:0] later_quadrant;
 
-  assign corner_quadrant = quadrant_winner[stage2_corner_index];
-  assign corner_vertical = block_context[stage2_pixel_row[2] ? VECTOR_S : VECTOR_N];
-  assign corner_horizontal = block_context[stage2_pixel_column[2] ? VECTOR_E : VECTOR_W];
+  always_ff @(posedge clk) begin
+    later_quadrant <= quadrant_winner[stage1_corner_index];
+  end
+
+  assign corner_quadrant = stage2_corner_index == 2'd0 ? quadrant_winner[0] : later_quadrant;
   assign read_enable = stage2_read && !stage2_corner;
   assign corner_use = stage2_read && stage2_corner;
 
@@ -980,8 +1026,9 @@ module mvr_candidate_fetch (
   end
 
   // lane control, three cycles behind the address
-  // A corner keeps its three candidates' selects until the cycle before its data, when
-  // the registered sub-block winner picks one.
+  // A corner's parent selects and vector are picked a cycle after its address. The
+  // corner keeps its three candidates' selects until the cycle before its data, when the
+  // registered sub-block winner picks one, and the lane array registers the result.
 
   logic [2:0]                      control_valid;
   logic [2:0]                      control_pixel;
@@ -1001,6 +1048,7 @@ module mvr_candidate_fetch (
   logic [1:0][2:0][1:0][3:0][1:0]  candidate_row_select;
   logic [1:0][2:0][1:0][3:0][1:0]  candidate_column_select;
   logic [1:0][12:0]                candidate_vector;
+  logic [2:0]                      control_quadrant;
   logic [1:0][3:0][1:0]            parent_row_select;
   logic [1:0][3:0][1:0]            parent_column_select;
   logic [12:0]                     parent_vector;
@@ -1009,15 +1057,15 @@ module mvr_candidate_fetch (
   logic [12:0]                     chosen_vector;
   logic [2:0]                      corner_role;
 
-  assign parent_row_select = ({16{corner_quadrant[0]}} & lane_row_select[0])
-                           | ({16{corner_quadrant[1]}} & lane_row_select[1])
-                           | ({16{corner_quadrant[2]}} & lane_row_select[2]);
-  assign parent_column_select = ({16{corner_quadrant[0]}} & lane_column_select[0])
-                              | ({16{corner_quadrant[1]}} & lane_column_select[1])
-                              | ({16{corner_quadrant[2]}} & lane_column_select[2]);
-  assign parent_vector = ({13{corner_quadrant[0]}} & stage2_vector)
-                       | ({13{corner_quadrant[1]}} & corner_vertical)
-                       | ({13{corner_quadrant[2]}} & corner_horizontal);
+  assign parent_row_select = ({16{control_quadrant[0]}} & candidate_row_select[0][0])
+                           | ({16{control_quadrant[1]}} & candidate_row_select[0][1])
+                           | ({16{control_quadrant[2]}} & candidate_row_select[0][2]);
+  assign parent_column_select = ({16{control_quadrant[0]}} & candidate_column_select[0][0])
+                              | ({16{control_quadrant[1]}} & candidate_column_select[0][1])
+                              | ({16{control_quadrant[2]}} & candidate_column_select[0][2]);
+  assign parent_vector = ({13{control_quadrant[0]}} & candidate_vector[0])
+                       | ({13{control_quadrant[1]}} & block_context[control_pixel_row[0][2] ? VECTOR_S : VECTOR_N])
+                       | ({13{control_quadrant[2]}} & block_context[control_pixel_column[0][2] ? VECTOR_E : VECTOR_W]);
 
   assign corner_role = control_corner[1] ? corner_winner[control_corner_index[1]] : 3'b001;
   assign chosen_row_select = ({16{corner_role[0]}} & candidate_row_select[1][0])
@@ -1055,16 +1103,13 @@ module mvr_candidate_fetch (
     control_origin_column <= {control_origin_column[1:0], stage2_origin_column};
     control_row_mask <= {control_row_mask[1:0], stage2_row_mask};
     control_column_mask <= {control_column_mask[1:0], stage2_column_mask};
-    candidate_row_select[0] <= {lane_row_select[2], lane_row_select[1], stage2_corner ? parent_row_select : lane_row_select[0]};
-    candidate_column_select[0] <= {lane_column_select[2], lane_column_select[1], stage2_corner ? parent_column_select : lane_column_select[0]};
-    candidate_vector[0] <= stage2_corner ? parent_vector : stage2_vector;
-    candidate_row_select[1] <= candidate_row_select[0];
-    candidate_column_select[1] <= candidate_column_select[0];
-    candidate_vector[1] <= candidate_vector[0];
-    previous_row_select <= chosen_row_select[0];
-    previous_column_select <= chosen_column_select[0];
-    next_row_select <= chosen_row_select[1];
-    next_column_select <= chosen_column_select[1];
+    control_quadrant <= corner_quadrant;
+    candidate_row_select[0] <= lane_row_select;
+    candidate_column_select[0] <= lane_column_select;
+    candidate_vector[0] <= stage2_vector;
+    candidate_row_select[1] <= {candidate_row_select[0][2:1], control_corner[0] ? parent_row_select : candidate_row_select[0][0]};
+    candidate_column_select[1] <= {candidate_column_select[0][2:1], control_corner[0] ? parent_column_select : candidate_column_select[0][0]};
+    candidate_vector[1] <= control_corner[0] ? parent_vector : candidate_vector[0];
     pixel_vector <= chosen_vector;
     if (control_valid[1] && control_corner[1] && control_corner_index[1] == 2'd0) begin
       pixel_block_vector <= block_context[VECTOR_B];
@@ -1085,8 +1130,12 @@ module mvr_candidate_fetch (
   assign lane_column_mask = control_column_mask[2];
   assign pixel_row = control_pixel_row[2];
   assign pixel_column = control_pixel_column[2];
+  assign previous_row_select = chosen_row_select[0];
+  assign previous_column_select = chosen_column_select[0];
+  assign next_row_select = chosen_row_select[1];
+  assign next_column_select = chosen_column_select[1];
   assign pixel_valid = control_valid[2] && control_pixel[2];
-  assign window_load = control_valid[1] && control_pixel[1];
-  assign window_row = control_pixel_row[1];
+  assign window_load = control_valid[0] && control_pixel[0];
+  assign window_row = control_pixel_row[0];
 
 endmodule

@@ -1,10 +1,11 @@
 // Absolute-difference lanes, 2x2 and quadrant sums, and the store of B's differences.
 // Each lane (i, j) takes row i and column j of a read: the alignment muxes pick the
-// previous and next pixel out of the bank-ordered 4x4 squares, and the lane registers
-// |P - N|. In the level-1 sweep the masked differences are binned by sub-block, and the
-// bins are added into sixteen 2x2 and four quadrant accumulators that are copied to the
-// candidate's store on its last step. The datapath runs on a gated clock that is open
-// only while a slot of the sweep or the pixel phase is in flight.
+// previous and next pixel out of the bank-ordered 4x4 squares, with selects that every
+// lane row registers for itself, and the lane registers |P - N|. In the level-1 sweep
+// the masked differences are binned by sub-block, and the bins are added into sixteen
+// 2x2 and four quadrant accumulators that are copied to the candidate's store on its
+// last step. The datapath runs on a gated clock that is open only while a slot of the
+// sweep or the pixel phase is in flight.
 module mvr_lane_array #(
   parameter int LANES = 16
 ) (
@@ -67,14 +68,14 @@ module mvr_lane_array #(
   endfunction
 
   // A row select is {bank row parity, pixel row} and picks four pixels of the square in
-  // column order {even bank pixel 0, pixel 1, odd bank pixel 0, pixel 1}; a column
-  // select picks one of them.
-  function automatic logic [31:0] grid_row(input logic [3:0][31:0] data, input logic [1:0] row_select);
+  // column order {even bank pixel 0, pixel 1, odd bank pixel 0, pixel 1}, two from each
+  // bank column; a column select picks one of them.
+  function automatic logic [15:0] grid_half(input logic [31:0] even_row_bank, input logic [31:0] odd_row_bank, input logic [1:0] row_select);
     case (row_select)
-      2'd0: grid_row = {data[1][15:0], data[0][15:0]};
-      2'd1: grid_row = {data[1][31:16], data[0][31:16]};
-      2'd2: grid_row = {data[3][15:0], data[2][15:0]};
-      default: grid_row = {data[3][31:16], data[2][31:16]};
+      2'd0: grid_half = even_row_bank[15:0];
+      2'd1: grid_half = even_row_bank[31:16];
+      2'd2: grid_half = odd_row_bank[15:0];
+      default: grid_half = odd_row_bank[31:16];
     endcase
   endfunction
 
@@ -98,18 +99,22 @@ module mvr_lane_array #(
   endfunction
 
   // clock gate
+  logic window_capture;
   logic stage2_active;
   logic stage3_active;
   logic lane_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      window_capture <= 1'b0;
       stage2_active <= 1'b0;
       stage3_active <= 1'b0;
     end else if (!enable) begin
+      window_capture <= 1'b0;
       stage2_active <= 1'b0;
       stage3_active <= 1'b0;
     end else begin
+      window_capture <= window_load;
       stage2_active <= slot_active;
       stage3_active <= stage2_active;
     end
@@ -117,25 +122,43 @@ module mvr_lane_array #(
 
   mvr_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (window_load | slot_active | stage2_active | stage3_active),
+    .enable      (window_load | window_capture | slot_active | stage2_active | stage3_active),
     .test_enable (scan_mode),
     .gated_clk   (lane_clk)
   );
 
   // stage 1: alignment muxes and absolute differences
+  // The selects arrive a cycle ahead of the data. Each lane row registers its own copy,
+  // with one row select for each bank column, so that no select register drives more
+  // than 16 mux bits. The copies are kept, because synthesis merges equal registers.
   wire [LANES-1:0][7:0] lane_result;
 
   for (genvar i = 0; i < 4; i++) begin : lane_row
-    logic [31:0] previous_row;
-    logic [31:0] next_row;
-    assign previous_row = grid_row(previous_data, previous_row_select[i]);
-    assign next_row = grid_row(next_data, next_row_select[i]);
+    logic [1:0][1:0] previous_row_copy;
+    logic [1:0][1:0] next_row_copy;
+    logic [3:0][1:0] previous_column_copy;
+    logic [3:0][1:0] next_column_copy;
+    logic [31:0]     previous_row;
+    logic [31:0]     next_row;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      previous_row_copy <= {2{previous_row_select[i]}};
+      next_row_copy <= {2{next_row_select[i]}};
+      previous_column_copy <= previous_column_select;
+      next_column_copy <= next_column_select;
+    end
+
+    assign previous_row = {grid_half(previous_data[1], previous_data[3], previous_row_copy[1]),
+                           grid_half(previous_data[0], previous_data[2], previous_row_copy[0])};
+    assign next_row = {grid_half(next_data[1], next_data[3], next_row_copy[1]),
+                       grid_half(next_data[0], next_data[2], next_row_copy[0])};
     for (genvar j = 0; j < 4; j++) begin : lane
       logic [7:0] previous_pixel;
       logic [7:0] next_pixel;
       logic [8:0] delta;
-      assign previous_pixel = grid_column(previous_row, previous_column_select[j]);
-      assign next_pixel = grid_column(next_row, next_column_select[j]);
+      assign previous_pixel = grid_column(previous_row, previous_column_copy[j]);
+      assign next_pixel = grid_column(next_row, next_column_copy[j]);
       assign delta = {1'b0, previous_pixel} - {1'b0, next_pixel};
       assign lane_result[4 * i + j] = delta[8] ? 8'(next_pixel - previous_pixel) : delta[7:0];
     end
@@ -189,17 +212,28 @@ module mvr_lane_array #(
 
   // 3x3 window of B around a pixel of the pixel phase
   // The three rows are picked a cycle ahead of the lanes' data and the columns with it,
-  // to split the 100-way selection.
+  // to split the 100-way selection. The pixel's row comes a cycle before the pick and is
+  // registered in one copy for each window line and pair of entries, kept apart in
+  // synthesis, so that each copy drives 16 bits of the pick.
   logic [79:0]     window_rows [3];
   wire [8:0][7:0]  window;
 
   for (genvar a = 0; a < 3; a++) begin : window_line
     logic [79:0] row;
-    for (genvar c = 0; c < 10; c++) begin : entry
-      assign row[8 * c +: 8] = block_difference[4'(window_row) + 4'(a)][c];
+    for (genvar g = 0; g < 5; g++) begin : entry_pair
+      logic [2:0] window_row_copy;
+      (* keep *)
+      always_ff @(posedge lane_clk) begin
+        if (window_load) begin
+          window_row_copy <= window_row;
+        end
+      end
+      for (genvar c = 2 * g; c < 2 * g + 2; c++) begin : entry
+        assign row[8 * c +: 8] = block_difference[4'(window_row_copy) + 4'(a)][c];
+      end
     end
     always_ff @(posedge lane_clk) begin
-      if (window_load) begin
+      if (window_capture) begin
         window_rows[a] <= row;
       end
     end

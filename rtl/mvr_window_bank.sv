@@ -75,7 +75,7 @@ module mvr_window_bank (
       else $error("window bank: read and write of address %0d in one cycle", write_addr);
     end
     if (rst_n && corner_use_q) begin
-      assert (corner_sel inside {3'b001, 3'b010, 3'b100})
+      assert (corner_sel == 3'b001 || corner_sel == 3'b010 || corner_sel == 3'b100)
       else $error("window bank: corner select %b is not one-hot", corner_sel);
     end
   end
