@@ -17,36 +17,91 @@ NETLIST = $(SYNTH_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(SYNTH_WORK) NUM_CORES=$(THREADS)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 SDC = flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/interfaces.sdc
 COMMON = flow/config.mk flow/stage.tcl
 
 export BUILD THREADS NETLIST PLACED
 
-.PHONY: synth floorplan pdn place check-floorplan early ci clean
+# Input stamps
+# A stage is redone when the content of its inputs changes, not their dates, so that a
+# fresh checkout over a kept build folder rebuilds nothing. Each stamp holds the inputs'
+# checksums and is rewritten only when they differ.
+STAMPS = $(BUILD)/stamps
+
+define stamp
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,design.json $(RTL) flow/config.mk flow/sdc/func.sdc))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,route,flow/route.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,finish,flow/finish.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,stream,flow/stream.py))
+$(eval $(call stamp,picture,flow/picture.py))
+
+.PHONY: FORCE
+
+.PHONY: synth floorplan pdn place cts route final check-floorplan early ci clean
 
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): design.json $(RTL) flow/config.mk flow/sdc/func.sdc
+$(NETLIST): $(STAMPS)/synth.md5
 	$(ORFS) $(NETLIST)
 
 # Floorplan, scan replacement and power grid
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(SDC) $(COMMON)
+$(BUILD)/2_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.md5
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
 
 pdn: $(BUILD)/3_pdn.odb
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn.md5
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log
 
-# Global placement and scan stitching
-place: $(BUILD)/4_place.odb
+# Global placement, scan stitching and repair
+place: $(BUILD)/4_1_resize.odb
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl $(SDC) $(COMMON)
+$(BUILD)/4_place.odb $(BUILD)/4_1_resize.odb &: $(BUILD)/3_pdn.odb $(STAMPS)/place.md5
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
+
+# Clock trees and repair at both corners
+cts: $(BUILD)/5_cts.odb
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_1_resize.odb $(STAMPS)/cts.md5
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log
+
+# Global and detailed routing, antennas and fill
+route: $(BUILD)/6_route.odb
+
+$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(STAMPS)/route.md5
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log
+
+# Final database, DEF, netlist, GDS and picture
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_route.odb $(STAMPS)/finish.md5
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STAMPS)/stream.md5
+	klayout -zz -r flow/stream.py -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN_NAME) \
+	  -rd technology_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	  -rd layouts="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" \
+	  2>&1 | tee $(BUILD)/logs/6_final_gds.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds $(STAMPS)/picture.md5
+	klayout -zz -r flow/picture.py -rd gds_file=$< -rd png_file=$@ \
+	  -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp 2>&1 | tee $(BUILD)/logs/6_final_png.log
 
 # Checks
 check-floorplan: $(PLACED)
@@ -56,10 +111,40 @@ early: $(BUILD)/4_place.odb
 	signoff run signoff/tillite_mvr.toml --early $(BUILD)/4_place.odb $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/early)
 
 ci:
-	signoff run signoff/tillite_mvr.toml --only lock,design,bench $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/function)
+	signoff run signoff/tillite_mvr.toml --only lock,design,bench,mutants $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/function)
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
 clean:
 	rm -rf $(BUILD)
+
+# Own checks and the whole sign-off
+# The checks take the database as it stands and never build it.
+CHECKS ?= build/checks
+CHECK_DATABASE ?= $(BUILD)/6_final.odb
+
+.PHONY: scan-check xcheck clock-check signoff signoff-run
+
+scan-check:
+	tests/scan/scan_shift.sh $(CHECK_DATABASE) $(CHECKS)/scan
+
+xcheck:
+	status=0; \
+	for design in rtl $(NETLIST) $(CHECK_DATABASE); do \
+	  tests/four_state/four_state.sh $$design $(CHECKS)/four_state/$$(basename $$design) || status=1; \
+	done; \
+	exit $$status
+
+clock-check:
+	@mkdir -p $(CHECKS)
+	DATABASE=$(CHECK_DATABASE) TARGETS_WORK=$(CHECKS)/targets $(OPENROAD) tests/targets/clock_targets.tcl \
+	  2>&1 | tee $(CHECKS)/clock_targets.log
+
+# Every check runs, and any failure fails the whole.
+signoff:
+	$(MAKE) final
+	$(MAKE) -k signoff-run check-floorplan scan-check xcheck clock-check
+
+signoff-run:
+	signoff run signoff/tillite_mvr.toml $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff)

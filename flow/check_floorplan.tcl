@@ -201,6 +201,11 @@ for {set index 0} {$index < 8} {incr index} {
     lappend roots [clock_root [$next findITerm CLK]]
     set net [[$next findITerm Q] getNet]
   }
+  # The chain's last Q reaches its port through the gate that scan_mode opens.
+  set gate [$block findInst "scan_out_gate_$index"]
+  if {$net ne "NULL" && $gate ne "NULL" && [[$gate findITerm A] getNet] eq $net} {
+    set net [[$gate findITerm X] getNet]
+  }
   set ends [expr {$net ne "NULL" && [lsearch [$net getBTerms] $output] >= 0}]
   set domain [expr {$index < 7 ? "clk" : "aclk"}]
   set roots [lsort -unique $roots]

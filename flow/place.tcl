@@ -40,7 +40,9 @@ close $summary
 # and rebuffering them here is what separates -8.6 ns from timing met at placement.
 estimate_parasitics -placement
 repair_design
+hold_one_cycle_margin 2.0
 repair_timing -setup -skip_pin_swap
+release_one_cycle_margin
 detailed_placement
 check_placement -verbose
 global_connect

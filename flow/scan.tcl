@@ -199,6 +199,19 @@ proc connect_chain {block index names} {
     }
     odb::dbNet_destroy $tied
   }
-  $output connect $net
+  # Output gate
+  # The last flop of a chain may have no reset, so scan_out is held low outside test
+  # mode, which keeps an unknown off the port after reset.
+  set last [$block findInst [lindex $names end]]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated
+  $output connect $gated
   utl::info FLW 11 "Chain $index: [llength $names] flops from [lindex $names 0] to [lindex $names end]."
+
 }

@@ -45,6 +45,31 @@ proc read_constraints {} {
   source $::platform_dir/setRC.tcl
 }
 
+# One-cycle path margin
+# The sub-block compare reaches the window macros' address pins in one cycle, and the
+# later tie-break revision adds a compare to that path, which needs 1.5 ns of slack after
+# routing. While timing is repaired, the macros' read clock pins carry extra setup
+# uncertainty, larger before routing because routing takes up to 0.5 ns more. The margin
+# is the flow's own: it is lifted before any report and never reaches the sign-off
+# constraints.
+proc read_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+      lappend pins [get_pins [$inst getName]/B_CLK]
+    }
+  }
+  return $pins
+}
+
+proc hold_one_cycle_margin {extra} {
+  set_clock_uncertainty -setup [expr {0.25 + $extra}] [read_clock_pins]
+}
+
+proc release_one_cycle_margin {} {
+  unset_clock_uncertainty -setup [read_clock_pins]
+}
+
 # No endpoint may be left unconstrained.
 proc check_constraints {} {
   utl::redirectStringBegin

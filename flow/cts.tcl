@@ -1,0 +1,163 @@
+# Tillite-MVR clock trees and timing repair
+source flow/stage.tcl
+source flow/report.tcl
+load_stage 4_1_resize
+read_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set block [ord::get_db_block]
+
+# Scan enable
+# The functional SDC holds scan_en at 0, which hides its 6,700 loads from repair and the
+# shift paths from hold repair, so the flow times it free.
+unset_case_analysis [get_ports scan_en]
+
+# Port buffers
+# Every port that switches meets a buffer first. scan_mode is left out, since it is
+# constant in both modes.
+buffer_ports
+
+# Rebuffer chains
+# Setup repair at placement can string dozens of rebuffer cells along a side path and
+# then fail on it. Chains longer than three are taken out, so that the repair after the
+# tree buffers those nets afresh.
+set chain_cells {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+    continue
+  }
+  set chain [list [$inst getName]]
+  set next $inst
+  while {$next ne ""} {
+    set current $next
+    set next ""
+    foreach iterm [[[$current findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+        lappend chain [$next getName]
+      }
+    }
+  }
+  if {[llength $chain] > 3} {
+    lappend chain_cells {*}$chain
+  }
+}
+if {[llength $chain_cells]} {
+  remove_buffers {*}$chain_cells
+}
+utl::info FLW 33 "Removed [llength $chain_cells] buffers in rebuffer chains."
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, balanced against their internal
+# latency, which clocks them ahead of the registers that capture their read data and
+# takes that time from the one-cycle path at their address pins. Their clock pins are
+# therefore kept off the tree and joined to it next to those registers afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# Clock trees
+# Leaves and the root obey the kit's fanout limit of 8.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+  -distance_between_buffers 100 -repair_clock_nets \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# SRAM clock leaves
+# Each SRAM gets a twin of the leaf buffer that clocks most of its capture registers, fed
+# from that buffer's input, so both see the same insertion delay.
+set sram_leaf 0
+foreach macro [concat [macros_of $window_sram] [macros_of $vector_sram]] {
+  set counts {}
+  foreach register [capture_registers $macro] {
+    set net [[[$block findInst $register] findITerm CLK] getNet]
+    dict incr counts [$net getName]
+  }
+  set leaf ""
+  foreach {net_name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    if {[llength [$parent getITerms]] < 9} {
+      set leaf $buffer
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    utl::error FLW 30 "No leaf buffer with room on its input net clocks the capture registers of [$macro getName]."
+  }
+  incr sram_leaf
+  set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$sram_leaf"]
+  set twin_net [odb::dbNet_create $block "clknet_sram_$sram_leaf"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  foreach iterm $sram_clocks {
+    if {[$iterm getInst] eq $macro} {
+      $iterm connect $twin_net
+    }
+  }
+  lassign [$leaf getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  utl::info FLW 31 "[$macro getName] clocked beside [$leaf getName], which clocks [dict get $counts [[[$leaf findITerm X] getNet] getName]] of its capture registers."
+}
+foreach iterm $sram_clocks {
+  if {[$iterm getNet] eq "NULL"} {
+    utl::error FLW 32 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] was left off the clock tree."
+  }
+}
+detailed_placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_slack 5_cts_tree
+
+# Setup and hold repair at both corners
+# Hold is repaired to 0.1 ns beyond the SDC's uncertainty, because a margin of 0.03 ns
+# left nothing once extracted parasitics replaced the placement estimate. The SRAMs'
+# address hold time is up to 0.9 ns at the slow corner, and its buffers must go on the
+# registered addresses, not on the one-cycle nets after the select.
+hold_one_cycle_margin 2.0
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+set one_cycle [one_cycle_nets]
+foreach net $one_cycle {
+  $net setDoNotTouch 1
+}
+repair_timing -hold -hold_margin 0.1 -verbose
+foreach net $one_cycle {
+  $net setDoNotTouch 0
+}
+release_one_cycle_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage 5_cts
+
+estimate_parasitics -placement
+report_stage 5_cts

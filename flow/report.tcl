@@ -1,0 +1,292 @@
+# Named paths, SRAM clocks and stage reports
+
+set window_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set vector_sram RM_IHPSG13_1P_512x16_c2_bm_bist
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Registers that take a macro's read data, through buffers or logic
+proc capture_registers {macro} {
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[string match *_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set registers {}
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {![$load isInputSignal] || [$master isBlock]} {
+          continue
+        }
+        if {[$master findMTerm CLK] ne "NULL"} {
+          lappend registers [$inst getName]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [lsort -unique $registers]
+}
+
+# Nets that carry the one-cycle path into the window macros' read address: every net in
+# the fan-in of B_ADDR that a register outside the window banks reaches. Hold buffers on
+# them would delay that path, so hold repair leaves them alone.
+proc one_cycle_nets {} {
+  global one_cycle_reach one_cycle_net
+  array unset one_cycle_reach
+  array unset one_cycle_net
+  set nets {}
+  foreach macro [macros_of $::window_sram] {
+    foreach iterm [$macro getITerms] {
+      if {[string match B_ADDR* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        one_cycle_reach [$iterm getNet]
+      }
+    }
+  }
+  foreach id [array names one_cycle_reach] {
+    if {$one_cycle_reach($id)} {
+      lappend nets $one_cycle_net($id)
+    }
+  }
+  return $nets
+}
+
+proc one_cycle_reach {net} {
+  global one_cycle_reach one_cycle_net
+  set id [$net getId]
+  if {[info exists one_cycle_reach($id)]} {
+    return $one_cycle_reach($id)
+  }
+  set one_cycle_reach($id) 0
+  set one_cycle_net($id) $net
+  set reached [expr {[llength [$net getBTerms]] > 0}]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [$master isBlock]} {
+      set reached [expr {![string match u_win_* [$inst getName]]}]
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [one_cycle_reach [$input getNet]]} {
+          set reached 1
+        }
+      }
+    }
+  }
+  set one_cycle_reach($id) $reached
+  return $reached
+}
+
+# Worst slack, total negative slack and failing endpoints of one clock
+proc clock_slack {clock scene side} {
+  set worst ""
+  foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $side -scenes $scene \
+      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [$path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $side -scenes $scene \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [$path slack]}]
+    incr failing
+  }
+  if {$worst eq ""} {
+    return [list "-" "-" 0]
+  }
+  return [list [format %.3f [sta::time_sta_ui $worst]] [format %.3f [sta::time_sta_ui $total]] $failing]
+}
+
+proc report_slack {stage} {
+  set file [open $::env(BUILD)/reports/${stage}_slack.txt w]
+  puts $file [format "%-6s %-6s %10s %11s %8s %10s %11s %8s" \
+    clock corner "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
+  foreach clock {clk aclk} {
+    foreach scene {slow fast} {
+      lassign [clock_slack $clock $scene max] setup_worst setup_total setup_failing
+      lassign [clock_slack $clock $scene min] hold_worst hold_total hold_failing
+      puts $file [format "%-6s %-6s %10s %11s %8d %10s %11s %8d" $clock $scene \
+        $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
+    }
+  }
+  close $file
+  puts [exec cat $::env(BUILD)/reports/${stage}_slack.txt]
+}
+
+# Window and vector read, the one-cycle path into the window macros' read address and
+# the median and address path into the banks' corner registers
+proc report_paths {stage} {
+  set window_read {}
+  set window_address {}
+  foreach macro [macros_of $::window_sram] {
+    lappend window_read {*}[get_pins [$macro getName]/B_DOUT*]
+    lappend window_address {*}[get_pins [$macro getName]/B_ADDR*]
+  }
+  set vector_read {}
+  foreach macro [macros_of $::vector_sram] {
+    lappend vector_read {*}[get_pins [$macro getName]/A_DOUT*]
+  }
+  set select_registers {}
+  set bank_registers {}
+  foreach register [all_registers -cells] {
+    set name [get_full_name $register]
+    if {[string match u_select.* $name]} {
+      lappend select_registers $register
+    } elseif {[string match u_win_*.corner_addr_q* $name]} {
+      lappend bank_registers $register
+    }
+  }
+
+  set reports $::env(BUILD)/reports
+  set fields {-fields {slew capacitance fanout} -digits 3}
+  report_checks -through $window_read -scenes slow {*}$fields > $reports/${stage}_window_read.txt
+  report_checks -through $window_read -path_delay min -scenes fast {*}$fields >> $reports/${stage}_window_read.txt
+  report_checks -through $vector_read -scenes slow {*}$fields > $reports/${stage}_vector_read.txt
+  report_checks -through $vector_read -path_delay min -scenes fast {*}$fields >> $reports/${stage}_vector_read.txt
+  report_checks -from $select_registers -to $window_address -scenes slow {*}$fields > $reports/${stage}_one_cycle.txt
+  report_checks -from $select_registers -to $bank_registers -scenes slow {*}$fields > $reports/${stage}_median_address.txt
+  report_checks -group_path_count 20 -format end -scenes slow > $reports/${stage}_worst_setup.txt
+  report_checks -group_path_count 20 -format end -path_delay min -scenes fast > $reports/${stage}_worst_hold.txt
+
+  # The level select's winner must reach the window macros with 1.5 ns to spare after
+  # routing, because the tie-break revision adds a margin compare to this path.
+  set summary [open $reports/${stage}_paths.txt w]
+  foreach {name from through to} [list \
+      "window read" {} $window_read {} \
+      "vector read" {} $vector_read {} \
+      "one-cycle" $select_registers {} $window_address \
+      "window address" {} {} $window_address \
+      "median and address" $select_registers {} $bank_registers] {
+    set arguments [list -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {$from ne ""} {
+      lappend arguments -from $from
+    }
+    if {$through ne ""} {
+      lappend arguments -through $through
+    }
+    if {$to ne ""} {
+      lappend arguments -to $to
+    }
+    set path [lindex [find_timing_paths {*}$arguments] 0]
+    puts $summary [format "%-20s setup slack %7.3f ns at slow, %s to %s" $name \
+      [sta::time_sta_ui [$path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $summary
+  puts [exec cat $reports/${stage}_paths.txt]
+}
+
+# Insertion delay and spread of each clock's registers, and each SRAM clock pin against
+# the registers that capture its read data
+proc report_clocks {stage} {
+  set reports $::env(BUILD)/reports
+  set file [open $reports/${stage}_clocks.txt w]
+  foreach clock {clk aclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach scene {slow fast} {
+      set arrivals {}
+      dict for {pin corners} $pins {
+        if {[dict exists $corners $scene]} {
+          lappend arrivals [dict get $corners $scene]
+        }
+      }
+      if {![llength $arrivals]} {
+        puts $file [format "%-5s %-5s no propagated arrival" $clock $scene]
+        continue
+      }
+      set least [tcl::mathfunc::min {*}$arrivals]
+      set most [tcl::mathfunc::max {*}$arrivals]
+      puts $file [format "%-5s %-5s %6d registers, insertion mean %.3f ns, min %.3f, max %.3f, spread %.3f ns" \
+        $clock $scene [llength $arrivals] [sta::time_sta_ui [dict get $means $scene]] \
+        [sta::time_sta_ui $least] [sta::time_sta_ui $most] [sta::time_sta_ui [expr {$most - $least}]]]
+    }
+  }
+
+  puts $file ""
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+  }
+  foreach macro [concat [macros_of $::window_sram] [macros_of $::vector_sram]] {
+    set captures {}
+    foreach register [capture_registers $macro] {
+      lappend captures [dict get $clock_pins $register]
+    }
+    foreach scene {slow fast} {
+      set total 0.0
+      set count 0
+      foreach pin $captures {
+        set arrival [clock_pin_arrival $pin $scene]
+        if {$arrival ne ""} {
+          set total [expr {$total + $arrival}]
+          incr count
+        }
+      }
+      set line [format "%-32s %-5s capture registers %3d" [$macro getName] $scene $count]
+      if {$count} {
+        set capture_mean [expr {$total / $count}]
+        append line [format ", mean %.3f ns" [sta::time_sta_ui $capture_mean]]
+        foreach pin [get_pins [$macro getName]/*_CLK] {
+          set arrival [clock_pin_arrival $pin $scene]
+          if {$arrival ne ""} {
+            append line [format ", %s %.3f (%+.3f)" [get_property $pin lib_pin_name] \
+              [sta::time_sta_ui $arrival] [sta::time_sta_ui [expr {$arrival - $capture_mean}]]]
+          }
+        }
+      }
+      puts $file $line
+    }
+  }
+
+  # report_clock_skew -clocks is broken in this OpenSTA, so every clock is reported.
+  puts $file ""
+  foreach scene {slow fast} {
+    puts $file [clock_skew_text $scene]
+  }
+  close $file
+  puts [exec cat $reports/${stage}_clocks.txt]
+}
+
+proc clock_pin_arrival {pin scene} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $found {
+    if {[dict exists $corners $scene]} {
+      return [dict get $corners $scene]
+    }
+  }
+  return ""
+}
+
+proc clock_skew_text {scene} {
+  utl::redirectStringBegin
+  report_clock_skew -setup -scenes $scene -digits 3
+  return [string trim [utl::redirectStringEnd]]
+}
+
+proc report_stage {stage} {
+  report_slack $stage
+  report_paths $stage
+  report_clocks $stage
+}

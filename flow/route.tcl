@@ -1,0 +1,110 @@
+# Tillite-MVR routing and fill
+source flow/stage.tcl
+source flow/report.tcl
+load_stage 5_cts
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set reports $::env(BUILD)/reports
+
+# Global route
+# Metal2 is held back hardest, because crowding it is what slows detailed routing
+# most, and the Metal3 to Metal5 capacity left over suffices at this size.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+pin_access
+utl::redirectStringBegin
+set failed [catch {global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose} message]
+set summary [utl::redirectStringEnd]
+puts -nonewline $summary
+set overflow [open $reports/5_1_grt_overflow.txt w]
+puts $overflow [string trim [lindex [regexp -inline {Final congestion report:.*\nTotal[^\n]*} $summary] 0]]
+close $overflow
+if {$failed} {
+  save_stage 5_1_grt_failed
+  utl::error FLW 40 "Global route left overflow, see $reports/5_1_grt_congestion.rpt: $message"
+}
+
+# Repair at global route
+# Global-route parasitics read setup up to 0.6 ns worse than the tree's estimate, and
+# the SRAMs' long hold times at the slow corner come out short. Both are repaired here,
+# with the one-cycle margin of the tree stage less the allowance for routing.
+estimate_parasitics -global_routing
+report_slack 5_1_grt_unrepaired
+repair_design
+hold_one_cycle_margin 1.5
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+set one_cycle [one_cycle_nets]
+foreach net $one_cycle {
+  $net setDoNotTouch 1
+}
+repair_timing -hold -hold_margin 0.1 -verbose
+foreach net $one_cycle {
+  $net setDoNotTouch 0
+}
+release_one_cycle_margin
+global_route -start_incremental
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt} message]} {
+  save_stage 5_1_grt_failed
+  utl::error FLW 41 "Global route after repair left overflow: $message"
+}
+
+# Timing at global route
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+# Antennas at global route
+# Diodes go in with a margin of 30% on the ratio, since detailed routes come out longer
+# than global ones and every later round costs a detailed route.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+save_stage 5_1_grt
+
+# Detailed route
+# Eight threads, so that the result repeats from run to run on this machine.
+set_thread_count $::env(THREADS)
+proc route_details {} {
+  detailed_route -output_drc $::env(BUILD)/reports/6_route_drc.rpt \
+    -output_maze $::env(BUILD)/logs/6_route_maze.log -verbose 1
+}
+route_details
+
+# Antennas after detailed route
+# Each round reroutes the touched nets from the router's first passes.
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas sg13g2_antennanp
+  route_details
+  incr round
+}
+
+# Fill
+# Plain fill cells only, because the decap cells break M1.b next to routed Metal1.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage 6_route
+
+# Router violations and antennas
+set violations 0
+set markers [open $reports/6_route_drc.rpt]
+foreach line [split [read $markers] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $markers
+set antennas [check_antennas -report_file $reports/6_route_antennas.txt]
+set result [open $reports/6_route.txt w]
+puts $result "router violations $violations"
+puts $result "antenna repair rounds after detailed route $round"
+puts $result "nets with antenna violations $antennas"
+close $result
