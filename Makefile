@@ -111,7 +111,7 @@ early: $(BUILD)/4_place.odb
 	signoff run signoff/tillite_mvr.toml --early $(BUILD)/4_place.odb $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/early)
 
 ci:
-	signoff run signoff/tillite_mvr.toml --only lock,design,bench,mutants $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/function)
+	signoff run signoff/tillite_mvr.toml --only lock,design,bench,coverage,mutants $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/function)
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -306,3 +306,28 @@ What is not checked
   control reset.
 - The tie-break margin of the later revision, scan and clock gating.
 - Frame heights above 5 rows, and frames of 160 blocks beyond 3 rows.
+
+Mutants that survive
+--------------------
+
+The sign-off draw on commit b522bf7 caught 28 of 30 general mutants and 17 of 20 in
+control logic, above the bars of 26 and 14. For each survivor no port-level difference
+was found in zero-delay simulation, and probes with assertions in a scratch copy of the
+RTL confirmed it over all eleven runs:
+
+- ``u_fetch.stage2_read`` without reset. Its input is cleared whenever ``ENABLE`` is 0
+  and its source has a reset, so it differs only from the reset edge to the next clock
+  edge, while the banks' read enables it feeds are held in the same reset.
+- The lane mask of lane (0, 0) stuck at 1 (``u_lanes.masked``). A masked lane's
+  difference lands in a sub-block outside the block or outside the candidate's region,
+  and no compare reads those sums.
+- The store condition of ``E``'s sum for sub-block (3, 1) stuck at 1. ``E``'s last step
+  adds nothing to that sub-block and later slots have their masks at 0, so the stored
+  value stays equal until the compare reads it.
+- Bit 4 of the ready-beat count of output buffer 1 stuck at 0. The bit is 1 only at a
+  full count of 16, which nothing increments further before the next block reloads it.
+- ``rows_ahead == 2`` stuck at 1 in the vector input's room check. It makes
+  ``bvec_ready`` refuse a beat for one cycle after the last vector of a row; since the
+  vector stream runs ahead of need, no output changes. Catching it needs a check of the
+  exact cycle in which the vector port stalls at a row end, which the bench does not
+  model.

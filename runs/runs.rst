@@ -44,6 +44,33 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - not run
      - 739,589 before repair
+   * - P3
+     - commit 38b174a (input registers, select copies)
+     - placement, repair_design and repair_timing
+     - -0.016
+     - -0.030
+     - not run
+     - not run
+     - not run
+     - 766,266 before repair
+   * - P4
+     - commit b522bf7, CI run
+     - placement, repair with the one-cycle margin
+     - -0.016
+     - -0.030
+     - not run
+     - not run
+     - not run
+     - 766,339 before repair
+   * - B2, C1
+     - commit b522bf7
+     - bench, mutants and coverage on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - B1
      - commit 2750147
      - bench and mutants on RTL
@@ -54,4 +81,5 @@ placement parasitics. Area is standard-cell area without macros.
      - n/a
      - n/a
 
-Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``b1-bench.rst``.
+Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
+``p4-b2-c1-ci.rst``, ``b1-bench.rst``.

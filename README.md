@@ -9,42 +9,43 @@ SRAMs, two single-port vector SRAMs and about 55,000 standard cells after synthe
 
 ![Placed design, run P2](runs/p2-placement.png)
 
-*Run P2: the placed and repaired database. Previous-frame window SRAMs along the north
+*Run P2: the placed and repaired database of commit bcee2c6. Previous-frame window SRAMs along the north
 edge, next-frame ones along the south edge, the third pair at the east edge and the two
 vector SRAMs at the west edge.*
 
 ## Status
 
 The design is **not signed off**. The specification, reference model, RTL, testbench,
-constraints and the flow through placement are in place; the clock tree, routing, GDS
-and a whole sign-off run have not been done yet. Figures below come from the commits
-named in [runs/runs.rst](runs/runs.rst).
+constraints and the flow through placement are done, and CI runs them. Scripts for the
+clock tree, routing, fill and GDS exist, but no routed database has gone through a whole
+sign-off run yet. Figures below come from the runs in [runs/runs.rst](runs/runs.rst);
+P4 is the CI run of commit b522bf7, and B2 its bench and mutant checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner, 5% OCV | 8.51 ns, 250 ps uncertainty, slack >= 0 | WNS -0.823 ns at placement (miss) | P2 |
-| control clock setup | 17.02 ns, 500 ps uncertainty | WNS +5.739 ns at placement | P2 |
-| hold at slow and fast corners | 50 ps uncertainty | not run | |
-| cycles per block | at most 128 (103 planned) | 110 | B1 |
-| latency, last west beat to first east beat | at most 150 cycles | 67 | B1 |
+| core clock setup, slow corner, 5% OCV | 8.51 ns, 250 ps uncertainty, slack >= 0 | WNS -0.016 ns, TNS -0.030 ns at placement | P4 |
+| control clock setup | 17.02 ns, 500 ps uncertainty | WNS +6.195 ns at placement | P4 |
+| hold at slow and fast corners | 50 ps uncertainty | not run to sign-off | |
+| cycles per block | at most 128 (103 planned) | 110 (103 missed, see below) | B2 |
+| latency, last west beat to first east beat | at most 150 cycles | 68 | B2 |
 | lanes | 16 to 24 | 16 | S1 |
-| size | about 32,000 cells (estimate) | 41,309 logic cells, plan corrected | S1 |
-| utilisation, 2:1 outline | 52% | 52.02%, core 2481.12 x 1239.84 um | P1 |
-| scan | full scan, 8 chains | 8 chains, 6,706 flops, placement check | P1 |
-| one-cycle path slack after routing | at least 1.5 ns | +2.604 ns at placement | P2 |
+| size | about 32,000 cells (estimate) | 41,309 logic cells at S1, plan corrected | S1 |
+| utilisation, 2:1 outline | 52% | 51.98%, core 2501.76 x 1251.18 um | P4 |
+| scan | full scan, 8 chains | 8 chains, 6,934 flops, floorplan check | P4 |
+| one-cycle path slack after routing | at least 1.5 ns | +2.206 ns at placement, not yet routed | P4 |
 | static IR drop | at most 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | B1 |
+| RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches | C1 |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | B2 |
 
 Closed: specification, interface, review table, reference model, full RTL, testbench
-with eleven runs, mutants, constraints for `func` and `shift`, floorplan, power grid,
-scan stitching and placement, and CI.
+with eleven runs, coverage and mutants, constraints for `func` and `shift`, floorplan,
+power grid, scan stitching, placement and CI.
 
-Open: placed timing (the worst paths start at the west input ports and are being moved
-behind input registers), clock trees, routing, GDS, a whole sign-off run with its
-pending list, coverage, the project's scan shift and four-state simulations, and the
-later tie-break revision. The held-read alignment that the plan counted on for 103
-cycles per block was not built, so the block takes 110 cycles, within the limit of 128.
+Open: the last 16 ps at placement, a routed database with timing at both corners, GDS,
+a whole sign-off run with its pending list, and the later tie-break revision. The
+held-read alignment that the plan counted on for 103 cycles per block was not built, so
+the block takes 110 cycles, within the limit of 128.
 
 ## Using it
 
@@ -54,7 +55,9 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make final` | the flow on to clock trees, routing, fill, the final database and GDS |
+| `make signoff` | `make final`, the whole sign-off run, and the project's own checks: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database under `build/tillite_mvr` |
 | `python3 model/gen_cases.py` | regenerates the bench's cases under `tests/cases` from the reference model |
 
