@@ -1,6 +1,9 @@
 include = "signoff/tillite_mvr.limits.toml"
 design = "design.json"
 
+# 55,000 cells and ten SRAMs: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/tillite_mvr/synth/results/ihp-sg13g2/tillite_mvr/base/1_2_yosys.v"
 odb = "build/tillite_mvr/6_final.odb"
