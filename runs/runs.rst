@@ -62,6 +62,15 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - not run
      - 766,339 before repair
+   * - R1
+     - commit ae57d81
+     - routed, filled, GDS; sign-off groups
+     - -1.679
+     - -86.43
+     - -0.046 at fast
+     - 0
+     - 0 router, decks not finished
+     - 912,057 after routing
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -82,4 +91,4 @@ placement parasitics. Area is standard-cell area without macros.
      - n/a
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
-``p4-b2-c1-ci.rst``, ``b1-bench.rst``.
+``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``b1-bench.rst``.

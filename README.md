@@ -7,45 +7,49 @@ pixel levels, and sends one vector and one pass flag per pixel to the interpolat
 one flat block, `tillite_mvr`, in IHP SG13G2 at 117.5 MHz, with eight two-port window
 SRAMs, two single-port vector SRAMs and about 55,000 standard cells after synthesis.
 
-![Placed design, run P2](runs/p2-placement.png)
+![Routed layout, run R1](runs/r1-routed.png)
 
-*Run P2: the placed and repaired database of commit bcee2c6. Previous-frame window SRAMs along the north
-edge, next-frame ones along the south edge, the third pair at the east edge and the two
-vector SRAMs at the west edge.*
+*Run R1: the routed and filled layout. Previous-frame window SRAMs along the north edge,
+next-frame ones along the south edge, the third pair at the east edge and the two vector
+SRAMs at the west edge.*
 
 ## Status
 
-The design is **not signed off**. The specification, reference model, RTL, testbench,
-constraints and the flow through placement are done, and CI runs them. Scripts for the
-clock tree, routing, fill and GDS exist, but no routed database has gone through a whole
-sign-off run yet. Figures below come from the runs in [runs/runs.rst](runs/runs.rst);
-P4 is the CI run of commit b522bf7, and B2 its bench and mutant checks.
+The design is **not signed off**. It has been routed once (R1) and run through the
+sign-off command group by group; what failed stands in `signoff/pending`. Figures come
+from the runs in [runs/runs.rst](runs/runs.rst): R1 is the routed database of commit
+ae57d81, P4 the CI run of commit b522bf7 and B2 its bench and mutant checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner, 5% OCV | 8.51 ns, 250 ps uncertainty, slack >= 0 | WNS -0.016 ns, TNS -0.030 ns at placement | P4 |
-| control clock setup | 17.02 ns, 500 ps uncertainty | WNS +6.195 ns at placement | P4 |
-| hold at slow and fast corners | 50 ps uncertainty | not run to sign-off | |
+| core clock setup, 5% OCV, extracted | 8.51 ns, 250 ps uncertainty, slack >= 0 | slow -1.679 ns (162 endpoints), typical +1.544, fast +2.837 ns: **miss** | R1 |
+| hold, 50 ps uncertainty | slack >= 0 at every corner | slow +0.048, typical -0.012, fast -0.046 ns (3 endpoints): **miss** | R1 |
+| scan shift at 25 MHz | slack >= 0 | setup +2.677 ns, hold as above | R1 |
+| control clock | 17.02 ns, 500 ps uncertainty | met at every corner | R1 |
+| port budgets, crossings, exceptions | west 3.8, east 3.4, AXI4-Lite 8.5 ns; 8.5 ns bound | `sdc`, `constrained`, `exceptions`, `crossings` pass | R1 |
 | cycles per block | at most 128 (103 planned) | 110 (103 missed, see below) | B2 |
 | latency, last west beat to first east beat | at most 150 cycles | 68 | B2 |
 | lanes | 16 to 24 | 16 | S1 |
 | size | about 32,000 cells (estimate) | 41,309 logic cells at S1, plan corrected | S1 |
-| utilisation, 2:1 outline | 52% | 51.98%, core 2501.76 x 1251.18 um | P4 |
-| scan | full scan, 8 chains | 8 chains, 6,934 flops, floorplan check | P4 |
-| one-cycle path slack after routing | at least 1.5 ns | +2.206 ns at placement, not yet routed | P4 |
-| static IR drop | at most 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| utilisation, 2:1 outline | 52% after global placement | 51.98%, core 2501.76 x 1251.18 um | P4 |
+| one-cycle path slack after routing | at least 1.5 ns | +2.466 ns (flow report) | R1 |
+| static IR drop | at most 3% per rail | 0.12% | R1 |
+| routing, antennas | clean | 0 router violations; 1 antenna net: **miss** | R1 |
+| slew and capacitance | Liberty limits | 109 slew, 82 capacitance pins over: **miss** | R1 |
+| gate-level bench, equivalence | pass | `gatesim` and `equiv` pass; `rtl` 49 registers differ: **miss** | R1 |
+| DRC, LVS | clean | not finished at this commit | |
 | RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches | C1 |
 | mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | B2 |
 
 Closed: specification, interface, review table, reference model, full RTL, testbench
 with eleven runs, coverage and mutants, constraints for `func` and `shift`, floorplan,
-power grid, scan stitching, placement and CI.
+power grid, scan, placement, clock trees, routing to GDS, and CI.
 
-Open: the last 16 ps at placement, a routed database with timing at both corners, GDS,
-a whole sign-off run with its pending list, and the later tie-break revision. The
-held-read alignment that the plan counted on for 103 cycles per block was not built, so
-the block takes 110 cycles, within the limit of 128.
+Open: setup at the slow corner after routing, three hold endpoints, slew and
+capacitance, one antenna, the `rtl` register mismatch, the structure listings, DRC and
+LVS, a whole sign-off run with `--record`, RTL freeze, and the later tie-break revision.
+The held-read alignment that the plan counted on for 103 cycles per block was not built,
+so the block takes 110 cycles, within the limit of 128.
 
 ## Using it
 
