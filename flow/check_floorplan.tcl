@@ -5,17 +5,7 @@ read_views
 read_db $::env(PLACED)
 set block [ord::get_db_block]
 
-set passed 0
-set failed 0
-proc result {ok what} {
-  if {$ok} {
-    incr ::passed
-    puts "pass: $what"
-  } else {
-    incr ::failed
-    puts "FAIL: $what"
-  }
-}
+source flow/checks.tcl
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
@@ -227,7 +217,4 @@ for {set index 0} {$index < 8} {incr index} {
 result [expr {$chains == 8}] "$chains chains of 8"
 result [expr {$chained == [llength $scan_flops]}] "$chained of [llength $scan_flops] scan flops are on a chain"
 
-puts "$passed passed, $failed failed"
-if {$failed} {
-  exit 1
-}
+finish_checks

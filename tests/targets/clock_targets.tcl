@@ -35,17 +35,7 @@ if {$routed} {
   set parasitics "estimated from placement"
 }
 
-set passed 0
-set failed 0
-proc result {ok what} {
-  if {$ok} {
-    incr ::passed
-    puts "pass: $what"
-  } else {
-    incr ::failed
-    puts "FAIL: $what"
-  }
-}
+source flow/checks.tcl
 proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
@@ -176,7 +166,4 @@ if {$select_box eq ""} {
     $leaves [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]] $room]
 }
 
-puts "$passed passed, $failed failed"
-if {$failed} {
-  exit 1
-}
+finish_checks
