@@ -72,8 +72,11 @@ What failed, and what follows:
   so the difference lies between the RTL and its synthesis; it is not diagnosed yet.
 - ``structure``: the constant ``bresp[0]``/``rresp[0]`` and the unread AXI4-Lite address
   and data bits need listing with their reasons.
-- ``lvs`` passed (``PASS  lvs          11 of 11 items passed, 501 s``). ``drc``, with the
-  kit's extra rules on a 3.2 mm2 die, was still running when this record was written.
+- The decks passed on R1's GDS::
+
+      PASS  lvs          11 of 11 items passed, 501 s
+      PASS  drc          3 of 3 items passed, 2140 s
+
   ``goals`` and ``record`` need a whole run.
 
 Each miss stands in ``signoff/pending``. The picture is ``r1-routed.png``.

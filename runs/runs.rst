@@ -69,7 +69,7 @@ placement parasitics. Area is standard-cell area without macros.
      - -86.43
      - -0.046 at fast
      - 0
-     - 0 router; LVS clean; DRC not finished
+     - 0 router; DRC and LVS clean
      - 912,057 after routing
    * - B2, C1
      - commit b522bf7

@@ -38,7 +38,7 @@ ae57d81, P4 the CI run of commit b522bf7 and B2 its bench and mutant checks.
 | slew and capacitance | Liberty limits | 109 slew, 82 capacitance pins over: **miss** | R1 |
 | gate-level bench, equivalence | pass | `gatesim` and `equiv` pass; `rtl` 49 registers differ: **miss** | R1 |
 | LVS | clean | `lvs` passes, 11 of 11 items | R1 |
-| DRC | clean, no waiver | not finished at this commit | |
+| DRC | clean, no waiver | `drc` passes, main and extra rules | R1 |
 | RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches | C1 |
 | mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | B2 |
 
@@ -47,7 +47,7 @@ with eleven runs, coverage and mutants, constraints for `func` and `shift`, floo
 power grid, scan, placement, clock trees, routing to GDS, and CI.
 
 Open: setup at the slow corner after routing, three hold endpoints, slew and
-capacitance, one antenna, the `rtl` register mismatch, the structure listings, DRC, a
+capacitance, one antenna, the `rtl` register mismatch, the structure listings, a
 whole sign-off run with `--record`, RTL freeze, and the later tie-break revision.
 The held-read alignment that the plan counted on for 103 cycles per block was not built,
 so the block takes 110 cycles, within the limit of 128.
