@@ -510,8 +510,10 @@ module mvr_candidate_fetch (
   // It changes at the end of slot 0's decode, after slot 109 of the previous block has
   // left the first pipeline stage.
   logic [4:0][12:0]  block_context;
-  logic signed [5:0] tile_low;
-  logic signed [5:0] tile_high;
+  // The tile bounds are multiples of four, the high one less 1: only their top four
+  // bits are stored.
+  logic [3:0]        tile_low_top;
+  logic [3:0]        tile_high_top;
   logic [6:0][3:0]   slot_table;
   logic              current_buffer;
   logic [2:0]        release_count;
@@ -553,8 +555,8 @@ module mvr_candidate_fetch (
   always_ff @(posedge clk) begin
     if (context_load) begin
       block_context <= context_next;
-      tile_low <= fetch_column >= 8'd4 ? -6'sd16 : -6'(signed'({1'b0, fetch_column[1:0], 2'b00}));
-      tile_high <= columns_left >= 8'd4 ? 6'sd15 : 6'(signed'({1'b0, columns_left[1:0], 2'b00})) - 6'sd1;
+      tile_low_top <= fetch_column >= 8'd4 ? 4'b1100 : 4'd0 - 4'(fetch_column[1:0]);
+      tile_high_top <= columns_left >= 8'd4 ? 4'd3 : 4'(columns_left[1:0]) - 4'd1;
       current_buffer <= next_buffer;
       if (fetch_right) begin
         release_count <= frame_width >= 8'd4 ? 3'd4 : 3'(frame_width);
@@ -804,9 +806,14 @@ module mvr_candidate_fetch (
   logic [5:0]        stage1_previous_column_displacement;
   logic [4:0]        stage1_next_row_displacement;
   logic [5:0]        stage1_next_column_displacement;
+  logic [3:0]        stage1_tile_low_top;
+  logic [3:0]        stage1_tile_high_top;
   logic signed [5:0] stage1_tile_low;
   logic signed [5:0] stage1_tile_high;
   logic [6:0][3:0]   stage1_slot_table;
+
+  assign stage1_tile_low = signed'({stage1_tile_low_top, 2'b00});
+  assign stage1_tile_high = signed'({stage1_tile_high_top, 2'b11});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -840,8 +847,8 @@ module mvr_candidate_fetch (
     stage1_previous_column_displacement <= block_previous_column_displacement[decode_candidate];
     stage1_next_row_displacement <= block_next_row_displacement[decode_candidate];
     stage1_next_column_displacement <= block_next_column_displacement[decode_candidate];
-    stage1_tile_low <= tile_low;
-    stage1_tile_high <= tile_high;
+    stage1_tile_low_top <= tile_low_top;
+    stage1_tile_high_top <= tile_high_top;
     stage1_slot_table <= slot_table;
   end
 

@@ -76,3 +76,20 @@ reason = "scan flops and chains are inserted at floorplan and placement; the RTL
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the AXI4-Lite protection bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte offset within the word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[1]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies in byte lanes 1 and 3"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of each response is 0"
