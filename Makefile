@@ -42,13 +42,14 @@ $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call stamp,place,flow/place.tcl flow/scan.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,eco,flow/extract.tcl flow/eco.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,finish,flow/finish.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,stream,flow/stream.py))
 $(eval $(call stamp,picture,flow/picture.py))
 
 .PHONY: FORCE
 
-.PHONY: synth floorplan pdn place cts route final check-floorplan early ci clean
+.PHONY: synth floorplan pdn place cts route eco final check-floorplan early ci clean
 
 # Synthesis
 synth: $(NETLIST)
@@ -86,10 +87,26 @@ route: $(BUILD)/6_route.odb
 $(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(STAMPS)/route.md5
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log
 
+# Repair on the routed database's extracted parasitics
+# Each round extracts the last routed database in a session of its own, repairs it and
+# reroutes what changed. Buffers that a round adds are timed without wires until the
+# next round extracts them.
+ECO_ROUNDS ?= 2
+eco: $(BUILD)/6_eco.odb
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/eco.md5
+	cp $(BUILD)/6_route.odb $(BUILD)/6_eco_0.odb
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  export ECO_START=6_eco_$$((round - 1)) ECO_END=6_eco_$$round; \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/$${ECO_START}_extract.log && \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$$ECO_END.log || exit 1; \
+	done
+	cp $(BUILD)/6_eco_$(ECO_ROUNDS).odb $@
+
 # Final database, DEF, netlist, GDS and picture
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_route.odb $(STAMPS)/finish.md5
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_eco.odb $(STAMPS)/finish.md5
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STAMPS)/stream.md5

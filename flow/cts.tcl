@@ -7,14 +7,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set block [ord::get_db_block]
 
-# Scan enable
-# The functional SDC holds scan_en at 0, which hides its 6,700 loads from repair and the
-# shift paths from hold repair, so the flow times it free.
-unset_case_analysis [get_ports scan_en]
+# Test ports
+# The functional SDC holds scan_en and scan_mode at 0, which hides their loads (every
+# scan flop, and every clock gate, reset bypass and scan output) from buffering and
+# repair. Both are freed for the electrical repair below. scan_en stays free for the
+# rest of the flow, so that the shift paths get hold repair too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Port buffers
-# Every port that switches meets a buffer first. scan_mode is left out, since it is
-# constant in both modes.
 buffer_ports
 
 # Rebuffer chains
@@ -54,6 +54,7 @@ utl::info FLW 33 "Removed [llength $chain_cells] buffers in rebuffer chains."
 # Electrical repair
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 # SRAM clock pins
@@ -143,14 +144,7 @@ report_slack 5_cts_tree
 # registered addresses, not on the one-cycle nets after the select.
 hold_one_cycle_margin 2.0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-set one_cycle [one_cycle_nets]
-foreach net $one_cycle {
-  $net setDoNotTouch 1
-}
-repair_timing -hold -hold_margin 0.1 -verbose
-foreach net $one_cycle {
-  $net setDoNotTouch 0
-}
+repair_hold_beside_one_cycle 0.1
 release_one_cycle_margin
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 # Tillite-MVR final database, DEF and netlist
 source flow/stage.tcl
 source flow/report.tcl
-load_stage 6_route
+load_stage 6_eco
 set ::clock_tree_built 1
 read_constraints
 global_connect
@@ -13,10 +13,8 @@ write_def $::env(BUILD)/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(BUILD)/6_final.v
 
 # Timing on extracted parasitics
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD)/6_final.spef
-read_spef $::env(BUILD)/6_final.spef
+extract_to_spef $::env(BUILD)/6_final.spef
+read_scaled_spef $::env(BUILD)/6_final.spef
 report_stage 6_final
 
 # Area

@@ -1,4 +1,4 @@
-# Named paths, SRAM clocks and stage reports
+# Named paths, SRAM clocks, repair helpers and stage reports
 
 set window_sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set vector_sram RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -95,6 +95,43 @@ proc one_cycle_reach {net} {
   }
   set one_cycle_reach($id) $reached
   return $reached
+}
+
+# Hold repair that leaves the one-cycle nets alone
+proc repair_hold_beside_one_cycle {margin} {
+  set nets [one_cycle_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
+# Extraction
+# It rewrites the routed wires and drops the router's patches, so a database that is
+# saved or routed again must not pass through it in the same session.
+proc extract_to_spef {spef} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Extracted parasitics at the kit's RC spread
+# IHP's extraction rules are nominal only. Capacitance is taken 12% higher at the slow
+# corner and 12% lower at the fast one, the spread that sign-off applies to them.
+proc read_scaled_spef {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {scene scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$scene.spef
+    set file [open $scaled w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $file
+    read_spef -corner $scene $scaled
+  }
 }
 
 # Worst slack, total negative slack and failing endpoints of one clock

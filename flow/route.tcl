@@ -9,6 +9,64 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set reports $::env(BUILD)/reports
 
+# Diodes at the SRAMs' edges
+# The SRAMs' abstracts carry no antenna areas, so the router's antenna check sees neither
+# the gates behind their inputs nor the drivers behind their outputs. A diode goes beside
+# each input pin that logic drives (tie cells sit beside their pins and are left out) and
+# beside each gate that an SRAM output reaches.
+proc macro_edge_diodes {} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+        if {!$tied} {
+          lappend targets $iterm $net
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load $net
+          }
+        }
+      }
+    }
+  }
+  set count 0
+  foreach {iterm net} $targets {
+    set inst [odb::dbInst_create $block $diode macro_edge_diode_$count]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    odb::dbITerm_connect [$inst findITerm A] $net
+    incr count
+  }
+  global_connect
+  detailed_placement
+  utl::info FLW 44 "Placed $count diodes at the SRAMs' edges."
+}
+macro_edge_diodes
+check_placement -verbose
+
 # Global route
 # Metal2 is held back hardest, because crowding it is what slows detailed routing
 # most, and the Metal3 to Metal5 capacity left over suffices at this size.
@@ -32,20 +90,16 @@ if {$failed} {
 # Repair at global route
 # Global-route parasitics read setup up to 0.6 ns worse than the tree's estimate, and
 # the SRAMs' long hold times at the slow corner come out short. Both are repaired here,
-# with the one-cycle margin of the tree stage less the allowance for routing.
+# with the one-cycle margin of the tree stage less the allowance for routing. The first
+# routed run's long nets extracted 1.2 times their global-route capacitance on average,
+# and up to twice it, so slew, capacitance and setup keep a margin here; the routed
+# database is repaired again on its extracted parasitics (flow/eco.tcl).
 estimate_parasitics -global_routing
 report_slack 5_1_grt_unrepaired
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 hold_one_cycle_margin 1.5
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-set one_cycle [one_cycle_nets]
-foreach net $one_cycle {
-  $net setDoNotTouch 1
-}
-repair_timing -hold -hold_margin 0.1 -verbose
-foreach net $one_cycle {
-  $net setDoNotTouch 0
-}
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+repair_hold_beside_one_cycle 0.1
 release_one_cycle_margin
 global_route -start_incremental
 detailed_placement

@@ -1,0 +1,148 @@
+# Tillite-MVR repair of the routed database on its extracted parasitics
+#
+# Global-route estimates miss the coupling of long nets in crowded channels. The longest
+# nets of the first routed run extracted up to twice the capacitance that global route
+# gave them, and setup that was met at global route missed by 1.7 ns at the slow corner.
+# Each round reads the parasitics that flow/extract.tcl wrote for the routed database,
+# repairs slew, capacitance, setup and hold on them, moves only the new and resized cells,
+# and reroutes only the nets whose pins changed or moved.
+source flow/stage.tcl
+source flow/report.tcl
+set start $::env(ECO_START)
+set end $::env(ECO_END)
+load_stage $start
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set_thread_count $::env(THREADS)
+set reports $::env(BUILD)/reports
+set block [ord::get_db_block]
+
+# Places and masters before the repair
+remove_fillers
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Parasitics
+# Placement estimates are made first and the extracted ones read over them, so that the
+# nets that repair adds or splits are timed on their estimated wires, and every other
+# net on its extracted wires.
+estimate_parasitics -placement
+read_scaled_spef $::env(BUILD)/$start.spef
+report_slack ${end}_start
+global_route -start_incremental
+
+# Repair
+# scan_en and scan_mode are free for the electrical repair, so that scan and the
+# scan_out gates are buffered too; scan_mode is held again for timing, as in both modes.
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
+hold_one_cycle_margin 1.5
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+repair_hold_beside_one_cycle 0.05
+release_one_cycle_margin
+report_slack ${end}_repaired
+
+# Only new and resized cells move
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to reroute: every net on a cell that is new, resized or moved
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)]
+      && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# The router of a new session refuses stored wires whose path has an extended point
+# (DRT-1010, read as a non-orthogonal segment). They are the wires into ports and into
+# the SRAMs' off-grid pins, and they are routed again too.
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      dict set touched [$net getName] $net
+      break
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 50 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to reroute."
+if {[catch {global_route -end_incremental -congestion_report_file $reports/${end}_congestion.rpt} message]} {
+  save_stage ${end}_failed
+  utl::error FLW 51 "Global route of the ECO left overflow: $message"
+}
+
+# Detailed route of the changed nets, then antennas
+proc route_details {} {
+  detailed_route -output_drc $::env(BUILD)/reports/$::env(ECO_END)_drc.rpt \
+    -output_maze $::env(BUILD)/logs/$::env(ECO_END)_maze.log -verbose 1
+}
+route_details
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+  repair_antennas sg13g2_antennanp
+  route_details
+  incr antenna_round
+}
+
+# Fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+save_stage $end
+
+# Router violations, antennas and the repaired timing
+set violations 0
+set markers [open $reports/${end}_drc.rpt]
+foreach line [split [read $markers] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $markers
+set antennas [check_antennas -report_file $reports/${end}_antennas.txt]
+set result [open $reports/$end.txt w]
+puts $result "cells new, resized or moved $changed"
+puts $result "nets rerouted [dict size $touched]"
+puts $result "router violations $violations"
+puts $result "antenna repair rounds after detailed route $antenna_round"
+puts $result "nets with antenna violations $antennas"
+close $result
