@@ -467,6 +467,18 @@ control
 The figures come from the run recorded in the run log as the first synthesis. Lanes are
 not added to reach the estimate, and no function is removed to meet it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6dccf8f. Its placed netlist (run R2) holds 766,452 um2 of
+standard cells and 860,752 um2 of SRAMs, which fill 51.98% of the 2501.76 x 1251.18 um
+core after global placement. The die, 11.04 um larger than the core on every side, is
+2523.84 x 1273.86 um, or 3.215 mm2, and this area is the block's goal from here on.
+
+Every later change to the RTL names its reason in the commit message: a report, a review
+finding or a failing test. The tie-break revision is made on the routed base as an ECO
+and leaves the frozen RTL as it is.
+
 Floorplan
 ---------
 

@@ -71,6 +71,24 @@ placement parasitics. Area is standard-cell area without macros.
      - 0
      - 0 router; DRC and LVS clean
      - 912,057 after routing
+   * - E1 to E4
+     - R1's routed database, repair stage in development
+     - routed-database repair, one or two rounds
+     - -0.662 after E3; +0.195 after E4
+     - -6.298 after E3; 0 after E4
+     - +0.005 at fast after E4
+     - n/a
+     - 0 router
+     - n/a
+   * - R2
+     - RTL of 6dccf8f (freeze), flow of dc37a4a
+     - routed, two repair rounds, GDS; whole sign-off run
+     - -0.079
+     - -0.079
+     - +0.001 at fast
+     - 0
+     - 0 router; DRC and LVS clean
+     - 918,636 after routing
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -91,4 +109,5 @@ placement parasitics. Area is standard-cell area without macros.
      - n/a
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
-``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``b1-bench.rst``.
+``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
+``r2-rtl-freeze.rst``, ``b1-bench.rst``.
