@@ -10,16 +10,17 @@ SRAMs, two single-port vector SRAMs and about 55,000 standard cells after synthe
 ![Routed layout, run R2](runs/r2-routed.png)
 
 *Run R2: the routed and filled layout of the frozen RTL. Previous-frame window SRAMs
-along the north edge, next-frame ones along the south edge, bank 3 of both frames at the east
-edge and the two vector SRAMs at the west edge.*
+along the north edge, next-frame ones along the south edge, bank 3 of both frames at the
+east edge and the two vector SRAMs at the west edge.*
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 6dccf8f. R2, its routed
 database under the flow of commit dc37a4a, went through one whole sign-off run, which
-ended `SIGNOFF OPEN` (27 checks passed, `slack` and `electrical` open); the misses stand in `signoff/pending`. Figures come from the runs
-in [runs/runs.rst](runs/runs.rst): R2 is that database and run, B2 the bench and mutant
-checks of commit b522bf7, C1 its coverage.
+ended `SIGNOFF OPEN` (27 checks passed, `slack` and `electrical` open); the misses stand
+in `signoff/pending`. Figures come from the runs in [runs/runs.rst](runs/runs.rst): R2
+is that database and run, B2 the bench and mutant checks of commit b522bf7, C1 its
+coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,9 +49,11 @@ checks of commit b522bf7, C1 its coverage.
 Closed: specification, interface, review table, reference model, full RTL (frozen),
 testbench with eleven runs, coverage and mutants, constraints for `func` and `shift`,
 floorplan, power grid, scan (eight chains, flushed by the project's own simulation),
-placement, clock trees, routing to GDS, repair of the routed database on its extraction,
-the project's own checks (floorplan and scan targets, scan shift, four-state simulation,
-clock insertion and skew), `make signoff`, a whole sign-off run with `--record`, and CI.
+placement, clock trees (but for the `aclk` root's fanout), routing to GDS, repair of the
+routed database on its extraction, the project's own checks (floorplan and scan targets,
+scan shift, four-state simulation, clock insertion and skew), a whole sign-off run with
+`--record`, and CI. For R2 the parts of `make signoff` ran one by one: `make final`, the
+sign-off run and the project's checks.
 
 Open: one setup endpoint at the slow corner (-0.079 ns), the electrical misses (slew at
 three SRAM write-address pins, capacitance on repair buffers and one SRAM read-data pin,
