@@ -109,40 +109,9 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/${end
   utl::error FLW 51 "Global route of the ECO left overflow: $message"
 }
 
-# Detailed route of the changed nets, then antennas
-proc route_details {} {
-  detailed_route -output_drc $::env(BUILD)/reports/$::env(ECO_END)_drc.rpt \
-    -output_maze $::env(BUILD)/logs/$::env(ECO_END)_maze.log -verbose 1
-}
-route_details
-set antenna_round 0
-while {[check_antennas] && $antenna_round < 3} {
-  repair_antennas sg13g2_antennanp
-  route_details
-  incr antenna_round
-}
-
-# Fill
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-check_supplies
+# Detailed route of the changed nets, antennas and fill
+set antenna_round [route_with_antenna_rounds $end 3]
+place_fill
 save_stage $end
-
-# Router violations, antennas and the repaired timing
-set violations 0
-set markers [open $reports/${end}_drc.rpt]
-foreach line [split [read $markers] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $markers
-set antennas [check_antennas -report_file $reports/${end}_antennas.txt]
-set result [open $reports/$end.txt w]
-puts $result "cells new, resized or moved $changed"
-puts $result "nets rerouted [dict size $touched]"
-puts $result "router violations $violations"
-puts $result "antenna repair rounds after detailed route $antenna_round"
-puts $result "nets with antenna violations $antennas"
-close $result
+write_route_summary $end $antenna_round [list \
+  "cells new, resized or moved $changed" "nets rerouted [dict size $touched]"]

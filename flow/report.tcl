@@ -109,6 +109,57 @@ proc repair_hold_beside_one_cycle {margin} {
   }
 }
 
+# Detailed route
+proc route_details {name} {
+  detailed_route -output_drc $::env(BUILD)/reports/${name}_drc.rpt \
+    -output_maze $::env(BUILD)/logs/${name}_maze.log -verbose 1
+}
+
+# Detailed route, then antennas
+# Each antenna round reroutes the touched nets from the router's first passes. Returns
+# the number of rounds.
+proc route_with_antenna_rounds {name rounds} {
+  route_details $name
+  set round 0
+  while {[check_antennas] && $round < $rounds} {
+    repair_antennas sg13g2_antennanp
+    route_details $name
+    incr round
+  }
+  return $round
+}
+
+# Fill
+# Plain fill cells only, because the decap cells break M1.b next to routed Metal1.
+proc place_fill {} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+  check_supplies
+}
+
+# Router violations and antennas, after any lines of the stage's own
+proc write_route_summary {name antenna_rounds {lines {}}} {
+  set reports $::env(BUILD)/reports
+  set violations 0
+  set markers [open $reports/${name}_drc.rpt]
+  foreach line [split [read $markers] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $markers
+  set antennas [check_antennas -report_file $reports/${name}_antennas.txt]
+  set result [open $reports/$name.txt w]
+  foreach line $lines {
+    puts $result $line
+  }
+  puts $result "router violations $violations"
+  puts $result "antenna repair rounds after detailed route $antenna_rounds"
+  puts $result "nets with antenna violations $antennas"
+  close $result
+}
+
 # Extraction
 # It rewrites the routed wires and drops the router's patches, so a database that is
 # saved or routed again must not pass through it in the same session.

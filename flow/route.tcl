@@ -123,42 +123,7 @@ save_stage 5_1_grt
 # Detailed route
 # Eight threads, so that the result repeats from run to run on this machine.
 set_thread_count $::env(THREADS)
-proc route_details {} {
-  detailed_route -output_drc $::env(BUILD)/reports/6_route_drc.rpt \
-    -output_maze $::env(BUILD)/logs/6_route_maze.log -verbose 1
-}
-route_details
-
-# Antennas after detailed route
-# Each round reroutes the touched nets from the router's first passes.
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas sg13g2_antennanp
-  route_details
-  incr round
-}
-
-# Fill
-# Plain fill cells only, because the decap cells break M1.b next to routed Metal1.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-check_supplies
-
+set round [route_with_antenna_rounds 6_route 3]
+place_fill
 save_stage 6_route
-
-# Router violations and antennas
-set violations 0
-set markers [open $reports/6_route_drc.rpt]
-foreach line [split [read $markers] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $markers
-set antennas [check_antennas -report_file $reports/6_route_antennas.txt]
-set result [open $reports/6_route.txt w]
-puts $result "router violations $violations"
-puts $result "antenna repair rounds after detailed route $round"
-puts $result "nets with antenna violations $antennas"
-close $result
+write_route_summary 6_route $round
