@@ -148,6 +148,7 @@ module mvr_verify_pack (
   logic [1:0][4:0] ready_beats;
   logic            read_buffer;
   logic [3:0]      read_beat;
+  logic [31:0]     read_select;
   logic            stage_valid;
   logic            stage_last;
   logic [55:0]     stage_data;
@@ -164,6 +165,7 @@ module mvr_verify_pack (
       ready_beats <= '0;
       read_buffer <= 1'b0;
       read_beat <= 4'd0;
+      read_select <= 32'd1;
       stage_valid <= 1'b0;
       pvec_valid <= 1'b0;
       block_sent <= 1'b0;
@@ -172,6 +174,7 @@ module mvr_verify_pack (
       ready_beats <= '0;
       read_buffer <= 1'b0;
       read_beat <= 4'd0;
+      read_select <= 32'd1;
       stage_valid <= 1'b0;
       pvec_valid <= 1'b0;
       block_sent <= 1'b0;
@@ -191,6 +194,7 @@ module mvr_verify_pack (
       end
       if (fill) begin
         read_beat <= read_beat + 4'd1;
+        read_select <= {read_select[30:0], read_select[31]};
         if (read_beat == 4'd15) begin
           read_buffer <= !read_buffer;
         end
@@ -207,16 +211,40 @@ module mvr_verify_pack (
     end
   end
 
+  // Read multiplexer
+  // {read_buffer, read_beat} counts the 32 beats of the two buffers, and read_select
+  // holds the same count one-hot, so that each beat's 56 flops are gated by a register
+  // of their own rather than by a decoder whose select nets span the whole buffer.
+  logic [3:0][13:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    for (int w = 0; w < 32; w++) begin
+      for (int k = 0; k < 4; k++) begin
+        read_word[k] = read_word[k] | ({14{read_select[w]}} & buffer[{5'(w), 2'(k)}]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fill) begin
       stage_last <= read_beat == 4'd15;
       for (int k = 0; k < 4; k++) begin
-        stage_data[14 * k +: 14] <= buffer[{read_buffer, read_beat, 2'(k)}];
+        stage_data[14 * k +: 14] <= read_word[k];
       end
     end
     if (stage_moves) begin
       pvec_data <= stage_data;
       output_last <= stage_last;
+    end
+  end
+
+  // The one-hot select always names the beat that the counter names.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (read_select == 32'd1 << {read_buffer, read_beat})
+      else $error("verify pack: read select %h does not match beat %0d of buffer %0d",
+                  read_select, read_beat, read_buffer);
     end
   end
 
