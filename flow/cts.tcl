@@ -81,6 +81,57 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 100 -repair_clock_nets \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Clock nets over the fanout limit
+# The tree builder's H-tree for aclk (79 sinks) put no buffer on its first levels, so
+# that its root drove 16 buffers in run R2. Each clock net with more loads than the limit
+# is split into groups of at most the limit, sorted west to east, each behind a copy of
+# its driver placed at the group's centre.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+        lassign $load x y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sx $x
+        incr sy $y
+      }
+      set n [llength $pins]
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
+        -buffer_name clkbuf_split_$count -net_name clknet_split_$count
+      incr count
+    }
+  }
+  utl::info FLW 34 "Split clock nets over the fanout limit of $limit with $count buffers."
+}
+split_clock_fanout 8
+
 # SRAM clock leaves
 # Each SRAM gets a twin of the leaf buffer that clocks most of its capture registers, fed
 # from that buffer's input, so both see the same insertion delay.

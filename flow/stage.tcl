@@ -43,6 +43,34 @@ proc read_constraints {} {
     utl::error FLW 2 "flow/sdc/func.sdc has constraints that match nothing or do not apply"
   }
   source $::platform_dir/setRC.tcl
+  set_estimate_rc
+}
+
+# Wire parasitics for the estimates
+# The platform's layer values come from a correlation on other designs. Against the
+# extraction of run R2's routed database, a least-squares fit over the 10,365 nets with
+# at least 200 um of global-route guides gave Metal5 0.165 fF/um, where the platform has
+# 0.086, and Metal2 to Metal4 at or below the platform's values; the nets over 1 mm,
+# which use Metal5 most, extracted 1.3 times their global-route capacitance. Metal5 takes
+# the fitted value. Every capacitance is then scaled by the spread that sign-off applies
+# to the extracted parasitics (see read_scaled_spef), so that slow-corner estimates are
+# not 12% short of sign-off before the wire is even known.
+proc set_estimate_rc {} {
+  set layers {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 1.65E-04
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}] -corner $corner
+    }
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}] -corner $corner
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}] -corner $corner
+  }
 }
 
 # One-cycle path margin
