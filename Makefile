@@ -163,5 +163,8 @@ signoff:
 	$(MAKE) final
 	$(MAKE) -k signoff-run check-floorplan scan-check xcheck clock-check
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv instead of
+# comparing them with it.
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/tillite_mvr.toml $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff)
+	signoff run signoff/tillite_mvr.toml $(SIGNOFF_FLAGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff)
