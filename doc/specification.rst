@@ -479,6 +479,13 @@ Every later change to the RTL names its reason in the commit message: a report, 
 finding or a failing test. The tie-break revision is made on the routed base as an ECO
 and leaves the frozen RTL as it is.
 
+Changes since the freeze:
+
+- Commit 721d7ab: the output buffer selects its read beat by a one-hot register that
+  follows the beat counter. Reason: run R2's sign-off setup report at the slow corner,
+  whose last failing endpoint (-0.079 ns) was the read from the beat counter across the
+  buffer's 1,792 flops. Behaviour is unchanged cycle for cycle.
+
 Floorplan
 ---------
 

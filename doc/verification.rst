@@ -271,7 +271,10 @@ Checks in every run
      - watchdog
 
 The read and write of one window word in the same cycle is checked by the assertion in
-each window bank, not by the testbench.
+each window bank, not by the testbench. The output buffer's one-hot read select is
+checked against its beat counter by an assertion in the verify and pack stage on every
+``clk`` edge out of reset; with the select rotated the wrong way it failed in the nine runs
+that fill a buffer (commit 721d7ab).
 
 Results
 -------
@@ -311,7 +314,8 @@ Mutants that survive
 --------------------
 
 The sign-off draw on commit b522bf7 caught 28 of 30 general mutants and 17 of 20 in
-control logic, above the bars of 26 and 14. For each survivor no port-level difference
+control logic, above the bars of 26 and 14; the draw on commit 721d7ab (the output
+buffer's one-hot read select) caught the same counts and left the same five survivors. For each survivor no port-level difference
 was found in zero-delay simulation, and probes with assertions in a scratch copy of the
 RTL confirmed it over all eleven runs:
 

@@ -29,6 +29,9 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 result [expr {abs($core_width / $core_height - 2) < 0.02}] \
   [format "core %.1f x %.1f um, 2:1 with the long side west to east" $core_width $core_height]
+set die [$block getDieArea]
+result [expr {[um [$die dx]] == 2523.84 && [um [$die dy]] == 1273.86}] \
+  [format "die %.2f x %.2f um, the 2523.84 x 1273.86 um fixed at the RTL freeze" [um [$die dx]] [um [$die dy]]]
 lassign [instance_areas] cell_area macro_area
 set utilisation [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 result [expr {abs($utilisation - 52) <= 0.5}] [format "utilisation %.2f%%, 52%% within 0.5 points" $utilisation]

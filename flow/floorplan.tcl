@@ -56,14 +56,15 @@ utl::info FLW 13 "Added $tie_count tie cells."
 replace_scan_flops
 
 # Outline
-# The core holds every cell of this netlist (scan flops and ties included) and the macros
-# at the target utilisation, as a 2:1 rectangle. Global placement adds no cell.
+# The outline was sized at the RTL freeze so that the frozen netlist's cells (scan flops
+# and ties included) and macros fill 52% of a 2:1 core, and it is fixed from then on: the
+# die is the block's area goal, and the top plans round it. Later netlists are placed in
+# the same core, and the floorplan check measures their utilisation against 52%.
 lassign [instance_areas] cell_area macro_area
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width 2501.76
+set core_height 1251.18
 set margin_x [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -197,7 +198,8 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 
 # Reports
 set report [open $::env(BUILD)/reports/floorplan.txt w]
-puts $report [format "cells %.0f um2, macros %.0f um2, target utilisation %s%%" $cell_area $macro_area $::env(CORE_UTILIZATION)]
+puts $report [format "cells %.0f um2, macros %.0f um2, %.2f%% of the core (planned %s%%)" $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 puts $report [format "north gap %.1f um, west channels %.1f um, east channels %.1f um" $gap \
   [expr {$middle - $vector_height - $core_bottom - $window_height}] \
