@@ -42,8 +42,18 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 hold_one_cycle_margin 1.5
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
-repair_hold_beside_one_cycle 0.05
+
+# A net whose driver or loads change is timed on its placement estimate from then on,
+# not on its extracted wire. Pin swaps on the output buffer's read tree claimed 0.4 ns
+# in each round of run R3 that extraction then took back, so setup is repaired by sizing
+# and buffering only, with a margin that covers the estimate's error on long nets.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
+
+# Every round reroutes the wires into the SRAMs' pins, which moved fast-corner hold at
+# their address pins by a few picoseconds either way in run R3. Hold is therefore repaired
+# with margin on every net, the one-cycle nets included: the one-cycle margin above still
+# stands, so a hold buffer goes there only where it leaves the revision's 1.5 ns.
+repair_timing -hold -hold_margin 0.1 -verbose
 release_one_cycle_margin
 report_slack ${end}_repaired
 
