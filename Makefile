@@ -89,9 +89,11 @@ $(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(STAMPS)/route.md5
 
 # Repair on the routed database's extracted parasitics
 # Each round extracts the last routed database in a session of its own, repairs it and
-# reroutes what changed. Buffers that a round adds are timed without wires until the
-# next round extracts them.
-ECO_ROUNDS ?= 2
+# reroutes what changed. Nets that a round adds or changes are timed on estimates until
+# the next round or the final stage extracts them. A second round stopped with GRT-0703
+# when it changed a net into an SRAM pin that the first round had rerouted, so one round
+# with margins is the default.
+ECO_ROUNDS ?= 1
 eco: $(BUILD)/6_eco.odb
 
 $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/eco.md5

@@ -39,6 +39,14 @@ global_route -start_incremental
 # Repair
 # scan_en and scan_mode are free for the electrical repair, so that scan and the
 # scan_out gates are buffered too; scan_mode is held again for timing, as in both modes.
+#
+# The kit's slew limit lets a small gate drive a long wire with a 2 ns edge, which the
+# next gate passes on: in run R3 a NOR2's 2.0 ns edge into the inverter that drives a
+# vector SRAM's A_MEN left 0.685 ns at the pin, where 0.595 ns is allowed, and repair
+# sees only the pin. Repair therefore works to a limit of 1.5 ns on every net (257 pins
+# were over it in the first repair's extraction); the limit is the flow's own and never
+# reaches the sign-off constraints.
+set_max_transition 1.5 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 hold_one_cycle_margin 1.5
@@ -49,11 +57,24 @@ hold_one_cycle_margin 1.5
 # and buffering only, with a margin that covers the estimate's error on long nets.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
 
-# Every round reroutes the wires into the SRAMs' pins, which moved fast-corner hold at
-# their address pins by a few picoseconds either way in run R3. Hold is therefore repaired
-# with margin on every net, the one-cycle nets included: the one-cycle margin above still
-# stands, so a hold buffer goes there only where it leaves the revision's 1.5 ns.
+# The repair reroutes every wire into the SRAMs' pins. In run R3 that moved fast-corner
+# hold at the window SRAMs' read-address pins from +0.062 ns as repaired to -0.040 ns once
+# extracted. Hold is repaired with 0.1 ns of margin on every net, the one-cycle nets
+# included, and with 0.2 ns more at the SRAMs' pins; the one-cycle margin above still
+# stands, so a hold buffer goes on those nets only where it leaves the revision's 1.5 ns.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold 0.25 $sram_clock_pins
 repair_timing -hold -hold_margin 0.1 -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 release_one_cycle_margin
 report_slack ${end}_repaired
 
