@@ -89,6 +89,33 @@ placement parasitics. Area is standard-cell area without macros.
      - 0
      - 0 router; DRC and LVS clean
      - 918,636 after routing
+   * - R3
+     - RTL of 721d7ab, flow of cc4d278
+     - ``make signoff`` from an empty folder; two repair rounds; whole sign-off run
+     - -0.066
+     - -0.129
+     - -0.001 at fast
+     - 0
+     - 0 router; DRC and LVS clean
+     - 915,096 after routing
+   * - R3b
+     - R3's routed database, repair of 6edebc0
+     - one repair round; the second stopped (GRT-0703)
+     - +0.062 after round 1
+     - 0 after round 1
+     - -0.040 at fast after round 1
+     - n/a
+     - n/a
+     - n/a
+   * - R3c
+     - R3's routed database, repair of 9a5ef01
+     - one repair round, GDS; whole sign-off runs
+     - +0.275
+     - 0
+     - +0.019 at fast
+     - 0
+     - 0 router; DRC and LVS clean
+     - 922,889 after routing
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -110,4 +137,4 @@ placement parasitics. Area is standard-cell area without macros.
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
-``r2-rtl-freeze.rst``, ``b1-bench.rst``.
+``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``b1-bench.rst``.
