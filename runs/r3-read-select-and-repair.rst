@@ -151,9 +151,18 @@ check::
     pass: aclk at slow: 79 sinks (0 SRAM clock pins), insertion 0.420 to 0.438 ns, mean 0.429 ns, skew 0.018 ns, at most 1.702 ns
     pass: 384 clock leaves within 50 um of the level select (1427 x 367 um) have room for 271 more loads, at least 4
 
+Every mode and corner has a total negative slack of 0 for setup and for hold, global
+route had no overflow, and the router and the antenna check left 0 violations. The worst
+paths of R3c's sign-off run are the east port's ``pvec_ready`` into the enable of
+``u_verify.read_select[16]`` (setup, +0.275 ns at slow) and
+``u_win_next_2.corner_addr_q[12]`` into that SRAM's address (hold, +0.019 ns at fast).
+The output buffer's read, at -0.317 ns in R3's routed extraction, is no longer among them.
+
 Outside sign-off, the kit's antenna deck was run with diodes counted only at their own
 gate, as the kit's notes suggest for nets into SRAMs. On R2's GDS it marked five gate
 areas at a ratio of 200.09 against 200; on R3c's it marked none.
 
 Not done here: ``make signoff`` was not run again from an empty folder at commit
 9a5ef01, and density was not checked by ``drc``.
+
+Next is the tie-break revision, as a script on R3c's routed database.
