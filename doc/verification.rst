@@ -315,9 +315,9 @@ Mutants that survive
 
 The sign-off draw on commit b522bf7 caught 28 of 30 general mutants and 17 of 20 in
 control logic, above the bars of 26 and 14; the draw on commit 721d7ab (the output
-buffer's one-hot read select) caught the same counts and left the same five survivors. For each survivor no port-level difference
-was found in zero-delay simulation, and probes with assertions in a scratch copy of the
-RTL confirmed it over all eleven runs:
+buffer's one-hot read select) caught the same counts and left the same five survivors.
+For each survivor no port-level difference was found in zero-delay simulation, and
+probes with assertions in a scratch copy of the RTL confirmed it over all eleven runs:
 
 - ``u_fetch.stage2_read`` without reset. Its input is cleared whenever ``ENABLE`` is 0
   and its source has a reset, so it differs only from the reset edge to the next clock
