@@ -42,14 +42,14 @@ $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call stamp,place,flow/place.tcl flow/scan.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/report.tcl $(SDC) $(COMMON)))
-$(eval $(call stamp,eco,flow/extract.tcl flow/eco.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,repair,flow/extract.tcl flow/repair.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,finish,flow/finish.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,stream,flow/stream.py))
 $(eval $(call stamp,picture,flow/picture.py))
 
 .PHONY: FORCE
 
-.PHONY: synth floorplan pdn place cts route eco final check-floorplan early ci clean
+.PHONY: synth floorplan pdn place cts route repair final feed-points check-floorplan early ci clean
 
 # Synthesis
 synth: $(NETLIST)
@@ -93,22 +93,22 @@ $(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(STAMPS)/route.md5
 # the next round or the final stage extracts them. A second round stopped with GRT-0703
 # when it changed a net into an SRAM pin that the first round had rerouted, so one round
 # with margins is the default.
-ECO_ROUNDS ?= 1
-eco: $(BUILD)/6_eco.odb
+REPAIR_ROUNDS ?= 1
+repair: $(BUILD)/6_repair.odb
 
-$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/eco.md5
-	cp $(BUILD)/6_route.odb $(BUILD)/6_eco_0.odb
-	for round in $$(seq $(ECO_ROUNDS)); do \
-	  export ECO_START=6_eco_$$((round - 1)) ECO_END=6_eco_$$round; \
-	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/$${ECO_START}_extract.log && \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$$ECO_END.log || exit 1; \
+$(BUILD)/6_repair.odb: $(BUILD)/6_route.odb $(STAMPS)/repair.md5
+	cp $(BUILD)/6_route.odb $(BUILD)/6_repair_0.odb
+	for round in $$(seq $(REPAIR_ROUNDS)); do \
+	  export REPAIR_START=6_repair_$$((round - 1)) REPAIR_END=6_repair_$$round; \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/$${REPAIR_START}_extract.log && \
+	  $(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/$$REPAIR_END.log || exit 1; \
 	done
-	cp $(BUILD)/6_eco_$(ECO_ROUNDS).odb $@
+	cp $(BUILD)/6_repair_$(REPAIR_ROUNDS).odb $@
 
 # Final database, DEF, netlist, GDS and picture
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_eco.odb $(STAMPS)/finish.md5
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_repair.odb $(STAMPS)/finish.md5
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STAMPS)/stream.md5
@@ -123,6 +123,10 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.gds $(STAMPS)/picture.md5
 	  -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp 2>&1 | tee $(BUILD)/logs/6_final_png.log
 
 # Checks
+# Feed points of the chip's TopMetal2 straps, for sign-off's static drop
+feed-points: $(BUILD)/3_pdn.odb
+	$(OPENROAD) flow/feed_points.tcl 2>&1 | tee $(BUILD)/logs/feed_points.log
+
 check-floorplan: $(PLACED)
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
@@ -143,7 +147,7 @@ clean:
 CHECKS ?= build/checks
 CHECK_DATABASE ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-check xcheck clock-check signoff signoff-run
+.PHONY: scan-check xcheck clock-check margins signoff signoff-run
 
 scan-check:
 	tests/scan/scan_shift.sh $(CHECK_DATABASE) $(CHECKS)/scan
@@ -160,10 +164,21 @@ clock-check:
 	DATABASE=$(CHECK_DATABASE) TARGETS_WORK=$(CHECKS)/targets $(OPENROAD) tests/targets/clock_targets.tcl \
 	  2>&1 | tee $(CHECKS)/clock_targets.log
 
+# Room for the tie-break revision, on the sign-off run's parasitics, a corner a session
+SIGNOFF_DIR = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/signoff,build/signoff/tillite_mvr)
+margins:
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for corner in slow typ fast; do \
+	  CORNER=$$corner SPEF=$$(ls $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef) DATABASE=$(CHECK_DATABASE) \
+	    $(OPENROAD) tests/margins/margins.tcl 2>&1 | tee $(CHECKS)/margins_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 # Every check runs, and any failure fails the whole.
 signoff:
 	$(MAKE) final
-	$(MAKE) -k signoff-run check-floorplan scan-check xcheck clock-check
+	$(MAKE) -k signoff-run check-floorplan scan-check xcheck clock-check margins
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv instead of
 # comparing them with it.

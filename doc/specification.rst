@@ -514,6 +514,30 @@ least 40 um on open sides. Signals route on Metal1 to Metal5, the grid uses Meta
 Metal5 and TopMetal1 straps and TopMetal1 block pins, and TopMetal2 is left to the chip.
 The region around the level select is kept below about 60% density for the ECO.
 
+Power grid
+~~~~~~~~~~
+
+Metal1 rails run along every row. TopMetal1 straps, 2.2 um wide, run north to south at a
+pitch of 75.6 um per net, VSS centred 24.64 um from the die's west edge and VDD 37.8 um
+east of each VSS strap, 33 of each. They are also the block's supply pins. Metal5 straps,
+1.8 um wide at the same pitch, run west to east in the middle of a row and tie the rails to
+the TopMetal1 straps. Over each SRAM a denser Metal5 grid (10.08 um pitch) crosses the
+macro's Metal4 supply stripes and joins the TopMetal1 straps above.
+
+The chip feeds the block from TopMetal2. We take the platform's chip grid for that layer:
+straps 2.2 um wide at a pitch of 75.6 um per net, here running west to east, VSS centred
+24.64 um above the die's south edge and VDD 37.8 um above each VSS strap, so that the
+chip's straps mirror the block's own TopMetal1 pattern. Each crossing of a chip strap with
+a block pin of the same net is one feed point, 561 for VSS and 528 for VDD (17 and 16
+straps over the 33 pins). ``flow/feed_points.tcl`` finds the pins in the power-grid
+database and writes the points into ``signoff/feed_points.toml``, which sign-off takes as
+its power sources, so the static drop is judged with the chip's feeds and not along the
+whole length of every pin.
+
+The specification allows 3% static drop per rail, shared between the block and the chip.
+The block's own share, on the sign-off workload's power, is in the integration notes with
+the run that measured it; the rest is the chip's.
+
 Units
 -----
 

@@ -1,5 +1,5 @@
 # Tillite-MVR extraction of the routed database
 source flow/stage.tcl
 source flow/report.tcl
-load_stage $::env(ECO_START)
-extract_to_spef $::env(BUILD)/$::env(ECO_START).spef
+load_stage $::env(REPAIR_START)
+extract_to_spef $::env(BUILD)/$::env(REPAIR_START).spef

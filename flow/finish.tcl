@@ -1,7 +1,7 @@
 # Tillite-MVR final database, DEF and netlist
 source flow/stage.tcl
 source flow/report.tcl
-load_stage 6_eco
+load_stage 6_repair
 set ::clock_tree_built 1
 read_constraints
 global_connect

@@ -93,7 +93,7 @@ if {$failed} {
 # with the one-cycle margin of the tree stage less the allowance for routing. The first
 # routed run's long nets extracted 1.2 times their global-route capacitance on average,
 # and up to twice it, so slew, capacitance and setup keep a margin here; the routed
-# database is repaired again on its extracted parasitics (flow/eco.tcl).
+# database is repaired again on its extracted parasitics (flow/repair.tcl).
 estimate_parasitics -global_routing
 report_slack 5_1_grt_unrepaired
 repair_design -slew_margin 20 -cap_margin 20

@@ -20,8 +20,8 @@ under 10 fF                        36,851  0.58
 Single long nets reached twice their estimate (``net24916``, 291 fF estimated and 567 fF
 extracted), and those nets were driven by ``sg13g2_buf_1`` fanout buffers. No single
 scale on the layer capacitances fixes that, so the routed database is repaired on its own
-extraction (``flow/extract.tcl`` and ``flow/eco.tcl``). E1 to E4 developed that stage
-on R1's routed database.
+extraction (``flow/extract.tcl`` and ``flow/repair.tcl``, then named ``flow/eco.tcl``).
+E1 to E4 developed that stage on R1's routed database.
 
 E1: extraction in the repair session
 ------------------------------------

@@ -82,3 +82,9 @@ max = 128
 [[goal]]
 figure = "bench_latency_cycles"
 max = 150
+
+# outline fixed at RTL freeze: 2:1, 52% utilization, die 2523.84 x 1273.86 um
+[[goal]]
+figure = "die_area_um2"
+min = 3214900
+max = 3215100

@@ -1,4 +1,4 @@
-include = "signoff/tillite_mvr.limits.toml"
+include = ["signoff/tillite_mvr.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 # 55,000 cells and ten SRAMs: every tool gets three times its usual time

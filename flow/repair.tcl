@@ -8,8 +8,8 @@
 # and reroutes only the nets whose pins changed or moved.
 source flow/stage.tcl
 source flow/report.tcl
-set start $::env(ECO_START)
-set end $::env(ECO_END)
+set start $::env(REPAIR_START)
+set end $::env(REPAIR_END)
 load_stage $start
 set ::clock_tree_built 1
 read_constraints
@@ -134,10 +134,10 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 50 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to reroute."
+utl::info FLW 50 "Repair: $changed cells new, resized or moved; [dict size $touched] nets to reroute."
 if {[catch {global_route -end_incremental -congestion_report_file $reports/${end}_congestion.rpt} message]} {
   save_stage ${end}_failed
-  utl::error FLW 51 "Global route of the ECO left overflow: $message"
+  utl::error FLW 51 "Global route of the repair left overflow: $message"
 }
 
 # Detailed route of the changed nets, antennas and fill

@@ -74,7 +74,7 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make final` | the flow on to clock trees, routing, fill, one round of repair on the routed database's extraction (`ECO_ROUNDS`), the final database and GDS |
+| `make final` | the flow on to clock trees, routing, fill, one round of repair on the routed database's extraction (`REPAIR_ROUNDS`), the final database and GDS |
 | `make signoff` | `make final`, the whole sign-off run, and the project's own checks: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan; `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database under `build/tillite_mvr` |
 | `python3 model/gen_cases.py` | regenerates the bench's cases under `tests/cases` from the reference model |
