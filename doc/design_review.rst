@@ -141,3 +141,56 @@ Second round
      - medium
      - SRAM and row slot are chosen from a row count that runs on across frames.
      - bench run ``widths`` with an odd height
+
+Tie-break revision
+------------------
+
+The revision's plan (the specification's section on the tie-break revision) was reviewed
+before its patch was written, by a reviewer who had no part in it and read only the
+statement of work and the specification. The rule itself held in every case worked
+(equal errors, margin 15, three candidates within, equal distances, a candidate equal to
+the parent, a difference equal to the margin, the worked examples, a core reset and a
+control reset alone with a margin set, a read during the write's crossing). Four
+findings held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The logic was described as testing each difference against ``m`` and ``-m``. At
+       ``m = 0`` errors 12, 12, 14 leave no candidate within the margin, where the base
+       rule gives the parent.
+     - medium
+     - At ``m = 0`` the compare takes the base's choice from the signs of the three
+       differences; only ``m >= 1`` uses the margin tests.
+     - the eleven base runs on the revision's RTL at margin 0; equivalence of the ECO
+       netlist with the revised synthesis
+   * - T2
+     - "Copies the margin at its quadrant compare" read as a copy that the quadrant
+       compare itself reads: a write between two blocks' slot 44 gives the old margin at
+       level 1 and the new at level 2.
+     - medium
+     - The quadrant compare reads ``CTRL.MARGIN`` itself, and the same value is copied
+       at the end of slot 44 for the sub-block compares of slot 46.
+     - run ``tie_break``, margins written in mid-frame and near a block start
+   * - T3
+     - The size of the change was not estimated. A count of the tests, distances and
+       compares gives well over a thousand cells against the statement's 80 gates and
+       four flops.
+     - high
+     - The specification states the nine flops and the order of the logic, and the count
+       from the patched synthesis goes into the revision's run record.
+     - the revision's run record
+   * - T4
+     - A control reset during a ``CTRL`` write gives no response, so no port event bounds
+       which blocks use the new margin.
+     - low
+     - Such a write reaches the core, if at all, before ``aresetn`` rises, so blocks whose
+       last needed beats follow the rise use the value that a later read returns.
+     - no bench case yet

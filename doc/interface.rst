@@ -58,23 +58,23 @@ until the beat is taken, and ready may depend on valid.
 Stream formats
 --------------
 
-============  ========  ========================================================
-stream        bits      content
-============  ========  ========================================================
-luma          63:0      pixels 0 to 7 of one window line of one strip
-luma_tag      7         0 previous frame, 1 next frame
-luma_tag      6         first beat of a frame
-luma_tag      5:0       window line 0 to 39; on the frame-start beat, bit 0 is the
-                        frame parity and bits 5:1 are zero
-bvec          6:0       horizontal component, two's complement
-bvec          12:7      vertical component, two's complement
-bvec          13        first block of a row
-bvec          14        first block of a frame
-bvec          15        frame parity, equal on every beat of a frame
+============  ============  ========================================================
+stream        bits          content
+============  ============  ========================================================
+luma          63:0          pixels 0 to 7 of one window line of one strip
+luma_tag      7             0 previous frame, 1 next frame
+luma_tag      6             first beat of a frame
+luma_tag      5:0           window line 0 to 39; on the frame-start beat, bit 0 is the
+                            frame parity and bits 5:1 are zero
+bvec          6:0           horizontal component, two's complement
+bvec          12:7          vertical component, two's complement
+bvec          13            first block of a row
+bvec          14            first block of a frame
+bvec          15            frame parity, equal on every beat of a frame
 pvec          14k+6:14k     horizontal component of pixel ``k``
 pvec          14k+12:14k+7  vertical component of pixel ``k``
 pvec          14k+13        pass flag of pixel ``k``
-============  ========  ========================================================
+============  ============  ========================================================
 
 A row of the luma stream has ``W + 3`` strips of 80 beats: lines 0 to 39 of the
 previous frame, then lines 0 to 39 of the next. The last three strips are padding and
@@ -87,6 +87,59 @@ the limit and sets ``STATUS.SAT``. A luma beat whose tag disagrees with the load
 (frame bit, line, or a frame-start mark where none is due) and a vector beat whose row or
 frame start flag disagrees with the block count set ``STATUS.ORDER``; the beat is used as
 counted.
+
+Vector port flow control
+------------------------
+
+The vector port registers every beat it takes, and behind that port register the vector
+store keeps one more vector in a pending write until its SRAM is free. Whether the port
+takes a beat in a given ``clk`` cycle follows exactly from the terms below.
+
+==================  ==================================================================
+term                meaning
+==================  ==================================================================
+lock                the vector input has taken a frame-start beat from its port
+                    register since the last core reset or set of ``ENABLE``
+``q``               rows accepted: the running number of the row of the next vector
+                    to enter the store, which counts rows whose last vector has
+                    entered the store since the lock, on across frames
+``s``               the schedule's row: the running number of the row of the block
+                    that the schedule started last, taken at the end of that block's
+                    slot 0, and 0 after a core reset or a set of ``ENABLE``
+port register       one beat taken at the port. After the lock its beat enters the
+                    store at the end of a cycle in which ``q <= s + 2`` and the
+                    pending write is free. Before the lock it leaves at the end of
+                    every cycle and is dropped unless it is a frame start, which
+                    locks the input.
+pending write       one vector that has entered the store and is not yet written. It
+                    is free in a cycle in which it is empty or writes its vector, and
+                    it writes in every cycle in which the fetch of the next block's
+                    vectors does not read its SRAM.
+==================  ==================================================================
+
+The port is active in a ``clk`` cycle when the core is out of reset and was out of reset
+with ``ENABLE`` at 1 in the cycle before. The core leaves its reset at the second rising
+``clk`` edge after ``rst_n`` rises, and ``ENABLE`` changes at the end of the core cycle
+that performs the write. While the port is not active, ``bvec_ready`` is low. While it
+is active, ``bvec_ready`` is high exactly when one of these holds:
+
+- the input has not locked yet
+- the port register is empty and ``q <= s + 2``
+- the beat in the port register enters the store in this cycle, and ``q' <= s + 2``,
+  where ``q'`` is ``q + 1`` if that beat is the last vector of its row and ``q``
+  otherwise
+
+The port thus takes a beat only if the store will have room for its row, which is at
+most two rows beyond the row being processed. Take a frame 4 blocks wide in which no
+block has started (``s = 0``). The port takes the vectors of rows 0 to 2 at one beat a
+cycle, less the cycles in which the pending write waits. While the last vector of row 2
+sits in the port register, ``bvec_ready`` is low even in the cycle in which that vector
+enters the store, and it stays low until block (1, 0) has started and ``s`` is 1. Rows
+are counted modulo 4 in the design, which is enough because ``q - s`` never exceeds 3.
+
+After a core reset or a set of ``ENABLE`` the fetch first reads the store once the vector
+of block (1, 0) has been written. Until then the pending write is always free, so the
+port takes row 0 and the first vector of row 1 as fast as they are offered.
 
 Registers
 ---------
@@ -115,8 +168,12 @@ other    none            RO      read 0, writes ignored
 - ``FRAME_SIZE`` is written only while ``ENABLE`` is 0; a write while it is 1 is
   ignored. A ``WIDTH`` outside 1 to 160 is stored as the nearer limit, and a ``HEIGHT``
   outside 2 to 90 likewise, so the register always reads a size that is used.
-- ``CTRL`` bits 7:4 are the field that a later revision uses for a tie-break margin. Here
-  they read 0 whatever is written.
+- ``CTRL`` bits 7:4 read 0 whatever is written in the base revision. In the tie-break
+  revision they are ``MARGIN``, read and written with byte strobe 0, reset to 0 by the
+  core reset and kept through a control reset alone. The rule, and from which block a
+  written margin applies, are given in the specification's section on the tie-break
+  revision. Software tells the revisions apart by writing a non-zero ``MARGIN`` and reading
+  it back.
 - ``STATUS`` bits 2:0 are cleared by writing 1. A set event in the same cycle as the clear
   wins, so the bit stays 1. ``BUSY`` is 1 while a block is in the schedule or the east
   stream holds unsent beats.
@@ -137,6 +194,12 @@ luma write and window read             never on one word: the loader writes only
 vector write and vector read           never on one entry; on one SRAM in one cycle the
                                        read goes first and the write waits
 ``ENABLE`` written 0 during a frame    the frame is dropped; beats in flight are lost
+``CTRL`` write and a block start       the write wins: ``ENABLE`` takes the written
+(its slot 0) in the same core cycle    value at the end of that cycle. Written 0, it
+                                       drops the block with the frame, so the block
+                                       sends no beat and ``BLOCKS`` does not count it.
+                                       A write that leaves ``ENABLE`` at 1 does not
+                                       disturb the block.
 AXI access during a core reset         ready stays low; a request already accepted is
                                        answered ``SLVERR`` with read data 0
 core reset during an AXI access        as above; a response already valid stays valid

@@ -486,6 +486,97 @@ Changes since the freeze:
   whose last failing endpoint (-0.079 ns) was the read from the beat counter across the
   buffer's 1,792 flops. Behaviour is unchanged cycle for cycle.
 
+Tie-break revision
+------------------
+
+The second revision adds a tie-break to the level-1 and level-2 compares. It is made as an
+ECO on the base's routed database and is told apart by the ``CTRL`` bits 7:4, which hold
+the margin ``m`` (0 to 15) here and read 0 in the base.
+
+Rule
+~~~~
+
+The distance between two vectors is the city-block distance of their saturated
+components, ``d(a, b) = |ax - bx| + |ay - by|``, from 0 to 96. The parent's distance to
+itself is 0, and so is that of any candidate equal to the parent. For example, with
+``B = (4, 0)``, ``N = (10, 6)`` and ``W = (-6, 6)``, ``d(N, B) = 12`` and ``d(W, B) = 16``.
+
+Each compare has three candidates in the fixed order parent, vertical, horizontal. Let
+``e_min`` be the lowest of their errors. A candidate is within the margin when its error
+exceeds ``e_min`` by less than ``m``. The winner is the candidate within the margin that is
+nearest the parent, and equal distances go to the earlier candidate in the order. At
+``m = 0`` no difference is less than the margin and the base rule applies unchanged: the
+lowest error wins, ties to the earlier candidate. At ``m >= 1`` the lowest-error candidate
+is always within the margin, and the parent wins whenever it is within, since its distance
+is 0.
+
+The rule applies to the four quadrant compares, whose parent is ``B``, and to the sixteen
+sub-block compares, whose parent is the quadrant winner ``Q(sy/2, sx/2)``. Every candidate
+at both levels is one of the five block vectors, so every distance is one between block
+vectors. The pixel medians and the pass rule do not change.
+
+=====  ====================  ==================  ============  =======================
+``m``  errors P, V, H        distances V, H      within        winner (base)
+=====  ====================  ==================  ============  =======================
+4      16, 10, 13            12, 8               V, H          H, nearer (V)
+3      13, 10, 20            5, 2                V             V; P differs by exactly
+                                                               3 (V)
+4      13, 10, 20            5, 2                P, V          P (V)
+15     20, 10, 12            7, 3                P, V, H       P, distance 0 (V)
+8      30, 10, 14            6, 6                V, H          V, equal distances go to
+                                                               the earlier (V)
+1      12, 10, 10            9, 4                V, H          H: equal errors differ by
+                                                               0, less than 1 (V)
+0      any                   any                 none          the base winner
+=====  ====================  ==================  ============  =======================
+
+The first row is the case in which a pairwise rule has no answer (W beats N, P beats W
+and N beats P); the rule above settles it through ``e_min``.
+
+When a margin applies
+~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL.MARGIN`` lies in the core domain beside ``ENABLE``. It resets to 0 with the core
+reset, and the control reset alone and ``ENABLE`` leave it as it is. The quadrant compare
+of a block (slot 44) reads ``CTRL.MARGIN`` itself, and at the end of that cycle the same
+value is copied into a register that the block's sub-block compares (slot 46) read, so no
+block mixes two margins. A write reaches the core's register before its AXI4-Lite
+response is sent, so every block whose quadrant compare follows the response uses the new
+margin. At the ports this means that a block whose first east beat left before the
+write's address and data were taken used the old margin, and a block whose last needed
+luma and vector beats were sent after the response uses the new one. Blocks in between
+use one or the other, and the change happens once, between two consecutive blocks. The
+slave takes one access at a time and accepts no read until the write's response has been
+taken, so a read of ``CTRL`` can never overlap the write's crossing and returns the new
+value.
+
+A core reset sets the margin to 0 and drops the block in flight, like any core reset. A
+control reset during a ``CTRL`` write gives no response, and the write may or may not
+have reached the core. It has done so, if at all, before ``aresetn`` rises, so every block
+whose last needed beats are sent after ``aresetn`` rises uses the value that a later read
+of ``CTRL`` returns.
+
+Logic
+~~~~~
+
+The revision adds four flops for ``CTRL.MARGIN`` in the register file and four for the
+block's copy in the select unit. The level-1 distances from ``B`` to ``N``, ``S``, ``W``
+and ``E`` come from the block-vector registers, which hold still for the whole block, and
+give each quadrant one bit that says whether its vertical candidate is no farther than its
+horizontal one. For level 2 each quadrant winner's vector is picked from the block vectors
+by its one-hot code, and each sub-block gets the same bit from the distances of its
+parent to its two neighbours. Sub-block (0, 0) lies on the one-cycle path, so its bit is
+registered in slot 45 (one flop) and its compare sees only registers. In every compare,
+the three differences of the errors take the place of the base's three comparisons. At
+``m = 0`` the base's choice is made from their signs, and at ``m >= 1`` each difference is
+tested against ``m`` and ``-m``. We expect the added compare logic to cost the one-cycle
+path about 0.5 to 1 ns of its 1.7 ns at the slow corner.
+
+The statement of work estimated the change at about 80 gates and four flops. The rule
+needs nine flops as above, and twenty compares that each test three differences against
+the margin, sixteen distances and twenty distance compares, which is well over a thousand
+cells. The count from the patched synthesis is given in the run record of the revision.
+
 Floorplan
 ---------
 
@@ -541,27 +632,30 @@ the run that measured it; the rest is the chip's.
 Units
 -----
 
-===========================  ===================  =========================================
-unit                         module               job
-===========================  ===================  =========================================
-window loader                ``mvr_window_loader``  luma input, frame lock, tile pairing,
-                                                  writes through port A, strip count
-window bank (eight)          ``mvr_window_bank``  read-address register and corner mux,
-                                                  macro, read-data capture, tie-offs
-candidate fetch              ``mvr_candidate_fetch``  vector input and store, block start,
-                                                  slot sequencer, read addresses
-absolute-difference lanes    ``mvr_lane_array``   alignment muxes, 16 lanes, 2x2 sums,
-                                                  differences of ``B``
-select and median            ``mvr_select_median``  level-1 and level-2 compares, medians,
-                                                  corner addresses
-verification and packing     ``mvr_verify_pack``  3x3 errors, pass flags, output buffers,
-                                                  east stream
-register file                ``mvr_regfile``      registers in the core domain
-control port                 ``mvr_axil_slave``,  AXI4-Lite on ``aclk``, request and
-                             ``mvr_ctrl_cdc``     acknowledge handshake
-wrappers                     ``mvr_sram_window``, ``mvr_sram_vector``, ``mvr_clock_gate``,
-                             ``mvr_sync``, ``mvr_reset_sync``
-===========================  ===================  =========================================
+=============================  ========================  ===========================================
+unit                           module                    job
+=============================  ========================  ===========================================
+window loader                  ``mvr_window_loader``     luma input, frame lock, tile pairing,
+                                                         writes through port A, strip count
+window bank (eight)            ``mvr_window_bank``       read-address register and corner mux,
+                                                         macro, read-data capture, tie-offs
+candidate fetch                ``mvr_candidate_fetch``   vector input and store, block start,
+                                                         slot sequencer, read addresses
+absolute-difference lanes      ``mvr_lane_array``        alignment muxes, 16 lanes, 2x2 sums,
+                                                         differences of ``B``
+select and median              ``mvr_select_median``     level-1 and level-2 compares, medians,
+                                                         corner addresses
+verification and packing       ``mvr_verify_pack``       3x3 errors, pass flags, output buffers,
+                                                         east stream
+register file                  ``mvr_regfile``           registers in the core domain
+control port                   ``mvr_axil_slave``,       AXI4-Lite on ``aclk``, request and
+                               ``mvr_ctrl_cdc``          acknowledge handshake
+wrappers                       ``mvr_sram_window``,      SRAMs, the clock gate and the
+                               ``mvr_sram_vector``,      synchronisers behind their own ports
+                               ``mvr_clock_gate``,
+                               ``mvr_sync``,
+                               ``mvr_reset_sync``
+=============================  ========================  ===========================================
 
 Window bank timing
 ~~~~~~~~~~~~~~~~~~

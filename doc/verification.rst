@@ -6,7 +6,9 @@ only, the way the chip does: the west luma and vector streams, the east sink, th
 AXI4-Lite master and both resets. It checks every east beat against expected data from
 the reference model, and a set of port rules is checked in every cycle of every run. The
 sign-off tool builds it with Verilator and runs it once per entry of the bench's plusargs
-in ``design.json``, with ``+period_ns=8.51`` added.
+in ``design.json``, with ``+period_ns=8.51`` added. Two more checks need what the ports do
+not show. They are modules bound inside the design, built with the same testbench as a
+second, white-box bench (see `Checks bound inside the design`_).
 
 Reference model and expected data
 ---------------------------------
@@ -195,7 +197,8 @@ Runs
      - design review findings R6, S3 and S4
    * - ``+test=registers +aclk_phase_ns=2.9``
      - register accesses, stream beats offered with ``ENABLE`` low, single vectors for
-       ``SAT`` and ``ORDER``
+       ``SAT`` and ``ORDER``, a frame of 1 x 2 blocks started ten times against a write
+       of ``ENABLE`` 0
      - every register (below)
      - design review finding R7
 
@@ -232,11 +235,16 @@ The register run checks:
 - ``FRAME_SIZE`` clamping (0, 1, 161, 91 and 255 in either byte), and that it ignores
   writes while ``ENABLE`` is 1
 - that ``BLOCKS``, ``ID``, ``BUSY`` and unmapped addresses ignore writes
-- ``STATUS`` write-one-to-clear for each bit, and one ``SAT`` event moved in single
-  cycles across a clear
+- ``STATUS`` write-one-to-clear for each bit, and one vector that sets ``SAT`` and
+  ``ORDER`` together (out of range, with a row start where none is due), moved in single
+  cycles across a clear of both: the two bits must agree and change from cleared to kept
+  exactly once
 - a write and a read offered in the same cycle (the read returns the new value)
 - a write address offered alone for 12 cycles, which must wait for its data
 - that no stream beat is taken while ``ENABLE`` is 0
+- ``ENABLE`` written 0 while the first block start of a frame of 1 x 2 blocks moves across
+  the write in single cycles, over ten trials: each time ``ENABLE`` reads 0, ``BUSY`` is 0,
+  no stream port is active and no east beat is sent
 
 Checks in every run
 -------------------
@@ -269,6 +277,12 @@ Checks in every run
      - every beat
    * - an east beat at least every 20000 cycles while one is due
      - watchdog
+   * - row 0 and the vector of block (1, 0) taken in the cycle in which they are offered,
+       when the bench offers them back to back
+     - the first frame after each write of ``ENABLE`` 1 that starts a stream. The fetch
+       reads nothing before that vector is stored, so the pending write is free and the
+       vector port rule of the interface leaves no cause for a gap. ``workload``,
+       ``widths`` and ``vectors`` must have made the check.
 
 The read and write of one window word in the same cycle is checked by the assertion in
 each window bank, not by the testbench. The output buffer's one-hot read select is
@@ -276,24 +290,125 @@ checked against its beat counter by an assertion in the verify and pack stage on
 ``clk`` edge out of reset; with the select rotated the wrong way it failed in the nine runs
 that fill a buffer (commit 721d7ab).
 
+Checks bound inside the design
+------------------------------
+
+Two checks need quantities that the ports do not show, so they are modules bound into
+the design: ``tb/vector_port_check.sv`` into ``mvr_candidate_fetch`` and
+``tb/register_priority_check.sv`` into ``mvr_regfile``, with the ``bind`` statements in
+``tb/tillite_mvr_bind.sv``. The testbench of ``design.json`` cannot hold them. The
+sign-off's design check fails a bench that reaches inside the design, by ``bind`` as much
+as by a hierarchical name, and the gate-level runs use that bench on netlists in which
+these modules no longer exist. The three files are therefore built with
+``tb/tillite_mvr_tb.sv`` as the extra bench of the sign-off configuration, with the same
+eleven runs. Sign-off runs it in the coverage check, where every run must pass. The
+mutant check runs it as well, but on a flattened copy of the design in which the binds
+find no module, so these two checks catch no mutant there.
+
+The vector port check compares ``bvec_ready`` with the rule in the *Tillite-MVR
+interface*, section Vector port flow control, on every ``clk`` edge out of core reset in
+every run. It keeps its own port register, lock, column and row count ``q`` from
+``bvec_valid``, ``bvec_ready``, ``bvec_data`` and ``frame_width``. The rest of the rule
+it reads from the candidate fetch:
+
+===========================  ===========================================================
+term of the rule             signal of ``u_fetch``
+===========================  ===========================================================
+core out of reset            ``rst_n``, after the reset synchroniser
+``ENABLE``                   ``enable``
+``s``                        ``current_row_count``
+pending write free           ``!pending_valid || pending_write``
+===========================  ===========================================================
+
+A temporary count in a scratch copy showed every part of the rule at work. The port
+refused a beat because the last vector of row ``s + 2`` was in the port register in
+five runs (59 cycles in all), because the pending write was busy in eight, and because
+``q`` was ``s + 3`` in five.
+
+The register priority check watches the register file's own write decodes. In the cycle
+after each of these meetings it asserts the outcome that the interface gives:
+
+==============================================  ========================================
+meeting in one core cycle                       asserted in the next cycle
+==============================================  ========================================
+``sat_set`` and a write of 1 to ``STATUS``      ``SAT`` is 1
+bit 0
+``order_set`` and a write of 1 to ``STATUS``    ``ORDER`` is 1
+bit 2
+a write of ``CTRL`` with byte strobe 0 and      ``ENABLE`` equals the bit written
+``block_start`` of the top level (a block's
+slot 0, read as ``tillite_mvr.block_start``)
+==============================================  ========================================
+
+It counts the meetings, and at the end of the register run it fails if any count is 0,
+so a change that moves the events apart cannot pass unseen. The register run makes them
+meet on purpose. In the ``STATUS`` sweep the events fall in the cycle of the clear in the
+trial 3 cycles after the write starts. In the ``ENABLE`` sweep the write falls in the
+block's slot 0 in the fifth trial and in the cycle before it, when the block start is
+decided, in the sixth.
+
 Results
 -------
 
-All eleven runs pass on the RTL. They take about 3 s together. The workload gives
-``block_cycles`` 110 and ``latency_cycles`` 68, both as the model predicts.
+All eleven runs pass on the RTL, in the testbench of ``design.json`` and in the
+white-box bench. They take about 3 s together. The workload gives ``block_cycles`` 110
+and ``latency_cycles`` 68, both as the model predicts.
 
 Every check added to a run was seen to fail once, in a copy of the testbench with the
 expectation inverted. The mutant check of the sign-off tool catches the loss of the luma
 tag error from ``ORDER`` (run ``vectors``) and a slave that starts a transfer without its
 hold-off after a core reset (the hold-off rule above, in ``core_reset`` and ``axi_sweep``).
 
+The checks of the vector port and of the register priorities were each seen to fail on a
+change to the RTL in a scratch copy of the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - failure
+   * - ``rows_ahead == 2'd2`` replaced by ``1'b1`` in the vector input's room check
+     - white-box bench: 10 of 11 runs (``axi_sweep`` sends no vectors), the workload
+       with ``vector_port_check.sv:45: Assertion failed ... vector port: bvec_ready 0,
+       rule gives 1 (locked 1, held 1, row end 1, store row 0, schedule row 0, store
+       free 1)``. Testbench of ``design.json``: 8 runs, the workload with ``vector 160
+       of the first frame after ENABLE was set waited 2 cycles``.
+   * - ``SAT`` cleared in the cycle of its set event (clear over set)
+     - white-box bench, run ``registers``: ``register_priority_check.sv:36: Assertion
+       failed ... register priority: SAT set in the cycle of its clear reads 0``. The
+       sign-off coverage check, with the white-box bench, failed on the same line. The
+       testbench of ``design.json`` passes, because only the trial in which the events
+       meet changes (the first kept event moves from 3 to 4 cycles).
+   * - the same for ``ORDER`` alone
+     - white-box bench, run ``registers``: ``register_priority_check.sv:41: Assertion
+       failed ... register priority: ORDER set in the cycle of its clear reads 0``
+   * - a ``CTRL`` write ignored in the cycle of ``block_start``
+     - white-box bench, run ``registers``: ``register_priority_check.sv:46: Assertion
+       failed ... register priority: CTRL write of ENABLE 0 in the cycle of a block
+       start left ENABLE at 1``. Testbench of ``design.json``: ``ENABLE written 0 with
+       the block start moved by 4 cycles: register 000 reads 00000001, expected
+       00000000``, then east beats of the block that ran on.
+   * - none, before the ``ORDER`` event and the ``ENABLE`` sweep were added to the
+       register run
+     - white-box bench, run ``registers``: ``register_priority_check.sv:66: Assertion
+       failed ... register priority: no ORDER event met its clear``, and line 68 for the
+       ``CTRL`` write
+
 What is not checked
 -------------------
 
-- Whether a ``STATUS`` set event in the very cycle of its clear wins. The cycle in which
-  the core performs an access is not visible at the ports. The register run instead
-  moves one ``SAT`` event in single cycles across a clear and checks that the outcome
-  changes from cleared to kept exactly once.
+- The vector port rule cycle by cycle and the two meetings at the registers are checked
+  only by the white-box bench, on the RTL. Sign-off runs it in the coverage check, not in
+  the bench check, not on netlists, and without effect in the mutant check. At the ports
+  the register run sees only the order of the ``STATUS`` events around a clear and the
+  outcome of each ``ENABLE`` trial, and the vector port is held to the rule only in row
+  0 of the first frame after ``ENABLE`` is set.
+- The vector port check reads ``s``, the pending write, the core reset and ``ENABLE`` from
+  the design. A fault in one of them that ``bvec_ready`` follows is not caught by it, and
+  is seen only where it changes an east beat or that first row.
+- ``ENABLE`` meets a block start only as a write of 0, at block (0, 0) of a frame of 1 x 2
+  blocks. A write that leaves ``ENABLE`` at 1 in a block's slot 0 is not made.
 - After a core reset only the first 8 blocks of the frame at the reset size are sent and
   checked. A full 160 by 90 frame would take about 1.6 million cycles.
 - Between frames, the luma frame start waits for the vector lead, so no luma beat is
@@ -305,8 +420,8 @@ What is not checked
   completes normally in zero-delay simulation, because the core's eight-cycle wait for a
   low request ends in time. The hold-off is seen only as the earliest edge at which a
   transfer is taken.
-- ``ENABLE`` written 0 only once, in one place of one frame, and never during a core or
-  control reset.
+- Apart from the register run's trials at block (0, 0), ``ENABLE`` is written 0 only
+  once, in one place of one frame, and never during a core or control reset.
 - The tie-break margin of the later revision, scan and clock gating.
 - Frame heights above 5 rows, and frames of 160 blocks beyond 3 rows.
 
@@ -316,8 +431,15 @@ Mutants that survive
 The sign-off draw on commit b522bf7 caught 28 of 30 general mutants and 17 of 20 in
 control logic, above the bars of 26 and 14; the draw on commit 721d7ab (the output
 buffer's one-hot read select) caught the same counts and left the same five survivors.
-For each survivor no port-level difference was found in zero-delay simulation, and
-probes with assertions in a scratch copy of the RTL confirmed it over all eleven runs:
+With the check of row 0 of the first frame the same draw catches 18 of 20 in control
+logic. ``rows_ahead == 2`` stuck at 1 in the vector input's room check is caught: it makes
+``bvec_ready`` refuse the vector after the last one of a row for a cycle, which that check
+sees in 8 runs (first in ``core_reset +where=strip``). The vector port check of the
+white-box bench fails on it in 10 runs, but the mutant check cannot see that (see above).
+
+For each of the four survivors no port-level difference was found in zero-delay
+simulation, and probes with assertions in a scratch copy of the RTL confirmed it over all
+eleven runs:
 
 - ``u_fetch.stage2_read`` without reset. Its input is cleared whenever ``ENABLE`` is 0
   and its source has a reset, so it differs only from the reset edge to the next clock
@@ -330,8 +452,3 @@ probes with assertions in a scratch copy of the RTL confirmed it over all eleven
   value stays equal until the compare reads it.
 - Bit 4 of the ready-beat count of output buffer 1 stuck at 0. The bit is 1 only at a
   full count of 16, which nothing increments further before the next block reloads it.
-- ``rows_ahead == 2`` stuck at 1 in the vector input's room check. It makes
-  ``bvec_ready`` refuse a beat for one cycle after the last vector of a row; since the
-  vector stream runs ahead of need, no output changes. Catching it needs a check of the
-  exact cycle in which the vector port stalls at a row end, which the bench does not
-  model.

@@ -1,7 +1,12 @@
 # Tillite-MVR final database, DEF and netlist
 source flow/stage.tcl
 source flow/report.tcl
-load_stage 6_repair
+# The tie-break revision finishes its own routed database the same way.
+set start 6_repair
+if {[info exists ::env(FINISH_START)]} {
+  set start $::env(FINISH_START)
+}
+load_stage $start
 set ::clock_tree_built 1
 read_constraints
 global_connect

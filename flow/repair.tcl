@@ -27,6 +27,20 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The tie-break ECO repairs only its own cells, and reroutes the nets that its netlist
+# step changed as well. Both lists are files of names.
+if {[info exists ::env(REPAIR_CELLS)]} {
+  set repaired [dict create]
+  foreach name [split [string trim [exec cat $::env(REPAIR_CELLS)]] "\n"] {
+    dict set repaired $name 1
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $repaired [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Parasitics
 # Placement estimates are made first and the extracted ones read over them, so that the
 # nets that repair adds or splits are timed on their estimated wires, and every other
@@ -77,6 +91,11 @@ repair_timing -hold -hold_margin 0.1 -verbose
 unset_clock_uncertainty -hold $sram_clock_pins
 release_one_cycle_margin
 report_slack ${end}_repaired
+if {[info exists ::env(REPAIR_CELLS)]} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+}
 
 # Only new and resized cells move
 set kept {}
@@ -108,6 +127,14 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+  }
+}
+if {[info exists ::env(REPAIR_NETS)]} {
+  foreach name [split [string trim [exec cat $::env(REPAIR_NETS)]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
 }

@@ -336,6 +336,8 @@ module tillite_mvr_tb;
   int bad_flag_vector = -1;
   bit luma_busy = 1'b0;
   bit vector_busy = 1'b0;
+  bit fresh_store = 1'b0;
+  int fresh_rows_checked = 0;
 
   // east scoreboard
   int east_segment = 0;
@@ -439,15 +441,25 @@ module tillite_mvr_tb;
     luma_busy = 1'b0;
   endtask
 
+  // Until the vector of block (1, 0) is stored after ENABLE is set, the fetch reads
+  // nothing, so the pending write is always free and the port must take row 0 and the
+  // first vector of row 1 as fast as they come.
   task automatic vector_driver();
     int n;
     int total;
+    int width;
+    int edges;
+    bit fresh;
+    bit at_once;
     real started;
     logic [15:0] word;
     n = 0;
+    fresh = fresh_store;
+    fresh_store = 1'b0;
     vector_busy = 1'b1;
     for (int k = 0; k < segment_count; k++) begin
-      total = cases[segments[k].slot].vector_rows * cases[segments[k].slot].width;
+      width = cases[segments[k].slot].width;
+      total = cases[segments[k].slot].vector_rows * width;
       for (int i = 0; i < total; i++) begin
         @(negedge clk);
         bvec_valid = 1'b0;
@@ -457,16 +469,24 @@ module tillite_mvr_tb;
         if (vector_gap_percent > 0 && below(vector_random, 100) < vector_gap_percent)
           repeat (1 + below(vector_random, 4))
             @(posedge clk);
-        if ($realtime != started)
+        at_once = $realtime == started;
+        if (!at_once)
           @(negedge clk);
         word = vector_beat(k, i);
         if (n == bad_flag_vector)
           word[13] = !word[13];
         bvec_data = word;
         bvec_valid = 1'b1;
-        do
+        edges = 0;
+        do begin
           @(posedge clk);
-        while (!bvec_ready);
+          edges++;
+        end while (!bvec_ready);
+        if (fresh && k == 0 && i >= 1 && i <= width && at_once) begin
+          check(edges == 1, $sformatf("vector %0d of the first frame after ENABLE was set waited %0d cycles", i, edges));
+          if (i == width)
+            fresh_rows_checked++;
+        end
         vector_time[n] = cycle;
         n++;
         vectors_taken = n;
@@ -923,6 +943,7 @@ module tillite_mvr_tb;
     write_register(FRAME_SIZE, {8'd0, 8'(height), 8'd0, 8'(width)});
     expect_register(FRAME_SIZE, {8'd0, 8'(height), 8'd0, 8'(width)}, "frame size");
     write_register(CTRL, 32'h1);
+    fresh_store = 1'b1;
   endtask
 
   task automatic clear_restart();
@@ -977,6 +998,7 @@ module tillite_mvr_tb;
       add_segment(0, f);
     start_streams();
     wait_streams_done();
+    check(fresh_rows_checked == 1, "row 0 of the first frame was not sent back to back");
 
     // longest interval between first east beats, row and frame ends included
     longest = 0;
@@ -1062,6 +1084,7 @@ module tillite_mvr_tb;
       if (cases[0].height > 4)
         check_frame_overlap();
     end
+    check(fresh_rows_checked == 5, $sformatf("row 0 was sent back to back in %0d of the 5 first frames", fresh_rows_checked));
     expect_final_status(1'b0, cases[0].saturated != 0, 1'b0);
   endtask
 
@@ -1116,6 +1139,7 @@ module tillite_mvr_tb;
     expect_order_error("a wrong frame bit");
     luma_gate = OPEN;
     wait_streams_done();
+    check(fresh_rows_checked == 1, "row 0 of the first frame was not sent back to back");
     expect_final_status(1'b0, cases[0].saturated != 0, 1'b1);
     write_register(STATUS, SAT);
     expect_register(STATUS, ORDER, "status after clearing SAT", SAT | ORDER | RESTART);
@@ -1455,10 +1479,10 @@ module tillite_mvr_tb;
     check(sweep_counts[0][1][2] > 0 && sweep_counts[0][0][2] > 0, "no transfer of the sweep was cut by the control reset");
   endtask
 
-  // One out-of-range vector at a varying distance from a clear of SAT. Whether a set
-  // event in the very cycle of the clear wins cannot be seen from the ports, because the
-  // cycle of the access is not visible. The clear must act at one point in time and keep
-  // every event after it.
+  // One vector that sets SAT and ORDER together, at a varying distance from a clear of
+  // both. Whether a set event in the very cycle of the clear wins cannot be seen from the
+  // ports, because the cycle of the access is not visible. The clear must act at one point
+  // in time and keep every event after it. The bound register check sees the cycle itself.
   localparam int SWEEP_CYCLES = 50;
 
   task automatic set_wins_sweep();
@@ -1467,15 +1491,17 @@ module tillite_mvr_tb;
     axi_result_t result;
     logic [31:0] value;
     for (int k = 0; k <= SWEEP_CYCLES; k++) begin
-      write_register(STATUS, SAT);
-      expect_register(STATUS, 32'h0, "SAT before the trial", SAT);
+      write_register(STATUS, SAT | ORDER);
+      expect_register(STATUS, 32'h0, "SAT and ORDER before the trial", SAT | ORDER);
       @(negedge aclk);
       fork
-        axi_write(STATUS, SAT, 4'hf, result, 1'b1);
+        axi_write(STATUS, SAT | ORDER, 4'hf, result, 1'b1);
         begin
           repeat (k)
             @(negedge clk);
-          bvec_data = {3'b000, 6'd0, 7'h3f};
+
+          // out of range horizontally, and a row start where none is due
+          bvec_data = {3'b001, 6'd0, 7'h3f};
           bvec_valid = 1'b1;
           do
             @(posedge clk);
@@ -1484,9 +1510,11 @@ module tillite_mvr_tb;
           bvec_valid = 1'b0;
         end
       join
-      check(result.response === OKAY, "clear of SAT not answered OKAY");
+      check(result.response === OKAY, "clear of SAT and ORDER not answered OKAY");
       read_register(STATUS, value);
       seen[k] = value[0];
+      check(value[0] == value[2], $sformatf("SAT and ORDER set in one cycle %0d cycles after their clear read %0b and %0b",
+                                            k, value[0], value[2]));
     end
     first_kept = -1;
     for (int k = 0; k <= SWEEP_CYCLES; k++) begin
@@ -1496,7 +1524,64 @@ module tillite_mvr_tb;
         fail($sformatf("SAT set %0d cycles after the start of its clear was lost", k));
     end
     check(first_kept > 0, "the clear of SAT did not fall between the set events of the sweep");
-    $display("SAT events from %0d cycles after the start of the clear are kept", first_kept);
+    $display("SAT and ORDER events from %0d cycles after the start of the clear are kept", first_kept);
+  endtask
+
+  // ENABLE written 0 at a varying distance from the first block start of a frame of 1 x 2
+  // blocks. The streams start k cycles after a fixed point and the write a fixed time
+  // after it, so that the start moves across the write in single cycles. Whichever comes
+  // first, the write must leave ENABLE at 0 and the block must not be sent. The bound
+  // register check sees the trial in which both fall in one cycle.
+  localparam int START_TRIALS = 10;
+  localparam int START_WRITE_EDGES = 162;
+
+  task automatic enable_start_sweep();
+    axi_result_t result;
+    bit over;
+    write_register(CTRL, 32'h0);
+    write_register(FRAME_SIZE, 32'h0002_0001);
+    for (int k = 0; k < START_TRIALS; k++) begin
+      write_register(CTRL, 32'h1);
+      over = 1'b0;
+      @(negedge aclk);
+      fork
+        begin
+          repeat (START_WRITE_EDGES)
+            @(negedge aclk);
+          axi_write(CTRL, 32'h0, 4'hf, result, 1'b1);
+          over = 1'b1;
+        end
+        begin
+          repeat (k)
+            @(negedge clk);
+
+          // vectors of rows 0 and 1, then row 0 of the luma with its three padding strips
+          for (int i = 0; i < 2 && !over; i++) begin
+            bvec_data = i == 0 ? 16'h6000 : 16'h2000;
+            bvec_valid = 1'b1;
+            do
+              @(posedge clk);
+            while (!bvec_ready && !over);
+            @(negedge clk);
+          end
+          bvec_valid = 1'b0;
+          for (int i = 0; i < 4 * STRIP_BEATS && !over; i++) begin
+            luma_data = '0;
+            luma_tag = i == 0 ? 8'h40 : {i % STRIP_BEATS >= STRIP_LINES, 1'b0, 6'(i % STRIP_LINES)};
+            luma_valid = 1'b1;
+            do
+              @(posedge clk);
+            while (!luma_ready && !over);
+            @(negedge clk);
+          end
+          luma_valid = 1'b0;
+        end
+      join
+      check(result.response === OKAY, "write of ENABLE 0 across a block start not answered OKAY");
+      expect_register(CTRL, 32'h0, $sformatf("ENABLE written 0 with the block start moved by %0d cycles", k));
+      expect_register(STATUS, 32'h0, "BUSY after ENABLE was written 0 at a block start", BUSY);
+      check(!luma_ready && !bvec_ready && !pvec_valid, "stream port active after ENABLE was written 0 at a block start");
+    end
   endtask
 
   task automatic run_registers();
@@ -1655,7 +1740,8 @@ module tillite_mvr_tb;
     expect_register(STATUS, 32'h0, "ORDER after its clear", ORDER | SAT);
 
     set_wins_sweep();
-    write_register(STATUS, SAT);
+    write_register(STATUS, SAT | ORDER);
+    enable_start_sweep();
     expect_register(STATUS, 32'h0, "STATUS at the end", SAT | ORDER | RESTART | BUSY);
     expect_register(BLOCKS, 32'h0, "BLOCKS at the end");
   endtask
