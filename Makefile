@@ -111,16 +111,74 @@ final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_repair.odb $(STAMPS)/finish.md5
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STAMPS)/stream.md5
+%/6_final.gds: %/6_final.def $(STAMPS)/stream.md5
 	klayout -zz -r flow/stream.py -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN_NAME) \
 	  -rd technology_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  -rd layouts="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" \
-	  2>&1 | tee $(BUILD)/logs/6_final_gds.log
+	  2>&1 | tee $*/logs/6_final_gds.log
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.gds $(STAMPS)/picture.md5
+%/6_final.png: %/6_final.gds $(STAMPS)/picture.md5
 	klayout -zz -r flow/picture.py -rd gds_file=$< -rd png_file=$@ \
-	  -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp 2>&1 | tee $(BUILD)/logs/6_final_png.log
+	  -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp 2>&1 | tee $*/logs/6_final_png.log
+
+# Tie-break revision
+# Its sources are the base's with eco/tie_break.patch applied to a copy, which is
+# synthesised as the base is. The ECO starts from the base's final database: the revised
+# cones go in by eco/eco_netlist.tcl, the repair and routing of the base's flow follow on
+# the nets that the ECO changed, and the final stage is the base's.
+ECO_BUILD = build/tillite_mvr_eco
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_NETLIST = $(CURDIR)/$(ECO_BUILD)/synth/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+SOURCE_FILES = python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))"
+
+$(eval $(call stamp,eco_source,eco/tie_break.patch design.json $(RTL) $(wildcard tb/*.sv)))
+$(eval $(call stamp,eco_patch,eco/netlist_patch.py))
+$(eval $(call stamp,eco_netlist,eco/eco_netlist.tcl flow/report.tcl $(COMMON)))
+
+.PHONY: eco-source eco-synth eco-netlist eco-repair eco-final
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.md5
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/tie_break.patch
+	python3 -c "import json, sys; path, root = sys.argv[1:]; d = json.load(open(path)); \
+	  d['files'] = [root + '/' + f for f in d['files']]; d['bench']['files'] = [root + '/' + f for f in d['bench']['files']]; \
+	  json.dump(d, open(path, 'w'), indent=2)" $@ $(ECO_SOURCE)
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SOURCE)/design.json $(STAMPS)/synth.md5
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO_BUILD)/synth NUM_CORES=$(THREADS) \
+	  VERILOG_FILES="$$($(SOURCE_FILES) $< | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')" $@
+
+$(ECO_BUILD)/patch.tcl: $(NETLIST) $(ECO_NETLIST) $(STAMPS)/eco_patch.md5
+	@mkdir -p $(ECO_BUILD)/logs
+	python3 eco/netlist_patch.py --base $(NETLIST) --revised $(ECO_NETLIST) --out $@ \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) | tee $(ECO_BUILD)/logs/patch.log
+
+eco-netlist: $(ECO_BUILD)/eco_1_netlist.odb
+
+$(ECO_BUILD)/eco_1_netlist.odb: $(BUILD)/6_final.odb $(ECO_BUILD)/patch.tcl $(STAMPS)/eco_netlist.md5
+	BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)/6_final.odb ECO_PATCH=$(ECO_BUILD)/patch.tcl \
+	  $(OPENROAD) eco/eco_netlist.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_1_netlist.log
+
+eco-repair: $(ECO_BUILD)/eco_2_repair.odb
+
+$(ECO_BUILD)/eco_2_repair.odb: $(ECO_BUILD)/eco_1_netlist.odb $(STAMPS)/repair.md5
+	export BUILD=$(ECO_BUILD) REPAIR_START=eco_1_netlist REPAIR_END=eco_2_repair \
+	  REPAIR_NETS=$(ECO_BUILD)/reports/eco_1_nets.txt; \
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_1_netlist_extract.log && \
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_2_repair.log
+
+eco-final: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def &: $(ECO_BUILD)/eco_2_repair.odb $(STAMPS)/finish.md5
+	BUILD=$(ECO_BUILD) FINISH_START=eco_2_repair $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
 
 # Checks
 # Feed points of the chip's TopMetal2 straps, for sign-off's static drop
@@ -135,6 +193,8 @@ early: $(BUILD)/4_place.odb
 
 ci:
 	signoff run signoff/tillite_mvr.toml --only lock,design,bench,coverage,mutants $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/function)
+	$(MAKE) eco-source
+	signoff run signoff/tillite_mvr_eco.toml --only lock,design,bench $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco_function)
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -143,19 +203,42 @@ clean:
 	rm -rf $(BUILD)
 
 # Own checks and the whole sign-off
-# The checks take the database as it stands and never build it.
-CHECKS ?= build/checks
-CHECK_DATABASE ?= $(BUILD)/6_final.odb
+# The checks take the database as it stands and never build it. REVISION=eco points them
+# at the tie-break revision.
+ifeq ($(REVISION),eco)
+CONFIG = signoff/tillite_mvr_eco.toml
+CHECKS = build/checks_eco
+CHECK_DATABASE = $(ECO_BUILD)/6_final.odb
+CHECK_NETLIST = $(ECO_NETLIST)
+CHECK_SOURCES = $(ECO_SOURCE)/design.json
+SIGNOFF_NAME = tillite_mvr_eco
+FLOORPLAN_CHECK = macro-check
+else
+CONFIG = signoff/tillite_mvr.toml
+CHECKS = build/checks
+CHECK_DATABASE = $(BUILD)/6_final.odb
+CHECK_NETLIST = $(NETLIST)
+CHECK_SOURCES = design.json
+SIGNOFF_NAME = tillite_mvr
+FLOORPLAN_CHECK = check-floorplan
+endif
+SIGNOFF_DIR = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/$(SIGNOFF_NAME),build/signoff/$(SIGNOFF_NAME))
 
-.PHONY: scan-check xcheck clock-check margins signoff signoff-run
+.PHONY: scan-check xcheck clock-check macro-check margins signoff signoff-run signoff-checks
+
+# The revision's SRAMs where the base has them
+macro-check:
+	@mkdir -p $(CHECKS)
+	python3 tests/targets/macro_places.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def | tee $(CHECKS)/macro_places.log
 
 scan-check:
 	tests/scan/scan_shift.sh $(CHECK_DATABASE) $(CHECKS)/scan
 
 xcheck:
 	status=0; \
-	for design in rtl $(NETLIST) $(CHECK_DATABASE); do \
-	  tests/four_state/four_state.sh $$design $(CHECKS)/four_state/$$(basename $$design) || status=1; \
+	for design in rtl $(CHECK_NETLIST) $(CHECK_DATABASE); do \
+	  DESIGN_JSON=$(CHECK_SOURCES) tests/four_state/four_state.sh $$design $(CHECKS)/four_state/$$(basename $$design) \
+	    || status=1; \
 	done; \
 	exit $$status
 
@@ -165,7 +248,6 @@ clock-check:
 	  2>&1 | tee $(CHECKS)/clock_targets.log
 
 # Room for the tie-break revision, on the sign-off run's parasitics, a corner a session
-SIGNOFF_DIR = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/signoff,build/signoff/tillite_mvr)
 margins:
 	@mkdir -p $(CHECKS)
 	status=0; \
@@ -175,13 +257,50 @@ margins:
 	done; \
 	exit $$status
 
-# Every check runs, and any failure fails the whole.
-signoff:
-	$(MAKE) final
-	$(MAKE) -k signoff-run check-floorplan scan-check xcheck clock-check margins
-
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv instead of
 # comparing them with it.
 SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/tillite_mvr.toml $(SIGNOFF_FLAGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
+
+signoff-checks:
+	$(MAKE) -k signoff-run $(FLOORPLAN_CHECK) scan-check xcheck clock-check margins
+
+# Hand-off views of both revisions, from each one's final database and sign-off run
+.PHONY: handoff handoff-views
+handoff:
+	$(MAKE) handoff-views
+	$(MAKE) handoff-views REVISION=eco
+
+HANDOFF = $(dir $(CHECK_DATABASE))handoff
+handoff-views:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/reports
+	export DATABASE=$(CHECK_DATABASE) HANDOFF=$(HANDOFF); \
+	for mode in func shift; do \
+	  CORNER=slow VIEW=constraints MODE=$$mode SPEF=$$(ls $(SIGNOFF_DIR)/parasitics/slow_*.spef) \
+	    $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/$$mode.log 2>&1 || exit 1; \
+	done; \
+	for corner in slow typ fast; do \
+	  cp $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef $(HANDOFF)/tillite_mvr_$$corner.spef; \
+	  CORNER=$$corner VIEW=model SPEF=$(HANDOFF)/tillite_mvr_$$corner.spef \
+	    $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(dir $(CHECK_DATABASE))6_final.gds $(dir $(CHECK_DATABASE))6_final.v $(HANDOFF)/
+	for mode in func shift; do \
+	  for corner in $$(ls $(SIGNOFF_DIR)/timing/$$mode); do \
+	    cp $(SIGNOFF_DIR)/timing/$$mode/$$corner/setup.rpt $(HANDOFF)/reports/$${mode}_$${corner}_setup.rpt; \
+	    cp $(SIGNOFF_DIR)/timing/$$mode/$$corner/hold.rpt $(HANDOFF)/reports/$${mode}_$${corner}_hold.rpt; \
+	  done; \
+	done
+	cp $(SIGNOFF_DIR)/ir/*.log $(HANDOFF)/reports/
+	ls -l $(HANDOFF)
+
+# Both revisions are built, then every check runs on each, and any failure fails the whole.
+signoff:
+	$(MAKE) final
+	$(MAKE) eco-final
+	status=0; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) signoff-checks REVISION=eco || status=1; \
+	exit $$status

@@ -7,6 +7,26 @@ edges and supply pins on TopMetal1. The ports themselves are specified in
 *Tillite-MVR interface*, and the plan behind the figures here in *Tillite-MVR
 specification*.
 
+Pins
+----
+
+Signal pins sit on three edges, on Metal2 along the north edge and on Metal3 along the
+west and east edges. Their exact order and places are in the LEF abstract that
+``make handoff`` writes. The south edge has no pin.
+
+==========  ======  ==============================================  ==============
+edge        layer   ports                                           span (um)
+==========  ======  ==============================================  ==============
+west        Metal3  ``luma_*`` (74), north of the vector SRAMs      y = 871 to 932
+west        Metal3  ``bvec_*`` (18), south of the vector SRAMs      y = 393 to 407
+east        Metal3  ``pvec_valid``, ``pvec_ready`` and              y = 816 to 840
+                    ``pvec_data[27:0]``, north of the east banks
+east        Metal3  ``pvec_data[55:28]``, south of the east banks   y = 439 to 462
+north       Metal2  ``s_axi_*``, ``scan_*``, ``clk``, ``aclk``,     x = 196 to 324
+                    ``rst_n`` and ``aresetn`` (134), in the gap
+                    at the west end of the north SRAM row
+==========  ======  ==============================================  ==============
+
 Supply
 ------
 
@@ -57,6 +77,64 @@ TM1.c, TM1.d   TopMetal1, whole chip                                        25 t
 TM2.c, TM2.d   TopMetal2, whole chip                                        25 to 70%
 =============  ===========================================================  ============
 
+Clocks
+------
+
+``clk`` (117.5 MHz) and ``aclk`` (58.75 MHz) each have their own tree, built from the port
+and split so that no clock net has more than eight loads. The chip treats them as
+asynchronous. Insertion delay from the port to the registers and SRAM clock pins, on
+sign-off's extracted parasitics of run R3c:
+
+========  ======================  ======================  ======================
+clock     slow                    typical                 fast
+========  ======================  ======================  ======================
+``clk``   2.225 to 2.494 ns,      1.456 to 1.634 ns,      1.012 to 1.141 ns,
+          mean 2.392              mean 1.565              mean 1.081
+``aclk``  0.420 to 0.438 ns,      0.267 to 0.287 ns,      0.176 to 0.194 ns,
+          mean 0.429              mean 0.277              mean 0.185
+========  ======================  ======================  ======================
+
+The port budgets are measured from the register nearest the mean arrival, so the chip
+balances its own launching and capturing registers to the mean insertion delay of the
+corner it signs off. The Liberty models of ``make handoff`` carry the same latencies in
+their arcs.
+
+Resets
+------
+
+``rst_n`` resets the core on ``clk`` and ``aresetn`` the AXI4-Lite slave on ``aclk``.
+Both assert asynchronously and leave through a two-flop synchroniser in their own domain,
+so the chip needs no ordering between them and no clock while they are low. Each may be
+asserted alone at any time. After ``rst_n`` rises the block runs a 160 x 90 block frame
+with no register access, and the first AXI4-Lite request after either reset is served.
+The interface document gives what each reset does to a transfer in flight.
+
+Scan
+----
+
+Eight chains of muxed scan flops: chains 0 to 6 on ``clk`` (983 or 984 flops each) and
+chain 7 on ``aclk`` (79 flops), with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the north
+edge. ``scan_mode`` high bypasses the reset synchronisers and opens the clock gates, and
+``scan_en`` high selects the chain input of every scan flop. The tester drives both clock
+pins at 25 MHz and holds both resets inactive while it shifts. In functional operation
+``scan_mode`` and ``scan_en`` must be tied low. The tie-break revision adds four flops to
+one ``clk`` chain and five to another.
+
+SRAM test pins
+--------------
+
+The SRAMs' BIST inputs are tied low inside the block, their ``A_DLY`` and ``B_DLY``
+inputs high, as the kit's datasheet asks, and unused data inputs low. None of them reaches
+a port, so the SRAMs are tested through the logic in scan and in functional patterns only.
+
+Antenna protection at the ports
+-------------------------------
+
+Every input port drives one buffer beside its pin (``sg13g2_buf_1`` for most, gate area
+0.18 um2 on Metal1), and every output port is driven by one. The block has no diode at its
+ports, and its LEF abstract carries no antenna areas. The chip's router must protect long
+nets into the block's inputs itself, with a diode at the pin or by layer hopping.
+
 Timing at the ports
 -------------------
 
@@ -65,3 +143,11 @@ document gives it. The east stream binds first: in run R3c the worst setup path 
 slow corner runs from the ``pvec_ready`` input into the enable of the output buffer's
 read-select register, with +0.275 ns of slack. If the chip spends more of the east budget
 than the 3.4 ns input delay that the specification allows, this path fails first.
+
+Telling the revisions apart
+---------------------------
+
+The base revision reads ``CTRL`` bits 7:4 as 0 whatever is written. The tie-break
+revision stores them as ``MARGIN``. Software writes a non-zero value there and reads it
+back, and ``MARGIN`` 0, its reset value, gives the base's behaviour exactly.
+

@@ -452,3 +452,80 @@ eleven runs:
   value stays equal until the compare reads it.
 - Bit 4 of the ready-beat count of output buffer 1 stuck at 0. The bit is 1 only at a
   full count of 16, which nothing increments further before the next block reloads it.
+
+Tie-break revision
+------------------
+
+The revision's testbench keeps the base's eleven runs at margin 0 (the registers run now
+expects ``CTRL`` bits 7:4 to read back) and adds ``+test=tie_break``, which took 1.3 to
+2.3 s in the sign-off runs (4.0 to 5.9 s for all twelve, against 40 s). Its expected
+data comes from the reference model at each frame's margin. ``model/gen_cases.py``
+writes the ``tie_*`` cases, each with a ``_margin.hex`` file that gives the margin of
+every frame. Most of them are sparse. The luma is flat, and single next-frame pixels are
+raised so that chosen compares get chosen errors. The generator stops if a wanted
+situation is missing. These are differences of margin-1, margin and margin+1 at both
+levels that decide the winner, three candidates within the margin, equal distances, and
+equal errors at margin 1. For every one of the 20 compares, each of the 4 ordered
+candidate pairs and every bit from 16 up, there must also be a candidate a little over a
+power of two above the only one within the margin, and its win must change the block's
+output (432 of 432).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - part
+     - what it checks
+   * - ``registers``
+     - ``CTRL`` reads back bits 7:4 and bit 0 for all 16 margins and with byte strobes; a
+       control reset alone keeps 0xF1, and a core reset alone gives 0x01
+   * - ``margins``
+     - ``tie_margins`` (margins 1, 6, 15) and ``tie_far`` (9, 12, 7), each written
+       between frames and read back; every block must equal the model; a control reset in
+       mid-frame at margin 15
+   * - ``switch``
+     - a margin written in mid-frame at full rate, then 72 blocks, each with its last
+       needed beat released between 72 cycles before and 45 after the start of a write of
+       the other margin. Each block must match the model at one of the two margins, from
+       a write that the port events allow (old if its first beat left before the write
+       was taken, new if its last needed beat came after the response), and in block
+       order
+   * - ``workload``
+     - ``tie_workload`` at margin 6 prints ``FIGURE block_cycles`` (110),
+       ``latency_cycles`` (68), and ``sustained_start_ns`` and ``sustained_end_ns`` for
+       the power window
+   * - ``core_reset``
+     - a core reset in mid-frame at margin 15: the first access reads ``CTRL`` 0x01, and
+       the frame that follows must come out at margin 0 (all 8 blocks differ at 15)
+
+Each check was seen to fail once. Against the base RTL, which ignores the margin, every
+part fails (``+part=`` runs one part alone):
+
+- ``CTRL after writing ffeca81c: register 000 reads 00000000, expected 00000010``
+- ``CTRL after the control reset alone: register 000 reads 00000001, expected 000000f1``
+- ``east mismatch in tie_margins frame 0 block (0,3) beat 7`` and ``block (0,2) of
+  tie_switch matches the model at none of its margins``
+
+Three checks need a bad input that the base cannot give, so we used a temporary copy of
+the bench for them. With responses recorded 400 cycles early, the run gave ``margin
+changed at a block start: block (0,0) of segment 0 (...) used no margin of writes 4 to
+1``. With the sweep moved past the response, it gave ``the sweep did not cross the point
+where a block takes up the margin``. With the core reset left out, it gave ``CTRL after
+the core reset alone: register 000 reads 000000f1, expected 00000001``. Flat frames make
+the generator stop with ``tie_margins misses: margin 1 L1 margin-1; ...``. A surviving
+mutant (bit 7 of a sub-block's H-V difference stuck at 0) led to ``tie_far`` and is now
+caught by this run.
+
+The following is not covered:
+
+- The run uses aclk phase 0. The port-event bounds assume that aclk edges fall between
+  clk edges.
+- At full rate the bounds leave about four blocks open. Only the sweep pins the switch
+  to one offset (-48 old, -47 new).
+- A block that mixes two margins is seen only if the sweep's one-cycle steps hit the two
+  cycles between the quadrant and sub-block compares, and only in the 26 to 29 of 36
+  blocks where a mix changes the output.
+- There is no core or control reset during a ``CTRL`` write, no margin write while
+  ``ENABLE`` is 0 with traffic, and no gate-level run.
+- Far gaps are tested only from bit 4 up and only above the lowest error. Throughput and
+  latency are measured at margin 6 alone.

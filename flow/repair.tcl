@@ -27,16 +27,16 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The tie-break ECO repairs only its own cells, and reroutes the nets that its netlist
-# step changed as well. Both lists are files of names.
-if {[info exists ::env(REPAIR_CELLS)]} {
-  set repaired [dict create]
-  foreach name [split [string trim [exec cat $::env(REPAIR_CELLS)]] "\n"] {
-    dict set repaired $name 1
+# The tie-break ECO repairs and routes again only the nets that its netlist step changed,
+# given as a file of names. Every other signal net is left as it is.
+set repair_nets [dict create]
+if {[info exists ::env(REPAIR_NETS)]} {
+  foreach name [split [string trim [exec cat $::env(REPAIR_NETS)]] "\n"] {
+    dict set repair_nets $name 1
   }
-  foreach inst [$block getInsts] {
-    if {![dict exists $repaired [$inst getName]]} {
-      $inst setDoNotTouch 1
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $repair_nets [$net getName]]} {
+      $net setDoNotTouch 1
     }
   }
 }
@@ -91,9 +91,9 @@ repair_timing -hold -hold_margin 0.1 -verbose
 unset_clock_uncertainty -hold $sram_clock_pins
 release_one_cycle_margin
 report_slack ${end}_repaired
-if {[info exists ::env(REPAIR_CELLS)]} {
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+if {[dict size $repair_nets]} {
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
   }
 }
 
@@ -130,12 +130,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[info exists ::env(REPAIR_NETS)]} {
-  foreach name [split [string trim [exec cat $::env(REPAIR_NETS)]] "\n"] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched $name $net
-    }
+foreach name [dict keys $repair_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 # The router of a new session refuses stored wires whose path has an extended point

@@ -187,6 +187,511 @@ def tie_frame(rng, width, height):
     return previous, following, codes_of(vectors)
 
 
+# tie-break revision
+
+# The tie-break cases are sparse: both images are flat, so every error is zero, and single
+# next-frame pixels raised above the flat level add to the errors of exactly the candidates
+# whose displaced windows cover them. A search places them so that chosen compares come out
+# as wanted.
+FLAT_LEVEL = 100
+FAR_STEP = 20
+TIE_KINDS = ["margin-1", "margin", "margin+1", "three within", "equal distances", "equal errors"]
+
+# highest power of two in the far pattern's gaps, by level: a 4x4 error takes up to seven
+# raised pixels, a 2x2 error two
+FAR_BITS = {1: 10, 2: 8}
+
+
+def check_tie_rule():
+    """The worked examples of the specification's tie-break rule."""
+    own, north, west = (4, 0), (10, 6), (-6, 6)
+    assert model.distance(north, own) == 12 and model.distance(west, own) == 16
+
+    # margin, errors, distances of V and H, winner
+    table = [(4, (16, 10, 13), (12, 8), 2), (3, (13, 10, 20), (5, 2), 1), (4, (13, 10, 20), (5, 2), 0),
+             (15, (20, 10, 12), (7, 3), 0), (8, (30, 10, 14), (6, 6), 1), (1, (12, 10, 10), (9, 4), 2)]
+    for margin, errors, (vertical, horizontal), winner in table:
+        candidates = [(0, 0), (vertical, 0), (0, horizontal)]
+        assert model.choose(candidates, list(errors), margin)[1] == winner, (margin, errors)
+        assert model.choose(candidates, list(errors), 0)[1] == 1
+
+
+def compare_kinds(candidates, errors, margin):
+    """Tie-break situations in one compare that decide its winner at this margin, far gaps
+    included."""
+    kinds = set()
+    if margin == 0:
+        return kinds
+    lowest = min(errors)
+    steps = [e - lowest for e in errors]
+    winner = model.choose(candidates, errors, margin)[0]
+
+    def moved(other):
+        return model.choose(candidates, errors, other)[0] != winner
+
+    if margin - 1 in steps and moved(margin - 1):
+        kinds.add("margin-1")
+    if margin in steps and moved(margin + 1):
+        kinds.add("margin")
+    if margin + 1 in steps and moved(margin + 2):
+        kinds.add("margin+1")
+    within = [step < margin for step in steps]
+    if all(within) and steps[0] > 0 and moved(0):
+        kinds.add("three within")
+    if not within[0] and within[1] and within[2] and candidates[1] != candidates[2]:
+        vertical = model.distance(candidates[1], candidates[0])
+        horizontal = model.distance(candidates[2], candidates[0])
+        if vertical == horizontal and errors[2] < errors[1]:
+            kinds.add("equal distances")
+        if margin == 1 and horizontal < vertical:
+            kinds.add("equal errors")
+    kinds |= {f"far {pair} {bit}" for pair, bit in far_gaps(candidates, errors, margin)}
+    return kinds
+
+
+def far_gaps(candidates, errors, margin):
+    """(pair, bit) for each candidate nearer than the only one within the margin, whose gap
+    lies less than the margin above a power of two, so that losing that bit of the
+    difference would let it in. The pair names the candidate over the lowest (P, V, H)."""
+    lowest = min(errors)
+    within = [e - lowest < margin for e in errors]
+    gaps = set()
+    if margin == 0 or within.count(True) != 1 or len(set(candidates)) != 3:
+        return gaps
+    low = within.index(True)
+    for k in (0, 1, 2):
+        other = 3 - k - low
+        if k == low or errors[k] - errors[other] >= margin:
+            continue
+        gap = errors[k] - lowest
+        bit = gap.bit_length() - 1
+        if bit >= 3 and gap - (1 << bit) < margin and (
+                model.distance(candidates[k], candidates[0]) < model.distance(candidates[low], candidates[0])):
+            gaps.add(("PVH"[k] + ">" + "PVH"[low], bit))
+    return gaps
+
+
+def block_kinds(frame, r, c, margin):
+    """Count of each (level, kind) among the compares of one block."""
+    counts = {}
+    for level, _, candidates, errors, _ in model.select_levels(frame, r, c, margin)[2]:
+        for kind in sorted(compare_kinds(candidates, errors, margin)):
+            counts[(level, kind)] = counts.get((level, kind), 0) + 1
+    return counts
+
+
+def small_vectors(rng, rows, width, reach=12):
+    """Vectors of at most `reach` by 8 pixels, so that a raised pixel reaches only nearby blocks.
+
+    Every other inner block is then moved to where a vertical and a horizontal neighbour lie
+    at equal distances from it, which random vectors rarely give.
+    """
+    vectors = np.zeros((rows, width, 2), dtype=np.int64)
+    vectors[..., 0] = rng.integers(-reach, reach + 1, size=(rows, width))
+    vectors[..., 1] = rng.integers(-8, 9, size=(rows, width))
+    for r in range(1, rows - 1):
+        for c in range(1 + r % 2, width - 1, 2):
+            for _ in range(200):
+                own = (int(rng.integers(-reach, reach + 1)), int(rng.integers(-8, 9)))
+                pairs = [(vectors[r + dy, c], vectors[r, c + dx]) for dy in (-1, 1) for dx in (-1, 1)]
+                if any(model.distance(own, v) == model.distance(own, h) and tuple(v) != tuple(h)
+                       for v, h in pairs):
+                    vectors[r, c] = own
+                    break
+    return vectors
+
+
+class SparseFrame:
+    """Flat images and small vectors, with next-frame pixels raised to set chosen errors."""
+
+    def __init__(self, rng, width, height, image_rows=None, vector_rows=None, reach=12):
+        self.rng = rng
+        image_rows = height if image_rows is None else image_rows
+        vector_rows = height if vector_rows is None else vector_rows
+        self.codes = codes_of(small_vectors(rng, vector_rows, width, reach))
+        previous = np.full((8 * image_rows, 8 * width), FLAT_LEVEL, dtype=np.int32)
+        following = np.full((8 * image_rows, 8 * width), FLAT_LEVEL, dtype=np.int32)
+        self.frame = model.Frame(previous, following, self.codes, width, height)
+
+    def data(self):
+        return (self.frame.previous.astype(np.uint8), self.frame.following.astype(np.uint8),
+                self.codes.copy())
+
+    def exclusive_pixel(self, r, c, target, region, watchers, amount, used, outside=None):
+        """A next-frame pixel that `target` reads inside `region` and outside `outside`, and
+        that no other vector of a (region, vectors) watcher reads inside the watcher's region.
+
+        The pixel must be free in `used` and able to rise by `amount`.
+        """
+        def inside(area, y, x):
+            return area is not None and area[0] <= y < area[0] + area[2] and area[1] <= x < area[1] + area[2]
+
+        def shift(vector):
+            return model.displacements(vector[1])[1], model.displacements(vector[0])[1]
+
+        y0, x0, size = region
+        lines, columns = self.frame.following.shape
+        pixels = [(y, x) for y in range(y0, y0 + size) for x in range(x0, x0 + size) if not inside(outside, y, x)]
+        self.rng.shuffle(pixels)
+        for y, x in pixels:
+            line = 8 * r + y + shift(target)[0]
+            column = 8 * c + x + shift(target)[1]
+            if not (0 < line < lines - 1 and 0 < column < columns - 1):
+                continue
+            if (line, column) in used or self.frame.following[line, column] + amount > 255:
+                continue
+            if not any(inside(area, line - 8 * r - shift(v)[0], column - 8 * c - shift(v)[1])
+                       for area, vectors in watchers for v in vectors if v != target):
+                return line, column
+        return None
+
+    def raise_errors(self, r, c, wanted, errors, candidates, region, watchers, used, outside=None):
+        """Pixels that lift each candidate's error in a region to its wanted value, or None."""
+        raised = []
+        for index, target in wanted.items():
+            amount = target - errors[index]
+            while amount > 0:
+                part = min(amount, 150)
+                pixel = self.exclusive_pixel(r, c, candidates[index], region, watchers, part,
+                                             used + [p for p, _ in raised], outside)
+                if pixel is None:
+                    return None
+                raised.append((pixel, part))
+                amount -= part
+        return raised
+
+    def targets(self, pattern, candidates, errors, margin, step, plan=None):
+        """Errors that a compare should reach for a pattern, or None."""
+        rng = self.rng
+        distinct = len(set(candidates)) == 3
+        if pattern == "edge":
+            # the parent `step` above the lowest, the third candidate far above it
+            lowest = int(rng.integers(1, 3))
+            third = 3 - lowest
+            if candidates[lowest] == candidates[0]:
+                return None
+            base = max(errors[lowest], errors[0] - step)
+            wanted = {lowest: base, 0: base + step}
+            if candidates[third] not in (candidates[0], candidates[lowest]):
+                wanted[third] = max(errors[third], base + margin + FAR_STEP)
+            return wanted
+        if pattern == "three within" and distinct and margin >= 2:
+            lowest = int(rng.integers(1, 3))
+            parent_step = int(rng.integers(1, margin))
+            third_step = int(rng.integers(0, margin))
+            base = max(errors[lowest], errors[0] - parent_step, errors[3 - lowest] - third_step)
+            return {lowest: base, 0: base + parent_step, 3 - lowest: base + third_step}
+        vertical = model.distance(candidates[1], candidates[0])
+        horizontal = model.distance(candidates[2], candidates[0])
+        far = margin + int(rng.integers(0, 6))
+        if pattern == "equal distances" and distinct and margin >= 2 and vertical == horizontal:
+            step = int(rng.integers(1, margin))
+            base = max(errors[2], errors[1] - step, errors[0] - far)
+            return {2: base, 1: base + step, 0: base + far}
+        if pattern == "equal errors" and distinct and margin == 1 and horizontal < vertical:
+            base = max(errors[1], errors[2], errors[0] - far)
+            return {1: base, 2: base, 0: base + far}
+        if pattern == "far" and distinct and margin >= 1:
+            # `plan` names the lowest, the candidate over it and a bit. The lowest is alone
+            # within the margin, the other a little over a power of two above it and the
+            # third no lower than the margin under that, so that a lost bit in a difference
+            # lets the nearer one in.
+            lowest, over, bit = plan
+            third = 3 - lowest - over
+            distance = [model.distance(v, candidates[0]) for v in candidates]
+            if distance[over] >= distance[lowest] or (1 << bit) < margin:
+                return None
+            gap = (1 << bit) + int(rng.integers(0, margin))
+            spread = int(rng.integers(0, margin))
+            base = max(errors[lowest], errors[over] - gap, errors[third] - gap - spread)
+            return {lowest: base, over: base + gap, third: base + gap + spread}
+        return None
+
+    def propose(self, r, c, margin, pattern, step=0, place=None, plan=None):
+        """Raise pixels so that one compare of block (r, c) follows a pattern.
+
+        The compare is random unless `place` gives its (level, position). Returns the
+        raised pixels, or None when the compare cannot take the pattern.
+        """
+        everything = model.select_levels(self.frame, r, c, margin)[2]
+        compares = everything
+        if place is not None:
+            compares = [k for k in compares if k[:2] == place]
+        if pattern in ("equal distances", "equal errors"):
+            nearer = {"equal distances": lambda a, b: a == b, "equal errors": lambda a, b: a > b}[pattern]
+            compares = [k for k in compares if len(set(k[2])) == 3
+                        and nearer(model.distance(k[2][1], k[2][0]), model.distance(k[2][2], k[2][0]))]
+        if not compares:
+            return None
+        level, (y, x), candidates, errors, _ = compares[int(self.rng.integers(len(compares)))]
+        size = 4 if level == 1 else 2
+        region = (size * y, size * x, size)
+        wanted = self.targets(pattern, candidates, errors, margin, step, plan)
+        if wanted is None:
+            return None
+        raised = self.raise_errors(r, c, wanted, errors, candidates, region, [(region, candidates)], [])
+        if raised is None:
+            return None
+        for pixel, amount in raised:
+            self.frame.following[pixel] += amount
+        if level == 2 and pattern == "far":
+            # Large sub-block errors move the quadrant sums, so the quadrant's other
+            # candidates are lifted elsewhere in the quadrant until its winner stays.
+            quadrant = (1, (y // 2, x // 2))
+            before = next(k for k in everything if k[:2] == quadrant)
+            after = next(k for k in model.select_levels(self.frame, r, c, margin)[2] if k[:2] == quadrant)
+            winner = before[2][before[4]]
+            if after[2][after[4]] != winner:
+                lowest = after[3][after[2].index(winner)]
+                lift = {k: lowest + margin for k in range(3) if after[2][k] != winner}
+                area = (4 * quadrant[1][0], 4 * quadrant[1][1], 4)
+                more = self.raise_errors(r, c, lift, after[3], after[2], area, [(area, after[2]), (region, candidates)],
+                                         [p for p, _ in raised], outside=region)
+                if more is None:
+                    self.undo(raised)
+                    return None
+                for pixel, amount in more:
+                    self.frame.following[pixel] += amount
+                raised += more
+        return raised
+
+    def spread_winners(self, r, c, margin):
+        """Give each quadrant a random winner, so that sub-blocks see different candidates."""
+        for level, (y, x), candidates, errors, _ in model.select_levels(self.frame, r, c, margin)[2]:
+            if level != 1 or len(set(candidates)) != 3:
+                continue
+            winner = int(self.rng.integers(3))
+            lift = {k: errors[winner] + margin + FAR_STEP for k in range(3) if k != winner}
+            region = (4 * y, 4 * x, 4)
+            raised = self.raise_errors(r, c, lift, errors, candidates, region, [(region, candidates)], [])
+            for pixel, amount in raised or []:
+                self.frame.following[pixel] += amount
+
+    def undo(self, raised):
+        for place, amount in raised:
+            self.frame.following[place] -= amount
+
+    def search(self, blocks, score, proposal, trials):
+        """Keep each proposal that raises the score of its block."""
+        for r, c in blocks:
+            best = score(r, c)
+            for _ in range(trials):
+                raised = proposal(r, c)
+                if raised is None:
+                    continue
+                now = score(r, c)
+                if now > best:
+                    best = now
+                else:
+                    self.undo(raised)
+
+
+def tie_margin_frame(rng, width, height, margin, trials=120):
+    """A sparse frame whose compares hit the tie-break situations at one margin."""
+    sparse = SparseFrame(rng, width, height)
+    totals = {}
+    patterns = ["edge", "edge", "edge", "three within", "equal distances", "equal errors"]
+    steps = [step for step in (margin - 1, margin, margin + 1) if step > 0]
+
+    def score(r, c):
+        counts = block_kinds(sparse.frame, r, c, margin)
+        return sum(1.0 / (1 + totals.get(key, 0)) + 0.01 * min(n, 3) for key, n in sorted(counts.items()))
+
+    def proposal(r, c):
+        pattern = patterns[int(rng.integers(len(patterns)))]
+        return sparse.propose(r, c, margin, pattern, steps[int(rng.integers(len(steps)))])
+
+    for r in range(height):
+        for c in range(width):
+            sparse.search([(r, c)], score, proposal, trials)
+            for key, n in block_kinds(sparse.frame, r, c, margin).items():
+                totals[key] = totals.get(key, 0) + n
+    return sparse
+
+
+FAR_PAIRS = ["P>V", "P>H", "V>H", "H>V"]
+FAR_FIRST_MARGIN = 16
+
+
+def far_keys(frame, r, c, margin, known=frozenset()):
+    """(level, position, pair, bit) of every far gap among the compares of one block whose
+    nearer candidate, had it won, would have changed the block's output. Keys in `known`
+    are not looked at."""
+    keys = set()
+    output = None
+    for level, position, candidates, errors, _ in model.select_levels(frame, r, c, margin)[2]:
+        for pair, bit in far_gaps(candidates, errors, margin):
+            key = (level, position, pair, bit)
+            if key in known:
+                continue
+            if output is None:
+                output = model.refine_block(frame, r, c, margin=margin)
+            forced = {(level, position): "PVH".index(pair[0])}
+            if model.refine_block(frame, r, c, margin=margin, forced=forced) != output:
+                keys.add(key)
+    return keys
+
+
+def far_wanted(margin):
+    """A far gap for every compare, pair and bit that can decide a compare at this margin."""
+    first = max(3, (margin - 1).bit_length())
+    places = [(1, (y, x)) for y in range(2) for x in range(2)] + [(2, (y, x)) for y in range(4) for x in range(4)]
+    return {(level, position, pair, bit) for level, position in places for pair in FAR_PAIRS
+            for bit in range(first, FAR_BITS[level] + 1)}
+
+
+def tie_far_frame(rng, width, height, margin, covered, trials=80):
+    """A sparse frame that adds far gaps for the compares, pairs and bits not yet covered.
+
+    Only every other block in both directions gets raised pixels. With vectors of at most
+    8 by 8 a compare reads at most four pixels beyond its block, so no such block disturbs
+    another's compares.
+    """
+    sparse = SparseFrame(rng, width, height, reach=8)
+
+    def score(r, c):
+        return len(far_keys(sparse.frame, r, c, margin, covered))
+
+    def fits(candidates, pair):
+        over, lowest = "PVH".index(pair[0]), "PVH".index(pair[2])
+        return len(set(candidates)) == 3 and (model.distance(candidates[over], candidates[0])
+                                              < model.distance(candidates[lowest], candidates[0]))
+
+    def proposal(r, c):
+        compares = {k[:2]: k[2] for k in model.select_levels(sparse.frame, r, c, margin)[2]}
+        missing = sorted(key for key in far_wanted(margin) - covered if fits(compares[key[:2]], key[2]))
+        if not missing:
+            return None
+        level, position, pair, bit = missing[int(rng.integers(len(missing)))]
+        plan = ("PVH".index(pair[2]), "PVH".index(pair[0]), bit)
+        return sparse.propose(r, c, margin, "far", place=(level, position), plan=plan)
+
+    for r in range(1, height - 1, 2):
+        for c in range(1, width - 1, 2):
+            sparse.spread_winners(r, c, margin)
+            sparse.search([(r, c)], score, proposal, trials)
+            covered |= far_keys(sparse.frame, r, c, margin, covered)
+    return sparse
+
+
+def levels_at(frame, r, c, margin, level2_margin=None):
+    return model.select_levels(frame, r, c, margin, level2_margin)[1]
+
+
+def tie_switch_frame(rng, width, height, first, second, trials=60):
+    """A sparse frame whose blocks differ at two margins and with the two mixed in a block."""
+    sparse = SparseFrame(rng, width, height)
+
+    def score(r, c):
+        one = levels_at(sparse.frame, r, c, first)
+        two = levels_at(sparse.frame, r, c, second)
+        mixed = [levels_at(sparse.frame, r, c, first, second), levels_at(sparse.frame, r, c, second, first)]
+        return (one != two) + sum(m not in (one, two) for m in mixed)
+
+    def proposal(r, c):
+        step = int(rng.integers(first, second))
+        return sparse.propose(r, c, first, "edge", step)
+
+    sparse.search([(r, c) for r in range(height) for c in range(width)], score, proposal, trials)
+    return sparse
+
+
+def tie_restart_frame(rng, blocks, margin, trials=60):
+    """Row 0 of a frame at the reset size whose first blocks differ at margin 0 and `margin`."""
+    sparse = SparseFrame(rng, model.MAX_WIDTH, model.MAX_HEIGHT, image_rows=3, vector_rows=2)
+
+    def score(r, c):
+        return int(model.refine_block(sparse.frame, r, c) != model.refine_block(sparse.frame, r, c, margin=margin))
+
+    def proposal(r, c):
+        return sparse.propose(r, c, 0, "edge", int(rng.integers(1, margin)))
+
+    sparse.search([(0, c) for c in range(blocks)], score, proposal, trials)
+    return sparse
+
+
+def block_outputs(frame, blocks, margin, level2_margin=None):
+    return [model.refine_block(frame, r, c, margin=margin, level2_margin=level2_margin) for r, c in blocks]
+
+
+def report_margins(name, frame, width, rows, margin):
+    """Counts of the tie-break situations of a frame, and of blocks that a wrong margin moves."""
+    blocks = [(r, c) for r in range(rows) for c in range(width)]
+    counts = {}
+    for r, c in blocks:
+        for key, n in block_kinds(frame, r, c, margin).items():
+            counts[key] = counts.get(key, 0) + n
+    here = block_outputs(frame, blocks, margin)
+    moved = {}
+    for other in (0, margin - 1, margin + 1):
+        if other >= 0:
+            moved[other] = sum(a != b for a, b in zip(here, block_outputs(frame, blocks, other)))
+    for level in (1, 2):
+        text = ", ".join(f"{kind} {counts.get((level, kind), 0)}" for kind in TIE_KINDS)
+        print(f"{name} margin {margin} level {level}: {text}")
+    print(f"{name} margin {margin}: blocks that differ at margin "
+          + ", ".join(f"{other}: {n}" for other, n in moved.items()) + f" (of {len(blocks)})")
+    return counts, moved
+
+
+def check_tie_margins(name, frames, margins, width, height):
+    """Every wanted situation must occur, at both levels, and move some block's output."""
+    missing = []
+    for (previous, following, codes), margin in zip(frames, margins):
+        frame = model.Frame(previous, following, codes, width, height)
+        counts, moved = report_margins(name, frame, width, height, margin)
+        wanted = ["margin-1", "margin", "margin+1"]
+        if margin >= 2:
+            wanted += ["three within", "equal distances"]
+        if margin == 1:
+            wanted += ["equal errors"]
+        missing += [f"margin {margin} L{level} {kind}" for level in (1, 2) for kind in wanted
+                    if counts.get((level, kind), 0) == 0]
+        missing += [f"margin {margin}: no block differs at margin {other}" for other, n in moved.items() if n == 0]
+    if 15 not in margins:
+        missing.append("no frame at margin 15")
+    if missing:
+        raise SystemExit(f"{name} misses: " + "; ".join(missing))
+
+
+def check_tie_far(name, frames, margins, width, height):
+    """Every compare, pair and bit from 16 up must carry a far gap in some frame."""
+    found = set()
+    for (previous, following, codes), margin in zip(frames, margins):
+        frame = model.Frame(previous, following, codes, width, height)
+        for r in range(height):
+            for c in range(width):
+                found |= far_keys(frame, r, c, margin)
+    wanted = {key for key in far_wanted(FAR_FIRST_MARGIN) if key[3] >= 4}
+    print(f"{name}: far gaps at {len(found & wanted)} of {len(wanted)} compares, pairs and bits")
+    if wanted - found:
+        raise SystemExit(f"{name} misses far gaps " + ", ".join(map(str, sorted(wanted - found)[:8])))
+
+
+def check_tie_switch(name, frame_data, width, height, first, second):
+    """Blocks must tell the two margins apart, and most must show a mix of them."""
+    frame = model.Frame(*frame_data, width, height)
+    blocks = [(r, c) for r in range(height) for c in range(width)]
+    one = block_outputs(frame, blocks, first)
+    two = block_outputs(frame, blocks, second)
+    mixed = [block_outputs(frame, blocks, first, second), block_outputs(frame, blocks, second, first)]
+    apart = sum(a != b for a, b in zip(one, two))
+    seen = [sum(m[k] not in (one[k], two[k]) for k in range(len(blocks))) for m in mixed]
+    print(f"{name}: {apart} of {len(blocks)} blocks differ at margins {first} and {second}; "
+          f"{seen[0]} and {seen[1]} differ from both with the levels at {first}/{second} and {second}/{first}")
+    if apart < len(blocks) - 2 or min(seen) < len(blocks) // 3:
+        raise SystemExit(f"{name}: too few blocks tell the margins apart")
+
+
+def check_tie_restart(name, frame_data, blocks, margin):
+    frame = model.Frame(*frame_data, model.MAX_WIDTH, model.MAX_HEIGHT)
+    places = [(0, c) for c in range(blocks)]
+    apart = sum(a != b for a, b in zip(block_outputs(frame, places, 0), block_outputs(frame, places, margin)))
+    print(f"{name}: {apart} of {blocks} blocks differ at margins 0 and {margin}")
+    if apart < blocks:
+        raise SystemExit(f"{name}: a block does not tell margin {margin} from 0")
+
+
 # output
 
 def write_hex(path, words, digits):
@@ -196,8 +701,12 @@ def write_hex(path, words, digits):
             stream.write(f"{int(word):0{digits}x}\n")
 
 
-def write_case(name, width, height, frames, partial_blocks=None):
-    """frames: list of (previous, next, codes). Returns a few statistics."""
+def write_case(name, width, height, frames, partial_blocks=None, margins=None):
+    """frames: list of (previous, next, codes). Returns a few statistics.
+
+    With `margins` (one per frame) the expected beats use each frame's tie-break margin,
+    and the margins are written beside the case for the testbench.
+    """
     image_rows = frames[0][0].shape[0] // 8
     vector_rows = frames[0][2].shape[0]
     if partial_blocks is None:
@@ -209,8 +718,9 @@ def write_case(name, width, height, frames, partial_blocks=None):
     vectors = []
     east = []
     saturated = False
-    stats = {"blocks": 0, "failed": 0, "pixels": 0, "not_parent": 0, "quadrants": 0}
-    for previous, following, codes in frames:
+    stats = {"blocks": 0, "failed": 0, "pixels": 0, "not_parent": 0, "quadrants": 0, "moved": 0}
+    for index, (previous, following, codes) in enumerate(frames):
+        margin = 0 if margins is None else margins[index]
         for image in (previous, following):
             assert image.shape == (8 * image_rows, 8 * width)
             for line in image:
@@ -227,7 +737,9 @@ def write_case(name, width, height, frames, partial_blocks=None):
                 if count == east_blocks:
                     break
                 trace = {}
-                out, passed = model.refine_block(frame, r, c, trace)
+                out, passed = model.refine_block(frame, r, c, trace, margin=margin)
+                if margin:
+                    stats["moved"] += (out, passed) != model.refine_block(frame, r, c)
                 east.extend(model.east_beats(out, passed))
                 count += 1
                 stats["blocks"] += 1
@@ -244,6 +756,8 @@ def write_case(name, width, height, frames, partial_blocks=None):
     write_hex(CASES_DIR / f"{name}_luma.hex", luma, 16)
     write_hex(CASES_DIR / f"{name}_vec.hex", vectors, 4)
     write_hex(CASES_DIR / f"{name}_east.hex", east, 14)
+    if margins is not None:
+        write_hex(CASES_DIR / f"{name}_margin.hex", margins, 8)
     return stats, len(luma), len(east)
 
 
@@ -302,15 +816,51 @@ def build(seed):
     big = textured_frame(rng, model.MAX_WIDTH, model.MAX_HEIGHT, image_rows=3, vector_rows=2)
     plan.append(("restart_big", model.MAX_WIDTH, model.MAX_HEIGHT, [big], 8))
 
+    # tie-break revision: frames at several margins, margin 15 among them
+    check_tie_rule()
+    rng = rng_for(60)
+    margins = [1, 6, 15]
+    frames = [tie_margin_frame(rng, 12, 4, margin).data() for margin in margins]
+    check_tie_margins("tie_margins", frames, margins, 12, 4)
+    plan.append(("tie_margins", 12, 4, frames, None, margins))
+
+    # One frame twice, expected at each of two margins. The testbench changes the margin
+    # while it sends the frame and checks every block against both.
+    rng = rng_for(61)
+    switch = tie_switch_frame(rng, 12, 3, 3, 12).data()
+    check_tie_switch("tie_switch", switch, 12, 3, 3, 12)
+    plan.append(("tie_switch", 12, 3, [switch, switch], None, [3, 12]))
+
+    # sent after a core reset that falls at margin 15, so every block must show margin 0
+    rng = rng_for(62)
+    restart = tie_restart_frame(rng, 8, 15).data()
+    check_tie_restart("tie_restart", restart, 8, 15)
+    plan.append(("tie_restart", model.MAX_WIDTH, model.MAX_HEIGHT, [restart], 8, [0]))
+
+    # For every compare, pair of candidates and bit of their difference, a candidate nearer
+    # than the only one within the margin lies just over a power of two above it
+    rng = rng_for(64)
+    covered = set()
+    margins = [9, 12, 7]
+    frames = [tie_far_frame(rng, 16, 16, margin, covered).data() for margin in margins]
+    check_tie_far("tie_far", frames, margins, 16, 16)
+    plan.append(("tie_far", 16, 16, frames, None, margins))
+
+    rng = rng_for(63)
+    plan.append(("tie_workload", 40, 3, [textured_frame(rng, 40, 3) for _ in range(2)], None, [6, 6]))
+
     total = 0
-    for name, width, height, frames, partial in plan:
-        stats, luma_words, east_beats = write_case(name, width, height, frames, partial)
-        size = sum((CASES_DIR / f"{name}_{kind}.hex").stat().st_size
-                   for kind in ("info", "luma", "vec", "east"))
+    for name, width, height, frames, partial, *margins in plan:
+        margins = margins[0] if margins else None
+        stats, luma_words, east_beats = write_case(name, width, height, frames, partial, margins)
+        kinds = ("info", "luma", "vec", "east") + (("margin",) if margins else ())
+        size = sum((CASES_DIR / f"{name}_{kind}.hex").stat().st_size for kind in kinds)
         total += size
         print(f"{name:14s} {width:3d} x {height:2d}, {len(frames)} frames, {luma_words:6d} luma words, "
               f"{east_beats:6d} east beats, {stats['not_parent'] / stats['quadrants']:.2f} quadrants "
               f"not parent, {stats['failed'] / stats['pixels']:.2f} pixels failed, {size // 1024} KB")
+        if margins and any(margins):
+            print(f"{'':14s} margins {margins}, {stats['moved']} of {stats['blocks']} blocks differ at margin 0")
     print(f"total {total // 1024} KB")
 
 

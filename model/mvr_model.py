@@ -112,17 +112,44 @@ class Frame:
         return own, north, south, west, east
 
 
-def choose(candidates, errors):
-    """Lowest error wins; equal errors go to the earlier candidate."""
-    best = 0
-    for k in range(1, len(candidates)):
-        if errors[k] < errors[best]:
+def distance(a, b):
+    """City-block distance of two saturated vectors."""
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def choose(candidates, errors, margin=0):
+    """Winner of one compare, the parent first in `candidates`.
+
+    At margin 0 the lowest error wins and equal errors go to the earlier candidate. Above
+    it the candidate nearest the parent among those whose error exceeds the lowest by less
+    than the margin wins, and equal distances go to the earlier candidate.
+    """
+    if margin == 0:
+        best = 0
+        for k in range(1, len(candidates)):
+            if errors[k] < errors[best]:
+                best = k
+        return candidates[best], best
+    lowest = min(errors)
+    best = None
+    for k, candidate in enumerate(candidates):
+        if errors[k] - lowest >= margin:
+            continue
+        if best is None or distance(candidate, candidates[0]) < distance(candidates[best], candidates[0]):
             best = k
     return candidates[best], best
 
 
-def refine_block(frame, r, c, trace=None):
-    """Return the 8x8 output vectors and pass flags of block (r, c)."""
+def select_levels(frame, r, c, margin=0, level2_margin=None, forced=None):
+    """Quadrant and sub-block winners of block (r, c) and the record of every compare.
+
+    The design gives both levels of a block one margin. A different `level2_margin`, and
+    `forced` winners ({(level, position): candidate index}), only serve to judge whether a
+    test would see a block whose levels mixed two margins or whose compare went wrong.
+    """
+    forced = {} if forced is None else forced
+    level2_margin = margin if level2_margin is None else level2_margin
+    compares = []
     own, north, south, west, east = frame.neighbours(r, c)
     cache = {}
 
@@ -140,7 +167,11 @@ def refine_block(frame, r, c, trace=None):
         for qx in range(2):
             candidates = [own, north if qy == 0 else south, west if qx == 0 else east]
             errors = [region_error(v, 4 * qy, 4 * qx, 4) for v in candidates]
-            quadrant[qy][qx], _ = choose(candidates, errors)
+            quadrant[qy][qx], winner = choose(candidates, errors, margin)
+            if (1, (qy, qx)) in forced:
+                winner = forced[(1, (qy, qx))]
+                quadrant[qy][qx] = candidates[winner]
+            compares.append((1, (qy, qx), candidates, errors, winner))
 
     # level 2: sub-blocks
     sub = [[None] * 4 for _ in range(4)]
@@ -157,7 +188,18 @@ def refine_block(frame, r, c, trace=None):
                 horizontal = east if sx == 3 else quadrant[sy // 2][1]
             candidates = [parent, vertical, horizontal]
             errors = [region_error(v, 2 * sy, 2 * sx, 2) for v in candidates]
-            sub[sy][sx], _ = choose(candidates, errors)
+            sub[sy][sx], winner = choose(candidates, errors, level2_margin)
+            if (2, (sy, sx)) in forced:
+                winner = forced[(2, (sy, sx))]
+                sub[sy][sx] = candidates[winner]
+            compares.append((2, (sy, sx), candidates, errors, winner))
+    return quadrant, sub, compares, diff
+
+
+def refine_block(frame, r, c, trace=None, margin=0, level2_margin=None, forced=None):
+    """Return the 8x8 output vectors and pass flags of block (r, c) at a tie-break margin."""
+    quadrant, sub, compares, diff = select_levels(frame, r, c, margin, level2_margin, forced)
+    own, north, south, west, east = frame.neighbours(r, c)
 
     # level 3: pixels
     vectors = [[None] * BLOCK for _ in range(BLOCK)]
@@ -184,7 +226,7 @@ def refine_block(frame, r, c, trace=None):
             vectors[y][x] = median if passed[y][x] else own
 
     if trace is not None:
-        trace.update(quadrant=quadrant, sub=sub, medians=medians,
+        trace.update(quadrant=quadrant, sub=sub, medians=medians, compares=compares,
                      candidates=(own, north, south, west, east))
     return vectors, passed
 
@@ -203,8 +245,11 @@ def east_beats(vectors, passed):
     return beats
 
 
-def refine_frame(frame, rows=None, blocks=None):
-    """East beats of a frame in raster order, optionally only its first blocks."""
+def refine_frame(frame, rows=None, blocks=None, margins=0):
+    """East beats of a frame in raster order, optionally only its first blocks.
+
+    `margins` is one margin for the frame or a list with one per block in raster order.
+    """
     rows = frame.height if rows is None else rows
     beats = []
     count = 0
@@ -212,7 +257,8 @@ def refine_frame(frame, rows=None, blocks=None):
         for c in range(frame.width):
             if blocks is not None and count == blocks:
                 return beats
-            vectors, passed = refine_block(frame, r, c)
+            margin = margins if isinstance(margins, int) else margins[count]
+            vectors, passed = refine_block(frame, r, c, margin=margin)
             beats.extend(east_beats(vectors, passed))
             count += 1
     return beats

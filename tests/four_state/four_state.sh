@@ -1,5 +1,6 @@
 #!/bin/bash
-# Four-state simulation in Icarus of the RTL ("rtl"), a netlist (.v) or a database (.odb)
+# Four-state simulation in Icarus of the RTL ("rtl": the files that DESIGN_JSON lists, design.json
+# by default), a netlist (.v) or a database (.odb)
 set -euo pipefail
 
 design=${1:-rtl}
@@ -16,7 +17,7 @@ mkdir -p "$work"
 # primitives would race. read_liberty skips the clock gate, whose model is our own.
 case "$design" in
   rtl)
-    sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+    sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "${DESIGN_JSON:-design.json}")
     cells="$library/sg13g2_stdcell/verilog/sg13g2_stdcell.v $library/sg13g2_stdcell/verilog/sg13g2_udp.v"
     ;;
   *.v|*.odb)

@@ -1,4 +1,4 @@
-# One-cycle path and window SRAM address margins at one corner
+# One-cycle path and window SRAM address margins at one corner, and clock insertion
 # The tie-break revision lengthens the one-cycle path and reroutes nets beside the window
 # banks, so its room is read on the sign-off parasitics of the routed database, one
 # corner per session (with several corners loaded, a corner's delays can leak into
@@ -7,18 +7,8 @@ set corner $::env(CORNER)
 set spef $::env(SPEF)
 set database $::env(DATABASE)
 
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
-foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
-  read_lef $sram_dir/lef/$sram.lef
-  read_liberty $sram_dir/lib/${sram}_$sram_corner($corner).lib
-}
+source flow/corner.tcl
+read_corner_views $corner
 read_db $database
 read_spef $spef
 set ::clock_tree_built 1
@@ -66,6 +56,17 @@ if {[llength $path] == 0} {
   set slack [get_property $path slack]
   result [expr {$slack >= 0}] [format "%s: hold slack at the window address pins %.3f ns, at %s" $corner $slack \
     [get_full_name [get_property $path endpoint]]]
+}
+
+# Clock insertion at this corner, for the integration notes
+dict for {clock pins} [::clock_arrival::latencies] {
+  set arrivals {}
+  dict for {pin corners} $pins {
+    lappend arrivals [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  puts [format "note: %s: %s insertion %.3f to %.3f ns, mean %.3f ns, %d sinks" $corner $clock \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
 }
 
 finish_checks

@@ -1,0 +1,376 @@
+# Tie-break ECO, step 1: the revised logic into the base's routed database
+# The patch comes from eco/netlist_patch.py. The base's old cones are swept once nothing
+# reads them, and new cells are placed globally and legalised into free sites while every
+# base cell stays where it is. New flops join the nearest clock leaf with room and the
+# nearest scan chain of their unit.
+source flow/stage.tcl
+source flow/report.tcl
+read_views
+read_db $::env(ECO_BASE)
+source $::env(ECO_PATCH)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(BUILD)/reports
+file mkdir $reports $::env(BUILD)/logs
+remove_fillers
+
+# Base cells as they stand
+array set base_place {}
+foreach inst [$block getInsts] {
+  set base_place([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return $net
+}
+
+# A net of the patch: new, one that a base cell drives, a port or a tie
+set tie_count 0
+set new_ties {}
+proc patch_net {kind args} {
+  set block [ord::get_db_block]
+  switch $kind {
+    new {
+      return [eco_net [lindex $args 0]]
+    }
+    db {
+      lassign $args name pin
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 60 "The base has no cell $name."
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 61 "$name/$pin drives no net in the base."
+      }
+      return $net
+    }
+    port {
+      return [[$block findBTerm [lindex $args 0]] getNet]
+    }
+    const {
+      set master [expr {[lindex $args 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set pin [expr {[lindex $args 0] ? "L_HI" : "L_LO"}]
+      set name eco_tie_$::tie_count
+      incr ::tie_count
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      lappend ::new_ties $inst
+      set net [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm $pin] connect $net
+      return $net
+    }
+  }
+}
+
+# New cells
+# Synthesis maps the new registers to plain flops; each becomes its scan twin.
+set new_cells {}
+set new_flops {}
+foreach cell $eco_cells {
+  lassign $cell name master
+  if {[regexp {^sg13g2_dfrbp(q?)_([12])$} $master -> only_q drive]} {
+    set master sg13g2_sdfrbp${only_q}_$drive
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 62 "Cannot create $name ($master)."
+  }
+  lappend new_cells $inst
+  if {[string match sg13g2_sdfrbp* $master]} {
+    lappend new_flops $inst
+  }
+}
+foreach connection $eco_connections {
+  lassign $connection name pin kind
+  [[$block findInst $name] findITerm $pin] connect [patch_net $kind {*}[lrange $connection 3 end]]
+}
+
+# Endpoints move to the new cones. The nets they leave are where the sweep starts.
+set left_nets {}
+set changed_nets {}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name pin kind
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend left_nets $old
+    lappend changed_nets [$old getName]
+  }
+  $iterm disconnect
+  $iterm connect [patch_net $kind {*}[lrange $endpoint 3 end]]
+}
+
+# Sweep
+# A base cell whose outputs nobody reads is removed, with the diodes on its nets, until
+# none is left. Only the fan-in of the nets that endpoints left is looked at.
+proc readers {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set removed {}
+set queue $left_nets
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[readers $net] > 0} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
+      || [[$driver getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  set dead 1
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [readers [$iterm getNet]] > 0} {
+      set dead 0
+    }
+  }
+  if {!$dead} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$other isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $other
+    } else {
+      lappend inputs $other
+      lappend changed_nets [$other getName]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  foreach other $outputs {
+    foreach iterm [$other getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $other
+  }
+  lappend queue {*}$inputs
+}
+set removed [lsort -unique $removed]
+utl::info FLW 63 "ECO: [llength $new_cells] cells added, [llength $removed] base cells swept."
+
+# Initial places
+# Each new cell starts at the middle of the placed cells it connects to, nearest first,
+# so that a cone grows out from the registers and pins at its ends.
+proc connected_places {inst {largest 64}} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $largest} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
+        lassign [$cell getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+  }
+  return [list $xs $ys]
+}
+
+set unplaced [concat $new_cells $new_ties]
+while {[llength $unplaced]} {
+  set placed {}
+  set waiting {}
+  foreach inst $unplaced {
+    lassign [connected_places $inst] xs ys
+    if {[llength $xs] == 0} {
+      lassign [connected_places $inst 1000000] xs ys
+    }
+    if {[llength $xs] == 0} {
+      lappend waiting $inst
+      continue
+    }
+    lappend placed $inst [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  }
+  if {[llength $placed] == 0} {
+    utl::error FLW 64 "[llength $waiting] new cells connect to nothing placed."
+  }
+  foreach {inst x y} $placed {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+
+# Global placement of the new cells, with every base cell locked
+# The middles above only seed it: a cone placed at its neighbours' middles stretches its
+# inner cells over the span of its ends.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists base_place([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
+
+# Clock leaves and scan
+# A new flop takes the leaf net of the nearest base flop of its own unit whose leaf has
+# fewer than eight loads, and that flop's scan enable, since the units' flops hang on the
+# ungated clock. The new flops are stitched into the chain just ahead of the base flop of
+# their unit nearest their middle, in order of distance from it.
+proc leaf_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc unit {inst} {
+  return [lindex [split [$inst getName] .] 0]
+}
+
+set base_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [info exists base_place([$inst getName])]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [$clock_net getSigType] eq "CLOCK"} {
+      lappend base_flops $inst
+    }
+  }
+}
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach other $base_flops {
+    set clock_net [[$other findITerm CLK] getNet]
+    if {[unit $other] ne [unit $flop] || [leaf_loads $clock_net] >= 8} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 65 "No clock leaf of clk has room for [$flop getName]."
+  }
+  [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
+  [$flop findITerm SCE] connect [[$best findITerm SCE] getNet]
+  utl::info FLW 66 "[$flop getName] on [[[$best findITerm CLK] getNet] getName] beside [$best getName]"
+}
+
+set units {}
+foreach flop $new_flops {
+  dict lappend units [unit $flop] $flop
+}
+dict for {name flops} $units {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set next ""
+  foreach other $base_flops {
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $middle_x) + abs($oy - $middle_y)}]
+    if {[unit $other] eq $name && [[$other findITerm SCD] getNet] ne "NULL"
+        && ($next eq "" || $distance < $next_distance)} {
+      set next $other
+      set next_distance $distance
+    }
+  }
+  if {$next eq ""} {
+    utl::error FLW 68 "$name has no scan flop in the base."
+  }
+  lassign [$next getLocation] nx ny
+  set order {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend order [list [expr {abs($nx - $x) + abs($ny - $y)}] $flop]
+  }
+  set chain_in [[$next findITerm SCD] getNet]
+  lappend changed_nets [$chain_in getName]
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    set flop [lindex $entry 1]
+    [$flop findITerm SCD] connect $chain_in
+    set chain_in [[$flop findITerm Q] getNet]
+  }
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect $chain_in
+  utl::info FLW 67 "[llength $flops] new flops of $name stitched ahead of [$next getName]."
+}
+
+# Legal places
+detailed_placement -max_displacement {500 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Nets to repair and route again: those of new cells, and those that lost a pin to the
+# sweep or to an endpoint's move
+set nets [dict create]
+foreach name $changed_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set nets $name 1
+  }
+}
+foreach inst [concat $new_cells $new_ties] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set file [open $reports/eco_1_nets.txt w]
+puts $file [join [dict keys $nets] "\n"]
+close $file
+
+set summary [open $reports/eco_1_netlist.txt w]
+puts $summary "cells added [llength $new_cells]"
+puts $summary "flops added [llength $new_flops]"
+puts $summary "base cells swept [llength $removed]"
+puts $summary "endpoints moved [llength $eco_endpoints]"
+puts $summary "nets to route again [dict size $nets]"
+close $summary
+set swept [open $reports/eco_1_swept.txt w]
+puts $swept [join $removed "\n"]
+close $swept
+save_stage eco_1_netlist
