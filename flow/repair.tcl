@@ -63,13 +63,21 @@ global_route -start_incremental
 set_max_transition 1.5 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
-hold_one_cycle_margin 1.5
+
+# The base keeps 1.5 ns on the one-cycle path for the tie-break's compare, which the
+# tie-break ECO itself then spends.
+hold_one_cycle_margin [expr {[dict size $repair_nets] ? 0.0 : 1.5}]
 
 # A net whose driver or loads change is timed on its placement estimate from then on,
 # not on its extracted wire. Pin swaps on the output buffer's read tree claimed 0.4 ns
 # in each round of run R3 that extraction then took back, so setup is repaired by sizing
 # and buffering only, with a margin that covers the estimate's error on long nets.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
+#
+# The tie-break ECO keeps every buffer. In its first run setup repair removed six, and
+# antenna repair after detailed routing then stopped with a segmentation fault on an
+# instance's outline; a removed buffer is the suspect.
+set buffer_removal [expr {[dict size $repair_nets] ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap {*}$buffer_removal -verbose
 
 # The repair reroutes every wire into the SRAMs' pins. In run R3 that moved fast-corner
 # hold at the window SRAMs' read-address pins from +0.062 ns as repaired to -0.040 ns once

@@ -38,13 +38,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 result [expr {[llength $read_address] == 64}] "[llength $read_address] window read address pins, 64 expected"
 
 # One-cycle path: the level select's registers into the read address
+# The base must leave 1.5 ns for the tie-break's compare; the revision must meet timing.
+set one_cycle_margin 1.5
+if {[info exists ::env(ONE_CYCLE_MARGIN)]} {
+  set one_cycle_margin $::env(ONE_CYCLE_MARGIN)
+}
 set select_registers [get_cells -quiet u_select.*]
 set path [find_timing_paths -path_delay max -from $select_registers -to $read_address]
 if {[llength $path] == 0} {
   result 0 "$corner: no path from the level select to a window read address"
 } else {
   set slack [get_property $path slack]
-  result [expr {$slack >= 1.5}] [format "%s: one-cycle path setup slack %.3f ns, at least 1.5, %s to %s" $corner $slack \
+  result [expr {$slack >= $one_cycle_margin}] [format "%s: one-cycle path setup slack %.3f ns, at least %.1f, %s to %s" $corner $slack $one_cycle_margin \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
