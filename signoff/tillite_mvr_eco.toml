@@ -23,6 +23,14 @@ reason = "the tie-break's margin register, its copy for the block and the nearer
 figure = "cells_moved"
 max = 150
 
+# The patched synthesis holds 24,038 cells, ABC's buffers included, in the cones of the
+# 168 endpoints that the tie-break changes, and 9 new flops (build/tillite_mvr_eco/logs/
+# patch.log). The ECO puts in the cones without ABC's buffers and lets repair buffer them,
+# so it may add no more cells than synthesis itself put there.
+[[goal]]
+figure = "cells_added"
+max = 24047
+
 # Power on the sustained workload at margin 6 inside the tie-break run
 [power]
 workload = "test=tie_break"
