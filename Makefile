@@ -126,7 +126,8 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_repair.odb $(STAMPS)/fin
 # Its sources are the base's with eco/tie_break.patch applied to a copy, which is
 # synthesised as the base is. The ECO starts from the base's final database: the revised
 # cones go in by eco/eco_netlist.tcl, the repair and routing of the base's flow follow on
-# the nets that the ECO changed, and the final stage is the base's.
+# the nets that the ECO changed, eco/eco_mend.tcl mends hold at the window SRAMs' address
+# and antennas on the routed database, and the final stage is the base's.
 ECO_BUILD = build/tillite_mvr_eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_NETLIST = $(CURDIR)/$(ECO_BUILD)/synth/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
@@ -135,8 +136,9 @@ SOURCE_FILES = python3 -c "import json, sys; print(' '.join(json.load(open(sys.a
 $(eval $(call stamp,eco_source,eco/tie_break.patch design.json $(RTL) $(wildcard tb/*.sv)))
 $(eval $(call stamp,eco_patch,eco/netlist_patch.py))
 $(eval $(call stamp,eco_netlist,eco/eco_netlist.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,eco_mend,flow/extract.tcl eco/eco_mend.tcl flow/report.tcl $(SDC) $(COMMON)))
 
-.PHONY: eco-source eco-synth eco-netlist eco-repair eco-final
+.PHONY: eco-source eco-synth eco-netlist eco-repair eco-mend eco-final
 
 eco-source: $(ECO_SOURCE)/design.json
 
@@ -175,10 +177,18 @@ $(ECO_BUILD)/eco_2_repair.odb: $(ECO_BUILD)/eco_1_netlist.odb $(STAMPS)/repair.m
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_1_netlist_extract.log && \
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_2_repair.log
 
+# Hold at the window SRAMs' address and antennas, mended on the routed revision
+eco-mend: $(ECO_BUILD)/eco_3_mend.odb
+
+$(ECO_BUILD)/eco_3_mend.odb: $(ECO_BUILD)/eco_2_repair.odb $(STAMPS)/eco_mend.md5
+	export BUILD=$(ECO_BUILD) REPAIR_START=eco_2_repair MEND_START=eco_2_repair MEND_END=eco_3_mend; \
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_2_repair_extract.log && \
+	$(OPENROAD) eco/eco_mend.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_3_mend.log
+
 eco-final: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def &: $(ECO_BUILD)/eco_2_repair.odb $(STAMPS)/finish.md5
-	BUILD=$(ECO_BUILD) FINISH_START=eco_2_repair $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def &: $(ECO_BUILD)/eco_3_mend.odb $(STAMPS)/finish.md5
+	BUILD=$(ECO_BUILD) FINISH_START=eco_3_mend $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
 
 # Checks
 # Feed points of the chip's TopMetal2 straps, for sign-off's static drop

@@ -72,12 +72,7 @@ hold_one_cycle_margin [expr {[dict size $repair_nets] ? 0.0 : 1.5}]
 # not on its extracted wire. Pin swaps on the output buffer's read tree claimed 0.4 ns
 # in each round of run R3 that extraction then took back, so setup is repaired by sizing
 # and buffering only, with a margin that covers the estimate's error on long nets.
-#
-# The tie-break ECO keeps every buffer. In its first run setup repair removed six, and
-# antenna repair after detailed routing then stopped with a segmentation fault on an
-# instance's outline; a removed buffer is the suspect.
-set buffer_removal [expr {[dict size $repair_nets] ? "-skip_buffer_removal" : ""}]
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap {*}$buffer_removal -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
 
 # The repair reroutes every wire into the SRAMs' pins. In run R3 that moved fast-corner
 # hold at the window SRAMs' read-address pins from +0.062 ns as repaired to -0.040 ns once
@@ -174,7 +169,15 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/${end
 }
 
 # Detailed route of the changed nets, antennas and fill
-set antenna_round [route_with_antenna_rounds $end 3]
+# In the tie-break ECO, repair_antennas stopped with a segmentation fault in its diode
+# placement (dbInst::getBBox under RepairAntennas::setDiodeLoc) in two runs, with and
+# without buffer removal. The ECO's next step places its own diodes instead.
+if {[dict size $repair_nets]} {
+  route_details $end
+  set antenna_round 0
+} else {
+  set antenna_round [route_with_antenna_rounds $end 3]
+}
 place_fill
 save_stage $end
 write_route_summary $end $antenna_round [list \

@@ -1,0 +1,206 @@
+# Tie-break ECO, step 3: hold at the window SRAMs' address, and antennas, on the routed revision
+#
+# The ECO sweeps the base's cones into B_ADDR, and with them the delay cells that held
+# the window banks' own address registers off the SRAMs' hold window. repair_timing puts
+# most of them back, but in the ECO's runs it stopped with a few pins short once the
+# revision had spent the one-cycle margin. Each path that still misses gets a delay cell
+# on its own branch, at the first input along it with setup slack to spare.
+#
+# The repair step leaves its antennas here, because repair_antennas crashed on the ECO.
+# Each violating gate pin gets a diode beside its cell, and the router runs again.
+source flow/stage.tcl
+source flow/report.tcl
+set start $::env(MEND_START)
+set end $::env(MEND_END)
+load_stage $start
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_mode]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+remove_fillers
+estimate_parasitics -placement
+read_scaled_spef $::env(BUILD)/$start.spef
+report_slack ${end}_start
+global_route -start_incremental
+
+# New cells move, and every other cell is held where it is
+proc legalize {new} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# A diode beside each gate pin that check_antennas reports as violating
+proc place_diodes {report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes [dict create]
+  set pin ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+      set pin [list $inst_name $pin_name]
+    } elseif {[regexp {VIOLATED} $line] && $pin ne ""} {
+      dict set diodes $pin 1
+    }
+  }
+  close $file
+  set nets {}
+  foreach pin [dict keys $diodes] {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 74 "check_antennas names $inst_name, which the database does not hold."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set name eco_diode_$::diode_count
+    incr ::diode_count
+    set diode [odb::dbInst_create $block $master $name]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    dict set ::new_cells $name 1
+    lappend nets $net
+  }
+  utl::info FLW 75 "[dict size $diodes] antenna diodes placed."
+  return $nets
+}
+
+# Wires to route again: the given nets, and any with an extended point, which a new
+# session's router refuses (DRT-1010) as in the repair step
+proc destroy_wires {nets} {
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [llength [lsort -unique $nets]]
+}
+
+proc route_changed {name nets} {
+  set count [destroy_wires $nets]
+  utl::info FLW 76 "$name: $count nets to route again."
+  if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/${name}_congestion.rpt} message]} {
+    save_stage ${name}_failed
+    utl::error FLW 73 "Global route of $name left overflow: $message"
+  }
+  route_details $name
+  return $count
+}
+
+# Hold target and setup room
+# Nets changed here are timed on estimates until the final stage extracts them, and in
+# run R3 rerouting the nets into an SRAM moved hold there by up to 0.1 ns.
+set hold_target 0.15
+set setup_room 1.0
+set delay_cell sg13g2_dlygate4sd1_1
+
+# Delay cells
+# An endpoint that misses hold is mended up to the target, and no other is touched.
+set new_cells [dict create]
+set touched {}
+set mending [dict create]
+set delay_count 0
+for {set round 1} {$round <= 6} {incr round} {
+  set records {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 5000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {$slack < 0.0} {
+      dict set mending $endpoint 1
+    }
+    if {[dict exists $mending $endpoint]} {
+      lappend records [list $endpoint $slack $pins]
+    }
+  }
+  if {![llength $records]} {
+    break
+  }
+  set loads [dict create]
+  foreach record $records {
+    lassign $record endpoint slack pins
+    set chosen ""
+    foreach name [lrange $pins 1 end] {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] > $setup_room} {
+        set chosen $name
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      utl::warn FLW 70 "Hold at $endpoint ([format %.3f $slack] ns): no input along its path has $setup_room ns of setup slack."
+      continue
+    }
+    dict set loads $chosen $endpoint
+  }
+  if {![dict size $loads]} {
+    break
+  }
+  foreach name [dict keys $loads] {
+    set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
+    lappend touched [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+    dict set new_cells eco_hold_$delay_count 1
+    lappend touched [$block findNet eco_hold_net_$delay_count]
+    incr delay_count
+  }
+  utl::info FLW 71 "Hold round $round: [llength $records] paths to mend, [dict size $loads] delay cells."
+}
+report_slack ${end}_mended
+
+# Antennas of the repair step's routing
+set diode_count 0
+check_antennas -report_file $reports/${start}_antennas.txt
+lappend touched {*}[place_diodes $reports/${start}_antennas.txt]
+legalize $new_cells
+set rerouted [route_changed $end $touched]
+
+# Antennas of this step's own routing
+set antenna_round 0
+while {[check_antennas -report_file $reports/${end}_antennas_$antenna_round.txt] && $antenna_round < 3} {
+  incr antenna_round
+  global_route -start_incremental
+  set nets [place_diodes $reports/${end}_antennas_[expr {$antenna_round - 1}].txt]
+  legalize $new_cells
+  incr rerouted [route_changed $end $nets]
+}
+
+place_fill
+save_stage $end
+write_route_summary $end $antenna_round [list "delay cells $delay_count" "antenna diodes $diode_count" \
+  "nets rerouted $rerouted"]
