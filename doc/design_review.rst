@@ -193,4 +193,5 @@ findings held:
      - low
      - Such a write reaches the core, if at all, before ``aresetn`` rises, so blocks whose
        last needed beats follow the rise use the value that a later read returns.
-     - no bench case yet
+     - run ``tie_break``, part ``control_reset`` (a control reset swept across a ``CTRL``
+       write in mid-frame)

@@ -458,17 +458,19 @@ Tie-break revision
 
 The revision's testbench keeps the base's eleven runs at margin 0 (the registers run now
 expects ``CTRL`` bits 7:4 to read back) and adds ``+test=tie_break``, which took 1.3 to
-2.3 s in the sign-off runs (4.0 to 5.9 s for all twelve, against 40 s). Its expected
-data comes from the reference model at each frame's margin. ``model/gen_cases.py``
-writes the ``tie_*`` cases, each with a ``_margin.hex`` file that gives the margin of
-every frame. Most of them are sparse. The luma is flat, and single next-frame pixels are
-raised so that chosen compares get chosen errors. The generator stops if a wanted
-situation is missing. These are differences of margin-1, margin and margin+1 at both
-levels that decide the winner, three candidates within the margin, equal distances, and
-equal errors at margin 1. For every one of the 20 compares, each of the 4 ordered
-candidate pairs and every bit from 16 up, there must also be a candidate a little over a
-power of two above the only one within the margin, and its win must change the block's
-output (432 of 432).
+2.3 s in the sign-off runs (4.0 to 5.9 s for all twelve, against 40 s). With the
+``control_reset`` part it took 2.6 to 2.9 s (7.8 to 9.0 s for all twelve) while the
+machine was busy with other work and the other runs were slower as well. The part alone
+takes about 0.2 s. Its expected data comes from the reference model at each frame's
+margin. ``model/gen_cases.py`` writes the ``tie_*`` cases, each with a ``_margin.hex``
+file that gives the margin of every frame. Most of them are sparse. The luma is flat, and
+single next-frame pixels are raised so that chosen compares get chosen errors. The
+generator stops if a wanted situation is missing. These are differences of margin-1,
+margin and margin+1 at both levels that decide the winner, three candidates within the
+margin, equal distances, and equal errors at margin 1. For every one of the 20 compares,
+each of the 4 ordered candidate pairs and every bit from 16 up, there must also be a
+candidate a little over a power of two above the only one within the margin, and its win
+must change the block's output (432 of 432).
 
 .. list-table::
    :header-rows: 1
@@ -497,24 +499,48 @@ output (432 of 432).
    * - ``core_reset``
      - a core reset in mid-frame at margin 15: the first access reads ``CTRL`` 0x01, and
        the frame that follows must come out at margin 0 (all 8 blocks differ at 15)
+   * - ``control_reset``
+     - ``tie_switch`` twice at margin 3, paced at one strip per 110 cycles, with 28 trials
+       in which a control reset alone cuts a ``CTRL`` write of the other margin. The reset
+       falls a quarter of an ``aclk`` period later in each trial, from 1.1 ns after the
+       write is offered to 116 ns, which is past its response. The read in the first cycle
+       after the reset must return the old or the new margin, the old one if the write was
+       never taken and the new one if its response was offered. Every block whose last needed
+       beat follows the rise of ``aresetn`` and whose first east beat leaves before the
+       next write is offered must match the model at the margin read back. The other
+       blocks follow the rule of ``switch``, with a cut write that the read shows as taken
+       counted as answered at the rise
+
+In the ``control_reset`` part, 6 trials cut the write before its handshake, 16 after it
+with no response yet and 6 with the response offered. One of the 16 kept the old margin
+and the rest took the new one. 49 blocks were bound by the end of a reset, 9 at a margin
+that the cut write left as it was and 40 at one that it set, and the nearest of them had
+its last needed beat one cycle after the rise. The part fails if the sweep misses one of
+these outcomes, or if no block is bound at a margin left as it was or at one that a cut
+write set.
 
 Each check was seen to fail once. Against the base RTL, which ignores the margin, every
 part fails (``+part=`` runs one part alone):
 
 - ``CTRL after writing ffeca81c: register 000 reads 00000000, expected 00000010``
 - ``CTRL after the control reset alone: register 000 reads 00000001, expected 000000f1``
+- ``CTRL after a control reset 1.1 ns into a write of 000000c1 answered 00 with 00000001,
+  expected 00000031 or 000000c1``
 - ``east mismatch in tie_margins frame 0 block (0,3) beat 7`` and ``block (0,2) of
   tie_switch matches the model at none of its margins``
 
-Three checks need a bad input that the base cannot give, so we used a temporary copy of
+Four checks need a bad input that the base cannot give, so we used a temporary copy of
 the bench for them. With responses recorded 400 cycles early, the run gave ``margin
 changed at a block start: block (0,0) of segment 0 (...) used no margin of writes 4 to
 1``. With the sweep moved past the response, it gave ``the sweep did not cross the point
 where a block takes up the margin``. With the core reset left out, it gave ``CTRL after
-the core reset alone: register 000 reads 000000f1, expected 00000001``. Flat frames make
-the generator stop with ``tie_margins misses: margin 1 L1 margin-1; ...``. A surviving
-mutant (bit 7 of a sub-block's H-V difference stuck at 0) led to ``tie_far`` and is now
-caught by this run.
+the core reset alone: register 000 reads 000000f1, expected 00000001``. With a cut write
+taken as lost even where the read showed it, the ``control_reset`` part gave ``block (1,5)
+of segment 0 (last needed beat 2775) does not match margin 3, which CTRL read back after
+the control reset that ended at cycle 2730``, and the same for 18 more blocks. Flat
+frames make the generator stop with ``tie_margins misses: margin 1 L1 margin-1; ...``. A
+surviving mutant (bit 7 of a sub-block's H-V difference stuck at 0) led to ``tie_far``
+and is now caught by this run.
 
 The following is not covered:
 
@@ -525,7 +551,13 @@ The following is not covered:
 - A block that mixes two margins is seen only if the sweep's one-cycle steps hit the two
   cycles between the quadrant and sub-block compares, and only in the 26 to 29 of 36
   blocks where a mix changes the output.
-- There is no core or control reset during a ``CTRL`` write, no margin write while
-  ``ENABLE`` is 0 with traffic, and no gate-level run.
+- There is no core reset during a ``CTRL`` write, no margin write while ``ENABLE`` is 0
+  with traffic, and no gate-level run.
+- The control reset trials use one pulse width at aclk phase 0, and only one of them
+  (1.1 ns after the handshake's edge, before the core's synchroniser sampled the request)
+  cuts a taken write that never reaches the core. The ports do not show when the core
+  took the write. A block's quadrant compare comes about 50 cycles after its last needed
+  beat, so a write that reached the core up to that long after the rise would still
+  pass.
 - Far gaps are tested only from bit 4 up and only above the lowest error. Throughput and
   latency are measured at margin 6 alone.

@@ -360,7 +360,7 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
  
      // FRAME_SIZE: clamped, and ignored while enabled
      write_register(FRAME_SIZE, 32'hffff_ffff);
-@@ -1746,6 +1769,455 @@
+@@ -1746,6 +1769,601 @@
      expect_register(BLOCKS, 32'h0, "BLOCKS at the end");
    endtask
  
@@ -392,6 +392,16 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
 +    return {24'd0, 4'(margin), 3'd0, 1'b1};
 +  endfunction
 +
++  function automatic void record_write(longint taken, longint answered, int margin);
++    check(write_count < MAX_WRITES, "more margin writes than the bench keeps");
++    if (write_count < MAX_WRITES) begin
++      write_taken[write_count] = taken;
++      write_answered[write_count] = answered;
++      write_value[write_count] = margin;
++      write_count++;
++    end
++  endfunction
++
 +  // A CTRL write whose acceptance (address and data taken) and response (BVALID) are kept
 +  // as clk counts. Both happen on aclk edges, which lie between clk edges in this run.
 +  task automatic write_margin(int margin, input bit now = 1'b0);
@@ -411,13 +421,7 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
 +    join
 +    check(!result.aborted && result.response === OKAY,
 +          $sformatf("write of margin %0d answered %b", margin, result.response));
-+    check(write_count < MAX_WRITES, "more margin writes than the bench keeps");
-+    if (write_count < MAX_WRITES) begin
-+      write_taken[write_count] = taken;
-+      write_answered[write_count] = answered;
-+      write_value[write_count] = margin;
-+      write_count++;
-+    end
++    record_write(taken, answered, margin);
 +  endtask
 +
 +  // last west beat that block b of the streams needs
@@ -448,6 +452,24 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
 +    return $sformatf("(%0d,%0d) of segment %0d", block_number[b] / width, block_number[b] % width, block_segment[b]);
 +  endfunction
 +
++  function automatic bit used_margin(int b, int margin);
++    int slot;
++    slot = segments[block_segment[b]].slot;
++    for (int f = 0; f < cases[slot].frames; f++)
++      if (block_frames[b][f] && frame_margin[slot][f] == margin)
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  function automatic bit same_at_every_margin(int b);
++    int slot;
++    slot = segments[block_segment[b]].slot;
++    for (int f = 0; f < cases[slot].frames; f++)
++      if (!block_frames[b][f])
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
 +  // Each block of the open segments must match the model at the margin of one write that
 +  // the port events allow, and that write may only move forward in block order. A block
 +  // whose first east beat left before a write was taken has not seen it, and a block whose
@@ -459,15 +481,12 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
 +    int lower;
 +    int upper;
 +    int chosen;
-+    int slot;
-+    int matched;
 +    longint needed;
 +    last = first_write - 1;
 +    for (int b = 0; b < blocks_seen && b < MAX_BLOCKS; b++) begin
 +      block_write[b] = -1;
 +      if (!segments[block_segment[b]].open)
 +        continue;
-+      slot = segments[block_segment[b]].slot;
 +      needed = block_needed(b);
 +      lower = first_write - 1;
 +      upper = first_write - 1;
@@ -477,18 +496,14 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
 +        if (write_taken[w] <= block_first[b])
 +          upper = w;
 +      end
-+      matched = 0;
-+      for (int f = 0; f < cases[slot].frames; f++)
-+        matched += block_frames[b][f];
-+      if (matched == cases[slot].frames) begin
++      if (same_at_every_margin(b)) begin
 +        $display("%s: block %s is the same at every margin", what, block_text(b));
 +        continue;
 +      end
 +      chosen = -1;
 +      for (int w = lower > last ? lower : last; w <= upper && chosen < 0; w++)
-+        for (int f = 0; f < cases[slot].frames; f++)
-+          if (block_frames[b][f] && frame_margin[slot][f] == write_value[w])
-+            chosen = w;
++        if (used_margin(b, write_value[w]))
++          chosen = w;
 +      if (chosen < 0) begin
 +        fail($sformatf("%s: block %s (last needed beat %0d, first east beat %0d) used no margin of writes %0d to %0d, nor of a later write than %0d",
 +                       what, block_text(b), needed, block_first[b], lower, upper, last));
@@ -794,6 +809,135 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
 +    clear_restart();
 +  endtask
 +
++  // Control reset alone during a CTRL write of the other margin, with the source paced at
++  // the block rate so that a block's first east beat follows its last needed beat closely.
++  // The reset falls a quarter of aclk later in each trial, from the offer of the write to
++  // past its response, so that it cuts the write before and after the handshake, while the
++  // request crosses and while the acknowledge comes back. The read in the first cycle after
++  // the reset tells whether the write reached the core. A write that did goes into the
++  // history as answered at its response, or at the rise of aresetn if no response came.
++  localparam int CUT_TRIALS = 28;
++  localparam int CUT_SPACING = 2;
++
++  task automatic tie_control_reset();
++    case_info_t info;
++    axi_result_t result;
++    axi_result_t readback;
++    real aperiod;
++    real cut_ns;
++    int first_write;
++    int margin;
++    int written;
++    int read_margin;
++    int stage;
++    longint taken;
++    longint answered;
++    longint needed;
++    longint offered [CUT_TRIALS + 1];
++    longint risen [CUT_TRIALS];
++    int trial_margin [CUT_TRIALS];
++    bit trial_changed [CUT_TRIALS];
++    int outcomes [3][2];
++    int bound [2];
++    longint closest;
++    string stage_names [3];
++    stage_names = '{"not taken", "taken, no response yet", "response offered"};
++    aperiod = 2.0 * period_ns;
++    foreach (outcomes[i, j])
++      outcomes[i][j] = 0;
++    bound = '{0, 0};
++    closest = OPEN;
++    load_case(0, "tie_switch");
++    load_margins(0, "tie_switch");
++    info = cases[0];
++    configure_frame(info.width, info.height);
++    clear_restart();
++    clear_segments();
++    for (int k = 0; k < 2; k++) begin
++      add_segment(0, 0);
++      segments[k].open = 1'b1;
++    end
++    margin = frame_margin[0][0];
++    write_margin(margin);
++    first_write = write_count;
++    luma_pace = BLOCK_PERIOD;
++    start_streams();
++
++    for (int t = 0; t < CUT_TRIALS; t++) begin
++      wait (blocks_seen >= CUT_SPACING * (t + 1));
++      repeat ((37 * t) % BLOCK_PERIOD)
++        @(posedge clk);
++      written = margin == frame_margin[0][0] ? frame_margin[0][1] : frame_margin[0][0];
++      cut_ns = t * aperiod / 4.0 + aperiod / 16.0 + 0.037;
++      taken = -1;
++      answered = -1;
++      @(negedge aclk);
++      offered[t] = cycle;
++      fork
++        axi_write(CTRL, ctrl_word(written), 4'hf, result, 1'b1);
++        control_reset_pulse(cut_ns);
++        begin
++          @(write_address_taken or negedge aresetn);
++          if (aresetn) begin
++            taken = cycle;
++            @(posedge s_axi_bvalid or negedge aresetn);
++            if (aresetn)
++              answered = cycle;
++          end
++        end
++      join
++      risen[t] = cycle;
++      axi_read(CTRL, readback, 1'b1);
++      check(readback.response === OKAY && (readback.data === ctrl_word(margin) || readback.data === ctrl_word(written)),
++            $sformatf("CTRL after a control reset %0.1f ns into a write of %08h answered %b with %08h, expected %08h or %08h",
++                      cut_ns, ctrl_word(written), readback.response, readback.data, ctrl_word(margin), ctrl_word(written)));
++      read_margin = int'(readback.data[7:4]);
++      stage = taken < 0 ? 0 : (answered < 0 ? 1 : 2);
++      trial_changed[t] = read_margin == written;
++      outcomes[stage][trial_changed[t]]++;
++      $display("control reset %0.1f ns into a write of margin %0d (%s): CTRL reads margin %0d", cut_ns, written,
++               stage_names[stage], read_margin);
++      if (stage == 0)
++        check(!trial_changed[t], "a CTRL write cut before its handshake took effect");
++      if (stage == 2)
++        check(trial_changed[t], "a CTRL write whose response was offered before the control reset did not take effect");
++      if (trial_changed[t]) begin
++        record_write(taken, answered < 0 ? risen[t] : answered, written);
++        margin = written;
++      end
++      trial_margin[t] = margin;
++    end
++    offered[CUT_TRIALS] = OPEN;
++    wait_streams_done();
++    luma_pace = 0;
++
++    // blocks bound by the end of a reset
++    for (int b = 0; b < blocks_seen && b < MAX_BLOCKS; b++) begin
++      if (same_at_every_margin(b))
++        continue;
++      needed = block_needed(b);
++      for (int t = 0; t < CUT_TRIALS; t++)
++        if (needed >= risen[t] && block_first[b] < offered[t + 1]) begin
++          bound[trial_changed[t]]++;
++          if (needed - risen[t] < closest)
++            closest = needed - risen[t];
++          check(used_margin(b, trial_margin[t]),
++                $sformatf("block %s (last needed beat %0d) does not match margin %0d, which CTRL read back after the control reset that ended at cycle %0d",
++                          block_text(b), needed, trial_margin[t], risen[t]));
++        end
++    end
++    check_margin_history(first_write, "control reset during a margin write");
++    $display("control reset during a margin write: %0d trials not taken, %0d taken with no response yet, %0d with the response offered; of the second, %0d kept the old margin and %0d took the new",
++             outcomes[0][0] + outcomes[0][1], outcomes[1][0] + outcomes[1][1], outcomes[2][0] + outcomes[2][1],
++             outcomes[1][0], outcomes[1][1]);
++    $display("blocks bound by the end of a reset: %0d at a margin left as it was, %0d at a margin the cut write set, the nearest last needed beat at cycle %0d after the rise",
++             bound[0], bound[1], closest);
++    check(outcomes[0][0] > 0 && outcomes[1][0] > 0 && outcomes[1][1] > 0 && outcomes[2][1] > 0,
++          "the sweep missed a stage of the write: before its handshake, before and after it reached the core, or with its response offered");
++    check(bound[0] > 0 && bound[1] > 0, "no block was bound by the end of a reset at both outcomes");
++    expect_final_status(1'b0, 1'b0, 1'b0);
++  endtask
++
 +  // +part= runs one part alone
 +  task automatic run_tie_break();
 +    string part;
@@ -811,12 +955,14 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
 +      tie_workload();
 +    if (part == "all" || part == "core_reset")
 +      tie_core_reset();
++    if (part == "all" || part == "control_reset")
++      tie_control_reset();
 +  endtask
 +
    // watchdog
    initial begin
      wait (period_ns > 0.0);
-@@ -1767,7 +2239,7 @@
+@@ -1767,7 +2385,7 @@
      east_random ^= seed * 32'hc2b2_ae35;
      axi_random ^= seed * 32'h27d4_eb2f;
      case (test_name)
@@ -825,7 +971,7 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
        default: watchdog_cycles = 200000;
      endcase
      $display("run %s, clk %0.3f ns, aclk phase %0.3f ns, seed %0d", test_name, period_ns, aclk_phase_ns, seed);
-@@ -1805,6 +2277,7 @@
+@@ -1805,6 +2423,7 @@
        "control_reset": run_control_reset();
        "axi_sweep": run_axi_sweep();
        "registers": run_registers();
