@@ -36,7 +36,7 @@ are centred at x = 24.64 + 75.6k um and VDD pins at x = 62.44 + 75.6k um, k = 0 
 TopMetal2 is free over the whole block and belongs to the chip.
 
 The block's static drop was computed with the chip's grid fed only where its TopMetal2
-straps cross the block's pins. We assumed the platform's chip grid on that layer: straps
+straps cross the block's pins. We assumed the platform's chip grid on that layer, with straps
 2.2 um wide at a pitch of 75.6 um per net, running west to east, VSS centred at
 y = 24.64 + 75.6k um (k = 0 to 16) and VDD at y = 62.44 + 75.6k um (k = 0 to 15). That
 gives 561 VSS and 528 VDD feed points, listed in ``signoff/feed_points.toml``. The chip's
@@ -47,16 +47,16 @@ its own share of the drop.
 ============  =================  =================  ======================================
 rail          drop, chip feeds   drop, whole pins   left for the chip (3% of 1.2 V)
 ============  =================  =================  ======================================
-VDD           1.34 mV (0.11%)    1.31 mV (0.11%)    34.7 mV (2.89%)
-VSS           1.51 mV (0.13%)    1.50 mV (0.12%)    34.5 mV (2.87%)
+VDD           1.33 mV (0.11%)    1.31 mV (0.11%)    34.7 mV (2.89%)
+VSS           1.52 mV (0.13%)    1.50 mV (0.12%)    34.5 mV (2.87%)
 ============  =================  =================  ======================================
 
 The figures are sign-off's static analysis at the typical corner on the sign-off workload
-(103.2 mW), run R3c: "chip feeds" with the feed points above, "whole pins" with every pin
-fed along its length. Both rails peak over the east half of the lane array (VDD at
-x = 1764, y = 636 um, VSS at x = 1946, y = 828 um), not at an SRAM edge. The TopMetal1
-straps are thick enough that feeding them every 75.6 um instead of along their length
-adds only 0.03 mV.
+(103.2 mW). "Chip feeds" uses the feed points above, in run R4. "Whole pins" feeds every
+pin along its length, in run R3c, which has the same layout. Both rails peak over the
+east half of the lane array (VDD at x = 1764, y = 636 um, VSS at x = 1955, y = 828 um),
+not at an SRAM edge. The TopMetal1 straps are thick enough that feeding them every
+75.6 um instead of along their length adds only 0.02 mV.
 
 Metal fill and density
 ----------------------
@@ -83,7 +83,7 @@ Clocks
 ``clk`` (117.5 MHz) and ``aclk`` (58.75 MHz) each have their own tree, built from the port
 and split so that no clock net has more than eight loads. The chip treats them as
 asynchronous. Insertion delay from the port to the registers and SRAM clock pins, on
-sign-off's extracted parasitics of run R3c:
+the project's clock check on the extracted parasitics of run R4 (the same in R3c):
 
 ========  ======================  ======================  ======================
 clock     slow                    typical                 fast
@@ -139,9 +139,9 @@ Timing at the ports
 -------------------
 
 Every port budget is met with the block's own share of the period, as the interface
-document gives it. The east stream binds first: in run R3c the worst setup path at the
+document gives it. The east stream binds first: the worst setup path at the
 slow corner runs from the ``pvec_ready`` input into the enable of the output buffer's
-read-select register, with +0.275 ns of slack. If the chip spends more of the east budget
+read-select register, with +0.275 ns of slack (R3c; R4 has the same layout and slack). If the chip spends more of the east budget
 than the 3.4 ns input delay that the specification allows, this path fails first.
 
 Telling the revisions apart

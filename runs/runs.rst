@@ -116,6 +116,15 @@ placement parasitics. Area is standard-cell area without macros.
      - 0
      - 0 router; DRC and LVS clean
      - 922,889 after routing
+   * - R4
+     - commit 23d62d0, ``make signoff`` from an empty folder
+     - GDS; whole sign-off and the project's checks; SIGNOFF PASS
+     - +0.275
+     - 0
+     - +0.019 at fast
+     - 0
+     - 0 router; DRC and LVS clean
+     - 922,889 after routing
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -137,4 +146,5 @@ placement parasitics. Area is standard-cell area without macros.
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
-``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``b1-bench.rst``.
+``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
+``b1-bench.rst``.

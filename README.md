@@ -7,9 +7,9 @@ pixel levels, and sends one vector and one pass flag per pixel to the interpolat
 one flat block, `tillite_mvr`, in IHP SG13G2 at 117.5 MHz, with eight two-port window
 SRAMs, two single-port vector SRAMs and about 55,000 standard cells after synthesis.
 
-![Routed layout, run R3c](runs/r3c-routed.png)
+![Routed layout, run R4](runs/r4-routed.png)
 
-*Run R3c: the routed and filled layout. Previous-frame window SRAMs along the north
+*Run R4: the routed and filled layout of the base. Previous-frame window SRAMs along the north
 edge, next-frame ones along the south edge, bank 3 of both frames at the east edge and
 the two vector SRAMs at the west edge.*
 
