@@ -15,55 +15,68 @@ the two vector SRAMs at the west edge.*
 
 ## Status
 
-The base revision is **signed off**: the whole sign-off run on R3c's database ended
-`SIGNOFF PASS tillite_mvr: 29 passed`, and the project's own checks passed on it. The
-tie-break revision is not built yet.
+The base revision is **signed off from an empty build folder**: run R4,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit 23d62d0, ended
+`SIGNOFF PASS tillite_mvr: 29 passed` on the base, and every project check passed on it
+(floorplan and scan targets, scan shift through eight chains, four-state simulation of
+the RTL, the netlist and the layout, clock insertion and skew, and the margins left for
+the tie-break revision). R4's routed database and final layout are the same, byte for
+byte, as those of R3c, the earlier run that assembled the base from two builds.
+
+The tie-break revision is **not signed off**. In R4 the revision's repair step crashed in
+the router's antenna repair, so that `make signoff` exited with status 2 after the base's
+verdict. The revision is now built with a mend step for hold and antennas (see
+[runs/v1-v6-tie-break-eco.rst](runs/v1-v6-tie-break-eco.rst)). Release 1.0, a
+`make signoff` from an empty build folder that signs off both revisions, has not been
+run.
 
 The RTL is frozen at commit 6dccf8f, with one change since, named in the specification
 (the output buffer's one-hot read select, commit 721d7ab). Figures come from the runs
-in [runs/runs.rst](runs/runs.rst): R3c is the routed database of commit 9a5ef01 and its
-whole sign-off run, R3 the same RTL built from an empty folder by `make signoff` with
-the repair stage before it.
+in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock setup, 5% OCV, extracted | 8.51 ns, 250 ps uncertainty, slack >= 0 | slow +0.275 ns, typical +2.090, fast +3.087 | R3c |
-| hold, 50 ps uncertainty | slack >= 0 at every corner | slow +0.294, typical +0.116, fast +0.019 ns | R3c |
-| scan shift at 25 MHz | slack >= 0 | setup +2.257 ns at slow; hold +0.019 ns at fast | R3c |
-| control clock | 17.02 ns, 500 ps uncertainty | met at every corner | R3c |
-| port budgets, crossings, exceptions | west 3.8, east 3.4, AXI4-Lite 8.5 ns; 8.5 ns bound | `sdc`, `constrained`, `exceptions`, `crossings` pass | R3c |
-| cycles per block | at most 128 (103 planned) | 110 (103 missed, see below) | R3c |
-| latency, last west beat to first east beat | at most 150 cycles | 68 | R3c |
-| lanes | 16 to 24 | 16 | S1 |
-| size | about 32,000 cells (estimate) | 41,309 logic cells at S1, plan corrected; 56,816 cells after synthesis at R3c | S1, R3c |
-| utilisation, 2:1 outline | 52% after global placement of the frozen RTL | 51.98% at the freeze (R2), 51.82% for commit 721d7ab in the same core; core 2501.76 x 1251.18 um, die 2523.84 x 1273.86 um (3.215 mm2, the area goal) | R2, R3 |
-| one-cycle path slack after routing | at least 1.5 ns | +1.709 ns at slow (flow report) | R3c |
-| clock skew and insertion, `clk` | | skew 0.269 ns at slow, 0.129 ns at fast; insertion 2.225 to 2.494 ns at slow | R3c |
-| clock tree fanout | at most 8 | met; the `aclk` root drives two buffers | R3c |
-| static IR drop | at most 3% per rail | VDD 0.11% (1.31 mV), VSS 0.12% (1.50 mV) | R3c |
-| power on the workload | | 103.2 mW (typical corner, activity from the bench) | R3c |
-| routing, antennas | clean | 0 router violations, global route 0 overflow; `antenna` passes | R3c |
-| slew, capacitance, fanout | Liberty limits | met | R3c |
-| gate-level bench, equivalence, RTL match | pass | `gatesim`, `equiv` and `rtl` pass | R3c |
-| LVS | clean | `lvs` passes, 11 of 11 items (SRAMs as black boxes) | R3c |
-| DRC | clean, no waiver | `drc` passes, main and extra rules; density was not checked | R3c |
-| RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches | R3c |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | R3c |
+| target | specification | base, R4 (commit 23d62d0) |
+|---|---|---|
+| core clock setup, 5% OCV, extracted | 8.51 ns, 250 ps uncertainty, slack >= 0 | slow +0.275 ns, typical +2.090, fast +3.087; TNS 0 |
+| hold, 50 ps uncertainty | slack >= 0 at every corner | slow +0.294, typical +0.116, fast +0.019 ns; TNS 0 |
+| scan shift at 25 MHz | slack >= 0 | setup +2.257 ns at slow; hold +0.019 ns at fast |
+| control clock | 17.02 ns, 500 ps uncertainty | met at every corner |
+| port budgets, crossings, exceptions | west 3.8, east 3.4, AXI4-Lite 8.5 ns; 8.5 ns bound | `sdc`, `constrained`, `exceptions`, `crossings` pass |
+| cycles per block | at most 128 (103 planned) | 110 (103 missed, see below) |
+| latency, last west beat to first east beat | at most 150 cycles | 68 |
+| lanes | 16 to 24 | 16 (run S1) |
+| size | about 32,000 cells (estimate) | 43,058 logic cells and 56,816 cells after synthesis; 41,309 logic cells at S1, plan corrected |
+| die area | 3,214,900 to 3,215,100 um2 | 2523.84 x 1273.86 um, 3,215,019 um2 |
+| utilisation, 2:1 outline | 52% after global placement of the frozen RTL | 51.98% at the freeze (R2), 51.82% for commit 721d7ab (R3); 56.98% after routing, with the macros |
+| one-cycle path slack after routing | at least 1.5 ns | slow +1.709, typical +4.411, fast +5.827 ns |
+| hold at the window SRAMs' address | slack >= 0 | fast +0.019 ns |
+| clock skew and insertion, `clk` | | skew 0.269 ns at slow, 0.129 ns at fast; insertion 2.225 to 2.494 ns at slow, 1.012 to 1.141 ns at fast |
+| clock skew and insertion, `aclk` | | insertion 0.420 to 0.438 ns at slow, 0.176 to 0.194 ns at fast |
+| clock tree fanout | at most 8 | met |
+| static IR drop, chip feed points | at most 3% per rail | VDD 0.111% (1.33 mV), VSS 0.126% (1.52 mV); fed along whole pins (R3c, same layout) 1.31 and 1.50 mV |
+| power on the workload | | 103.2 mW (typical corner, activity from the bench) |
+| routing, antennas | clean | 0 router violations, global route 0 overflow; `antenna` passes |
+| slew, capacitance, fanout | Liberty limits | met |
+| gate-level bench, equivalence, RTL match | pass | `gatesim`, `equiv` and `rtl` pass |
+| LVS | clean | `lvs` passes, 11 of 11 items (SRAMs as black boxes) |
+| DRC | clean, no waiver | `drc` passes, main and extra rules; density not checked (no fill in the block) |
+| RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 |
 
 Closed: specification, interface, review table, reference model, full RTL (frozen),
-testbench with eleven runs, coverage and mutants, constraints for `func` and `shift`,
-floorplan, power grid, scan (eight chains, flushed by the project's own simulation),
-placement, clock trees, routing to GDS, repair of the routed database on its
-extraction, the project's own checks (floorplan and scan targets, scan shift,
-four-state simulation, clock insertion and skew), whole sign-off runs with `--record`,
-and CI. R3 ran `make signoff` as one command from an empty build folder. R3c took R3's
-routed database, which the later commits leave unchanged, through the changed repair
-stage with `make final`, and `make signoff` then ran the sign-off and the checks on it.
+testbench with eleven runs and the bound checks of the vector port and the register
+priorities, coverage and mutants, constraints for `func` and `shift`, floorplan, power
+grid and the chip's feed points for the static drop, scan (eight chains, flushed by the
+project's own simulation), placement, clock trees, routing to GDS, repair of the routed
+database on its extraction, the project's own checks, hand-off views of the base, and
+the base's sign-off from an empty build folder (R4). The tie-break revision's
+specification, review, model, RTL and bench patch, and its bench, coverage and mutant
+runs are closed too.
 
-Open: the tie-break revision. The held-read alignment that the plan counted on for 103
-cycles per block was not built, so the block takes 110 cycles, within the limit of 128.
-The kit's antenna deck, made stricter so that a diode counts only where a gate has its
-own, found nothing on R3c's GDS; that deck is not part of sign-off.
+Open: the tie-break revision's layout and sign-off, and release 1.0. The held-read
+alignment that the plan counted on for 103 cycles per block was not built, so the block
+takes 110 cycles, within the limit of 128. The kit's antenna deck, made stricter so that
+a diode counts only where a gate has its own, found nothing on R3c's GDS; that deck is
+not part of sign-off.
 
 ## Using it
 
@@ -73,9 +86,12 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the revision's lock, design and bench checks on the patched sources, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make final` | the flow on to clock trees, routing, fill, one round of repair on the routed database's extraction (`REPAIR_ROUNDS`), the final database and GDS |
-| `make signoff` | `make final`, the whole sign-off run, and the project's own checks: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan; `SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv` |
+| `make eco-final` | the tie-break revision on the base's final database: `eco/tie_break.patch` applied to a copy of the sources (`eco-source`), its synthesis (`eco-synth`), the ECO netlist (`eco-netlist`), repair and routing of the changed nets (`eco-repair`), hold and antenna mending (`eco-mend`), the final database and GDS under `build/tillite_mvr_eco` |
+| `make signoff` | `make final`, then the base's whole sign-off run and project checks beside `make eco-final`, then the same for the revision; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff-checks`, `make signoff-checks REVISION=eco` | the sign-off run and the project's checks on a database as it stands: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan or macro places, margins |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, an SDC per mode and the timing and drop reports of each revision, under `build/*/handoff` |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database under `build/tillite_mvr` |
 | `python3 model/gen_cases.py` | regenerates the bench's cases under `tests/cases` from the reference model |
 
@@ -85,10 +101,12 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, design review, verification plan, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | top-level testbench and its generated cases |
 | `model/` | reference model and case generator |
 | `flow/` | ORFS synthesis settings, SDC per mode, the Tcl stages and checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | the tie-break revision: RTL and bench patch, netlist patch generator, ECO steps |
+| `tests/` | the project's own checks: floorplan and scan targets, scan shift, four-state simulation, clock targets, margins |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the chip's feed points |
 | `runs/` | run table, run records and pictures |
