@@ -175,8 +175,9 @@ for {set round 1} {$round <= 6} {incr round} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
-    dict set new_cells eco_hold_$delay_count 1
-    lappend touched [$block findNet eco_hold_net_$delay_count]
+    set net [$iterm getNet]
+    dict set new_cells [[[$net getFirstOutput] getInst] getName] 1
+    lappend touched $net
     incr delay_count
   }
   utl::info FLW 71 "Hold round $round: [llength $records] paths to mend, [dict size $loads] delay cells."

@@ -50,7 +50,14 @@ proc patch_net {kind args} {
       return $net
     }
     port {
-      return [[$block findBTerm [lindex $args 0]] getNet]
+      # Every input port drives a buffer beside its pin, which the new cones read too.
+      set net [[$block findBTerm [lindex $args 0]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          return [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+      return $net
     }
     const {
       set master [expr {[lindex $args 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}]

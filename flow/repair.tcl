@@ -48,7 +48,9 @@ if {[info exists ::env(REPAIR_NETS)]} {
 estimate_parasitics -placement
 read_scaled_spef $::env(BUILD)/$start.spef
 report_slack ${end}_start
-global_route -start_incremental
+if {![dict size $repair_nets]} {
+  global_route -start_incremental
+}
 
 # Repair
 # scan_en and scan_mode are free for the electrical repair, so that scan and the
@@ -163,7 +165,13 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 50 "Repair: $changed cells new, resized or moved; [dict size $touched] nets to reroute."
-if {[catch {global_route -end_incremental -congestion_report_file $reports/${end}_congestion.rpt} message]} {
+# The tie-break ECO's new nets were never routed globally, and the detailed router
+# leaves out a net without guides. An incremental route of a new session gave them none
+# (10,756 nets stayed unrouted in run V6), where a whole global route of the ECO's
+# netlist gave all 12,586 listed nets their guides. That the detailed router then keeps
+# the wires of the other nets has not been seen yet.
+set incremental [expr {[dict size $repair_nets] ? "" : "-end_incremental"}]
+if {[catch {global_route {*}$incremental -congestion_report_file $reports/${end}_congestion.rpt} message]} {
   save_stage ${end}_failed
   utl::error FLW 51 "Global route of the repair left overflow: $message"
 }

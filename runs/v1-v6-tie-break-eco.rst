@@ -59,3 +59,69 @@ Runs
    * - V6
      - the mend step, buffer removal allowed again (commit 7443c8d)
      - see below
+
+V6
+--
+
+V6 is ``make eco-final THREADS=8`` at commit 7443c8d on R4's base database, in a build
+folder that held R4's base and R4's ECO netlist step. Its repair step gave the same
+repaired slack as V5 (setup +0.029 ns at slow, hold -0.037 and -0.069 ns on the same
+window address pins), so buffer removal made no difference there. The router finished
+with 0 violations and left 23 antenna nets to the mend step.
+
+The mend step's first start stopped in legalisation (``DPL-0033``, 69 overlaps).
+``insert_buffer`` appends a number to the name it is given, so the new delay cells were
+not found by name and stayed locked where they had been inserted. The script now takes
+each cell from the driver of its new net. In the second start:
+
+=====================================  =============================  ==================
+step                                   setup WNS, slow                hold WNS, slow/fast
+=====================================  =============================  ==================
+repair step, extracted                 +0.250 ns                      -0.095 (5) /
+                                                                      -0.106 ns (14)
+mend, four rounds of delay cells       +0.250 ns (estimate)           +0.182 / +0.017 ns
+final, extracted (flow report)         +0.164 ns                      +0.188 / +0.021 ns
+=====================================  =============================  ==================
+
+``[INFO FLW-0071] Hold round 1: 31 paths to mend, 22 delay cells.`` Four rounds put in
+67 ``sg13g2_dlygate4sd1_1`` cells, all on branches of the window banks' own address
+registers. ``check_antennas`` found 23 nets on the repair step's routing, 24 diodes went
+in, the reroute left 3 nets, 4 more diodes went in, and the second reroute left none
+(28 diodes). The router ended with 0 violations each time. 2,623 nets were routed again
+in the mend step, most of them wires with extended points into ports and SRAM pins. The
+final database holds 63,204 cells with 1,007,729 um2 of cell area, 59.69% of the core
+with the macros, against 55,183 cells and 56.98% in the base.
+
+Sign-off of V6
+--------------
+
+The sign-off run (``make signoff-checks REVISION=eco``, at commit 9e80e60, which adds
+only a bench part to the revision's patch) showed that V6's layout is not complete:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 10756 of 62405 loaded nets have no or partial
+            parasitics (unrouted or open?): eco_net__056022_, eco_net__056694_, ...
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+A count on the final database confirmed both. 10,756 signal nets have no wire, every
+one of them on the ECO's list of nets to route, and 10,755 of them are new nets of the
+patch. The input ``rst_n`` drives a new gate (``eco_111049_``, a NAND2) beside its own
+input buffer.
+
+The cause of the first is in the repair step. It routes again by
+``global_route -start_incremental`` and ``-end_incremental`` in a new session, and the
+detailed router then routes the nets that lost their wires along the guides that the
+database already holds. A net that the ECO created has never been routed globally, so
+it has no guide, and the detailed router leaves it out without an error. Touching each
+such net inside the incremental window did not help: on the ECO netlist, 1,430 of the
+12,586 listed nets had guides before and after. Every timing figure of V6 above was
+therefore taken with no wire on those nets, and none of them stands. The cause of the
+second is in ``eco/eco_netlist.tcl``, which took the patch's port references to the
+port's own net and not to the output of the buffer that the flow puts beside each
+input pin. That is fixed in the script; V6 was built before the fix.
+
+The other groups of V6's sign-off are listed in the run table. Since the layout is
+incomplete, their passes say little about the revision.
