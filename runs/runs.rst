@@ -125,6 +125,33 @@ placement parasitics. Area is standard-cell area without macros.
      - 0
      - 0 router; DRC and LVS clean
      - 922,889 after routing
+   * - V1 to V4
+     - tie-break ECO on R3c's database, commit c3a47d7 and later edits
+     - ECO netlist, repair; detailed route in V2, then a crash in antenna repair
+     - V2 +0.206 as repaired
+     - n/a
+     - V2 -0.069 at fast, as repaired
+     - not read
+     - V2 0 router
+     - n/a
+   * - V5
+     - tie-break ECO inside R4's ``make signoff``, commit 23d62d0
+     - repair and detailed route, then a crash in antenna repair
+     - +0.029 as repaired
+     - 0
+     - -0.069 at fast, as repaired
+     - not read
+     - 0 router
+     - n/a
+   * - V6
+     - tie-break ECO on R4's base, commit 7443c8d
+     - GDS and a whole sign-off run; 10,756 new nets unrouted
+     - void (nets without wires)
+     - void
+     - void
+     - not read
+     - 0 router; ``parasitics`` and ``electrical`` fail
+     - 1,007,729 um2 with 10,756 nets unrouted
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -147,4 +174,4 @@ placement parasitics. Area is standard-cell area without macros.
 Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
-``b1-bench.rst``.
+``v1-v6-tie-break-eco.rst``, ``b1-bench.rst``.

@@ -24,11 +24,15 @@ the tie-break revision). R4's routed database and final layout are the same, byt
 byte, as those of R3c, the earlier run that assembled the base from two builds.
 
 The tie-break revision is **not signed off**. In R4 the revision's repair step crashed in
-the router's antenna repair, so that `make signoff` exited with status 2 after the base's
-verdict. The revision is now built with a mend step for hold and antennas (see
-[runs/v1-v6-tie-break-eco.rst](runs/v1-v6-tie-break-eco.rst)). Release 1.0, a
-`make signoff` from an empty build folder that signs off both revisions, has not been
-run.
+the router's antenna repair, so `make signoff` exited with status 2 after the base's
+verdict. Run V6 built the revision to GDS with a new mend step for hold and antennas,
+but its sign-off found 10,756 of the ECO's new nets without wires and `rst_n` read
+ahead of its input buffer (see
+[runs/v1-v6-tie-break-eco.rst](runs/v1-v6-tie-break-eco.rst)). Both causes are fixed in
+the scripts at commit fda2006, which has not been run yet. Release 1.0, a `make signoff`
+from an empty build folder that signs off both revisions, has not been run. The
+revision's bench, coverage and mutant checks on the patched RTL pass (sign-off runs of
+the revision's configuration with `--only`, and in V6's sign-off run).
 
 The RTL is frozen at commit 6dccf8f, with one change since, named in the specification
 (the output buffer's one-hot read select, commit 721d7ab). Figures come from the runs
@@ -72,11 +76,15 @@ the base's sign-off from an empty build folder (R4). The tie-break revision's
 specification, review, model, RTL and bench patch, and its bench, coverage and mutant
 runs are closed too.
 
-Open: the tie-break revision's layout and sign-off, and release 1.0. The held-read
-alignment that the plan counted on for 103 cycles per block was not built, so the block
-takes 110 cycles, within the limit of 128. The kit's antenna deck, made stricter so that
-a diode counts only where a gate has its own, found nothing on R3c's GDS; that deck is
-not part of sign-off.
+Open: the tie-break revision's layout and sign-off, its hand-off views, and release
+1.0. The ECO scripts have these known weaknesses: the repair step's whole global route
+for the ECO has not been seen through detailed routing, and `eco/eco_mend.tcl` repeats
+the repair step's legalisation and wire-decoding blocks, which were left in place so
+that the base's repair stage, signed off in R4, stays as it ran. The held-read alignment
+that the plan counted on for 103 cycles per block was not built, so the block takes 110
+cycles, within the limit of 128. The kit's antenna deck, made stricter so that a diode
+counts only where a gate has its own, found nothing on R3c's GDS; that deck is not part
+of sign-off.
 
 ## Using it
 
