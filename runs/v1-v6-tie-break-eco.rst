@@ -105,6 +105,11 @@ only a bench part to the revision's patch) showed that V6's layout is not comple
             parasitics (unrouted or open?): eco_net__056022_, eco_net__056694_, ...
     FAIL  electrical   18 of 19 items passed
             fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+    FAIL  routing      5 of 6 items passed
+            fail opens: 10756 of 62439 signal nets open: eco_net__097831_
+            (eco_184188_/A1 on Metal1 at 975.780 988.300 um does not reach eco_184186_/Y), ...
+    FAIL  lvs          10 of 11 items passed
+            fail opens: 10756 opens: eco_net__021796_ is in 3 pieces, ...
 
 A count on the final database confirmed both. 10,756 signal nets have no wire, every
 one of them on the ECO's list of nets to route, and 10,755 of them are new nets of the
