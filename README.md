@@ -20,8 +20,8 @@ The base revision is **signed off from an empty build folder**: run R4,
 `SIGNOFF PASS tillite_mvr: 29 passed` on the base, and every project check passed on it
 (floorplan and scan targets, scan shift through eight chains, four-state simulation of
 the RTL, the netlist and the layout, clock insertion and skew, and the margins left for
-the tie-break revision). R4's routed database and final layout are the same, byte for
-byte, as those of R3c, the earlier run that assembled the base from two builds.
+the tie-break revision). R4's routed database and its layout picture are the same, byte
+for byte, as those of R3c, the earlier run that assembled the base from two builds.
 
 The tie-break revision is **not signed off**. In R4 the revision's repair step crashed in
 the router's antenna repair, so `make signoff` exited with status 2 after the base's
