@@ -32,15 +32,10 @@ proc legalize {new} {
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
       lappend kept $inst
     }
   }
-  detailed_placement
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_holding $kept
 }
 
 # A diode beside each gate pin that check_antennas reports as violating
@@ -80,29 +75,15 @@ proc place_diodes {report} {
   return $nets
 }
 
-# Wires to route again: the given nets, and any with an extended point, which a new
-# session's router refuses (DRT-1010) as in the repair step
+# Wires to route again: the given nets, and any that a new session's router refuses
 proc destroy_wires {nets} {
-  set decoder [odb::dbWireDecoder]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  foreach net [lsort -unique $nets] {
+  set nets [lsort -unique [concat $nets [extended_point_nets]]]
+  foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  return [llength [lsort -unique $nets]]
+  return [llength $nets]
 }
 
 proc route_changed {name nets} {

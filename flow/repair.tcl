@@ -108,15 +108,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
 }
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_holding $kept
 
 # Nets to reroute: every net on a cell that is new, resized or moved
 set changed 0
@@ -141,22 +136,9 @@ foreach name [dict keys $repair_nets] {
     dict set touched $name $net
   }
 }
-# The router of a new session refuses stored wires whose path has an extended point
-# (DRT-1010, read as a non-orthogonal segment). They are the wires into ports and into
-# the SRAMs' off-grid pins, and they are routed again too.
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  $decoder begin $wire
-  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      dict set touched [$net getName] $net
-      break
-    }
-  }
+# Wires that a new session's router refuses are routed again too
+foreach net [extended_point_nets] {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -109,6 +109,40 @@ proc repair_hold_beside_one_cycle {margin} {
   }
 }
 
+# Legalisation that holds the given cells where they are
+proc legalize_holding {kept} {
+  foreach inst $kept {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets whose stored wire has an extended point
+# The router of a new session refuses them (DRT-1010, read as a non-orthogonal segment).
+# They are the wires into ports and into the SRAMs' off-grid pins.
+proc extended_point_nets {} {
+  set nets {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # Detailed route
 proc route_details {name} {
   detailed_route -output_drc $::env(BUILD)/reports/${name}_drc.rpt \
