@@ -77,10 +77,11 @@ specification, review, model, RTL and bench patch, and its bench, coverage and m
 runs are closed too.
 
 Open: the tie-break revision's layout and sign-off, its hand-off views, and release
-1.0. The ECO scripts have these known weaknesses: the repair step's whole global route
-for the ECO has not been seen through detailed routing, and `eco/eco_mend.tcl` repeats
-the repair step's legalisation and wire-decoding blocks, which were left in place so
-that the base's repair stage, signed off in R4, stays as it ran. The held-read alignment
+1.0. The repair step's whole global route for the ECO has not been seen through
+detailed routing. Since commit 9f724e0 the base's repair stage calls two shared procs
+in place of its own blocks, with the same commands in the same order, so its stamps
+differ from R4's and the next `make signoff` from an empty folder reruns the base from
+the tree on. The held-read alignment
 that the plan counted on for 103 cycles per block was not built, so the block takes 110
 cycles, within the limit of 128. The kit's antenna deck, made stricter so that a diode
 counts only where a gate has its own, found nothing on R3c's GDS; that deck is not part
