@@ -1,4 +1,11 @@
-# Tie-break ECO, step 3: hold at the window SRAMs' address, and antennas, on the routed revision
+# Tie-break ECO, step 3: setup, hold at the window SRAMs' address, and antennas, on the
+# routed revision
+#
+# The repair step times the ECO's new nets on their placement estimates, and their routed
+# wires came out longer: in run V7 setup at the slow corner went from +0.041 ns as
+# repaired to -0.724 ns once extracted (93 endpoints), on buf_1 fanout trees that drive
+# the patch's distance logic and on the window address paths. Setup is therefore repaired
+# again here, on the extracted wires, before hold is mended.
 #
 # The ECO sweeps the base's cones into B_ADDR, and with them the delay cells that held
 # the window banks' own address registers off the SRAMs' hold window. repair_timing puts
@@ -25,7 +32,6 @@ remove_fillers
 estimate_parasitics -placement
 read_scaled_spef $::env(BUILD)/$start.spef
 report_slack ${end}_start
-global_route -start_incremental
 
 # New cells move, and every other cell is held where it is
 proc legalize {new} {
@@ -60,11 +66,17 @@ proc place_diodes {report} {
     if {$inst eq "NULL"} {
       utl::error FLW 74 "check_antennas names $inst_name, which the database does not hold."
     }
-    set net [[$inst findITerm $pin_name] getNet]
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
     set name eco_diode_$::diode_count
     incr ::diode_count
     set diode [odb::dbInst_create $block $master $name]
-    lassign [$inst getLocation] x y
+    # At the pin, not at the cell's origin: a window SRAM is 703 um wide, so its origin
+    # can lie hundreds of um from the pin that the diode is for.
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [$inst getLocation] x y
+    }
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
@@ -86,16 +98,77 @@ proc destroy_wires {nets} {
   return [llength $nets]
 }
 
+# The nets go through a whole global route, as in the repair step: in run V7 the
+# resizer stopped with GRT-0703 (no segment reaching a pin) when setup was repaired
+# inside an incremental global route of the repair step's routed database. A whole
+# global route gives every net guides, and the detailed router keeps the wires that
+# are still whole (45,275 of the 49,942 nets common to the base and V7's repair step
+# kept theirs).
 proc route_changed {name nets} {
   set count [destroy_wires $nets]
   utl::info FLW 76 "$name: $count nets to route again."
-  if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/${name}_congestion.rpt} message]} {
+  if {[catch {global_route -congestion_report_file $::env(BUILD)/reports/${name}_congestion.rpt} message]} {
     save_stage ${name}_failed
     utl::error FLW 73 "Global route of $name left overflow: $message"
   }
   route_details $name
   return $count
 }
+
+# Setup on the extracted wires
+# As in the repair step: slew and capacitance to the flow's 1.5 ns limit first, then
+# setup by sizing and buffering with buffer removal allowed and without pin swaps, to a
+# margin that covers the estimate's error on the nets that change here. The revision has
+# spent the one-cycle margin, so none is held. Every cell that is new or resized moves
+# with the step's own cells, and every net on them is routed again.
+# A removed buffer leaves its loads on the net that drove it, so nets are compared by
+# their pins as well.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [[$inst getMaster] getName]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+set_max_transition 1.5 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
+report_slack ${end}_setup
+set new_cells [dict create]
+set touched {}
+set setup_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
+    continue
+  }
+  dict set new_cells $name 1
+  incr setup_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![info exists pins_before([$net getName])]
+      || $pins_before([$net getName]) ne [net_pins $net])} {
+    lappend touched $net
+  }
+}
+set touched [lsort -unique $touched]
+utl::info FLW 77 "Setup: $setup_cells cells new or resized, [llength $touched] nets changed."
 
 # Hold target and setup room
 # Nets changed here are timed on estimates until the final stage extracts them, and in
@@ -106,8 +179,6 @@ set delay_cell sg13g2_dlygate4sd1_1
 
 # Delay cells
 # An endpoint that misses hold is mended up to the target, and no other is touched.
-set new_cells [dict create]
-set touched {}
 set mending [dict create]
 set delay_count 0
 for {set round 1} {$round <= 6} {incr round} {
@@ -174,15 +245,19 @@ set rerouted [route_changed $end $touched]
 
 # Antennas of this step's own routing
 set antenna_round 0
-while {[check_antennas -report_file $reports/${end}_antennas_$antenna_round.txt] && $antenna_round < 3} {
+set violations [check_antennas -report_file $reports/${end}_antennas_0.txt]
+while {$violations && $antenna_round < 3} {
   incr antenna_round
-  global_route -start_incremental
   set nets [place_diodes $reports/${end}_antennas_[expr {$antenna_round - 1}].txt]
   legalize $new_cells
   incr rerouted [route_changed $end $nets]
+  set violations [check_antennas -report_file $reports/${end}_antennas_$antenna_round.txt]
+}
+if {$violations} {
+  utl::warn FLW 78 "$violations nets still break the antenna rule after $antenna_round rounds of diodes."
 }
 
 place_fill
 save_stage $end
-write_route_summary $end $antenna_round [list "delay cells $delay_count" "antenna diodes $diode_count" \
-  "nets rerouted $rerouted"]
+write_route_summary $end $antenna_round [list "cells new or resized for setup $setup_cells" \
+  "delay cells $delay_count" "antenna diodes $diode_count" "nets rerouted $rerouted"]
