@@ -87,9 +87,18 @@ proc place_diodes {report} {
   return $nets
 }
 
-# Wires to route again: the given nets, and any that a new session's router refuses
+# Wires to route again: the given nets, and at the session's first route any that a new
+# session's router refuses. Later routes in the same session take the router's own wires
+# as they are, as the base's antenna rounds do; in run V9, which routed the 1,250 wires
+# with extended points again in every antenna round, each round left new antenna nets,
+# most of them into SRAM pins (20, 13, 5, then 6).
+set routed_once 0
 proc destroy_wires {nets} {
-  set nets [lsort -unique [concat $nets [extended_point_nets]]]
+  if {!$::routed_once} {
+    set nets [concat $nets [extended_point_nets]]
+    set ::routed_once 1
+  }
+  set nets [lsort -unique $nets]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
