@@ -152,6 +152,20 @@ foreach net [$block getNets] {
 set_max_transition 1.5 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
+
+# Chains of the resizer's rebuffer cells
+# In run V10 the repair above put 15 sg13g2_buf_1 in a row, behind two more from the
+# repair step, between two gates of u_select 8 um apart. Inserted at one spot and timed
+# there they cost little; legalised, they spread over 120 um and took 3.3 ns, and setup
+# that was +0.001 ns on the estimates came out -1.678 ns extracted. The chains are
+# taken out as after placement (flow/cts.tcl), and setup is repaired again by sizing only.
+set chain_cells [rebuffer_chain_cells]
+utl::info FLW 79 "Setup: [llength $chain_cells] cells of rebuffer chains removed."
+if {[llength $chain_cells]} {
+  remove_buffers {*}$chain_cells
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -skip_buffering \
+    -skip_gate_cloning -verbose
+}
 report_slack ${end}_setup
 set new_cells [dict create]
 set touched {}
@@ -179,15 +193,18 @@ foreach net [$block getNets] {
 set touched [lsort -unique $touched]
 utl::info FLW 77 "Setup: $setup_cells cells new or resized, [llength $touched] nets changed."
 
-# Hold target and setup room
+# Hold floor, target and setup room
 # Nets changed here are timed on estimates until the final stage extracts them, and in
-# run R3 rerouting the nets into an SRAM moved hold there by up to 0.1 ns.
+# run R3 rerouting the nets into an SRAM moved hold there by up to 0.1 ns. In run V10 an
+# address pin of a window SRAM that was above 0 on the estimates and never mended came
+# out at -0.040 ns once extracted.
+set hold_floor 0.1
 set hold_target 0.15
 set setup_room 1.0
 set delay_cell sg13g2_dlygate4sd1_1
 
 # Delay cells
-# An endpoint that misses hold is mended up to the target, and no other is touched.
+# An endpoint below the floor is mended up to the target, and no other is touched.
 set mending [dict create]
 set delay_count 0
 for {set round 1} {$round <= 6} {incr round} {
@@ -199,7 +216,7 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     set endpoint [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
-    if {$slack < 0.0} {
+    if {$slack < $hold_floor} {
       dict set mending $endpoint 1
     }
     if {[dict exists $mending $endpoint]} {

@@ -21,31 +21,7 @@ buffer_ports
 # Setup repair at placement can string dozens of rebuffer cells along a side path and
 # then fail on it. Chains longer than three are taken out, so that the repair after the
 # tree buffers those nets afresh.
-set chain_cells {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-    continue
-  }
-  set chain [list [$inst getName]]
-  set next $inst
-  while {$next ne ""} {
-    set current $next
-    set next ""
-    foreach iterm [[[$current findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-        set next [$iterm getInst]
-        lappend chain [$next getName]
-      }
-    }
-  }
-  if {[llength $chain] > 3} {
-    lappend chain_cells {*}$chain
-  }
-}
+set chain_cells [rebuffer_chain_cells]
 if {[llength $chain_cells]} {
   remove_buffers {*}$chain_cells
 }

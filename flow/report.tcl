@@ -121,6 +121,38 @@ proc legalize_holding {kept} {
   check_placement -verbose
 }
 
+# Cells of rebuffer chains longer than three
+# A chain starts at a rebuffer cell that no rebuffer cell drives and follows the
+# rebuffer cells among each cell's loads.
+proc rebuffer_chain_cells {} {
+  set chain_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain [list [$inst getName]]
+    set next $inst
+    while {$next ne ""} {
+      set current $next
+      set next ""
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+          lappend chain [$next getName]
+        }
+      }
+    }
+    if {[llength $chain] > 3} {
+      lappend chain_cells {*}$chain
+    }
+  }
+  return $chain_cells
+}
+
 # Nets whose stored wire has an extended point
 # The router of a new session refuses them (DRT-1010, read as a non-orthogonal segment).
 # They are the wires into ports and into the SRAMs' off-grid pins.

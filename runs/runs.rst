@@ -152,6 +152,34 @@ placement parasitics. Area is standard-cell area without macros.
      - not read
      - 0 router; ``parasitics`` and ``electrical`` fail
      - 1,007,729 um2 with 10,756 nets unrouted
+   * - R5
+     - commit c9d5c75, ``make signoff`` from an empty folder
+     - GDS; whole sign-off and the project's checks; SIGNOFF PASS on the base; databases
+       equal to R4's
+     - +0.275
+     - 0
+     - +0.019 at fast
+     - 0
+     - 0 router; DRC and LVS clean
+     - 922,889 after routing
+   * - V7
+     - tie-break ECO on R4's base, commit c9d5c75 (whole global route in the repair step)
+     - repair and detailed route, every net routed; mend stopped
+     - -0.724 extracted (+0.041 as repaired)
+     - -23.7
+     - -0.049 at fast, extracted
+     - not read
+     - 0 router
+     - n/a
+   * - V8, V9
+     - V7's repair with setup repair in the mend step
+     - V8: stopped with GRT-0703; V9: mend routed, then stopped by a script edited under it
+     - +0.001 as repaired
+     - 0
+     - +0.003 at fast, as mended
+     - not read
+     - 0 router
+     - n/a
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -174,4 +202,5 @@ placement parasitics. Area is standard-cell area without macros.
 Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
-``v1-v6-tie-break-eco.rst``, ``b1-bench.rst``.
+``r5-head-base.rst``,
+``tie-break-eco.rst``, ``b1-bench.rst``.

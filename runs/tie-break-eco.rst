@@ -1,12 +1,13 @@
-V1 to V6: the tie-break ECO on the routed base
-===============================================
+Tie-break ECO on the routed base: runs V1 to V10
+================================================
 
 The tie-break revision is made on the base's final database by three steps:
 ``eco/eco_netlist.tcl`` puts the patched synthesis's cones in place of the base's,
 ``flow/repair.tcl`` repairs and routes the nets that the change touched, and
-``eco/eco_mend.tcl`` mends hold and antennas on the routed result. The final stage is
-the base's. V1 to V4 ran on R3c's database, V5 inside R4's ``make signoff`` and V6 on R4's
-base with ``make eco-final`` at commit 7443c8d.
+``eco/eco_mend.tcl`` repairs setup on the extracted result and mends hold and antennas. The final stage is
+the base's. V1 to V4 ran on R3c's database, V5 inside R4's ``make signoff``, V6 on R4's
+base with ``make eco-final`` at commit 7443c8d, V7 to V9 on R4's base at commit c9d5c75
+and later, and V10 inside R5's ``make signoff``.
 
 Size of the change
 ------------------
@@ -130,3 +131,58 @@ input pin. That is fixed in the script; V6 was built before the fix.
 
 The other groups of V6's sign-off are listed in the run table. Since the layout is
 incomplete, their passes say little about the revision.
+
+V7 to V9
+--------
+
+V7 to V9 ran in the build folder that holds R4's base, at commit c9d5c75 (V7) and with
+the edits to ``eco/eco_mend.tcl`` that V8 and V9 name, with ``THREADS=6`` and the base's
+files kept as they were (``make eco-repair`` and ``make eco-final`` with ``-o`` on the
+base's final database).
+
+V7 is the repair step of commit fda2006 and later, with a whole global route of the ECO
+netlist. The ECO netlist step added 11,155 cells, swept 4,422 and put the nine new flops
+on leaves of ``clk`` and into two chains. The repair step's resizer ended at setup
++0.041 ns and hold +0.035 ns (fast) on its estimates; 1,404 cells were new, resized or
+moved and 15,129 nets were routed again. The detailed router needed four passes
+(22,604, 12,124, 12,632, 467, then 0 violations; 38 minutes 37 seconds at six threads)
+and left 20 antenna nets. A count on the repaired database found a wire on every one of
+its 62,398 signal nets with two or more pins. Of the 49,942 nets that the base and the
+repaired database share, 45,275 have the same number of wire entries as in the base;
+4,667 changed, 3,275 of them outside the ECO's list of nets: the repair step also routes
+again the nets on its own new, resized or moved cells and the wires with extended
+points into ports and SRAM pins, and the router may take up others; this count does
+not tell those apart. Fill aside, 8 of the base's cells are
+resized on the repaired database (two fanout buffers and six ``u_select`` flops, to
+the next drive strength) and 5 of those 8 moved.
+
+Extracted, V7's repair step missed setup: slow -0.724 ns, 93 endpoints, TNS -23.7 ns,
+against +0.041 ns on the estimates (reports/eco_3_mend_start_slack.txt). The worst
+paths run through the patch's logic into ``u_select`` (a ``sg13g2_buf_1`` fanout tree
+of ``u_fetch.next_west`` driving 0.146 pF with a 0.92 ns edge, then 18 levels of the new
+compare) and into the previous-frame window SRAMs' ``B_ADDR`` (-0.52 ns, through a chain
+of four fanout buffers and a ``sg13g2_dlygate4sd3_1`` of 0.83 ns left by hold repair).
+V6 showed setup as met because its 10,756 unrouted nets were timed on estimates. The
+mend step of commit c9d5c75 does not repair setup, so V7 was stopped in its detailed
+route.
+
+V8 adds setup repair to the mend step, on the extracted wires: ``repair_design`` to the
+flow's 1.5 ns slew limit, then ``repair_timing -setup`` with a 0.3 ns margin, buffer
+removal allowed and no pin swaps, and every cell that is new or resized, and every net
+whose pins changed, routed again. The resizer took setup from -0.724 to +0.001 ns and
+then stopped with ``GRT-0703`` (no segment reaching a pin), because it ran inside an
+incremental global route of the routed database. V9 runs the repair outside it, and the
+mend step now routes its nets by a whole global route, as the repair step does.
+
+V9 repaired setup to +0.001 ns at slow on the estimates (212 buffers inserted, 159 cells
+upsized, 2 buffers removed, besides 28 buffers and 13 resizes for slew), 397 cells in
+all and 707 nets changed. Three rounds of five delay cells left hold at +0.162 ns slow
+and +0.003 ns fast. The first route took 1,985 nets, 20 diodes included, and the
+router reached 0 violations; the antenna rounds then found 13, 5 and 6 nets, and each
+round routed again the 1,250 wires with extended points as well. One net was still
+over the rule after the third round. The step then stopped on a line of
+``eco/eco_mend.tcl`` that had been edited while it ran (OpenROAD reads a script as it
+goes), and its database was not written. Its edits are in commits 8694816 and ab41586:
+diodes go at the violating pin instead of the cell's origin (a window SRAM is 703 um
+wide), the wires with extended points are routed again only at the session's first
+route, and a warning names any antenna net left after three rounds.

@@ -28,7 +28,7 @@ the router's antenna repair, so `make signoff` exited with status 2 after the ba
 verdict. Run V6 built the revision to GDS with a new mend step for hold and antennas,
 but its sign-off found 10,756 of the ECO's new nets without wires and `rst_n` read
 ahead of its input buffer (see
-[runs/v1-v6-tie-break-eco.rst](runs/v1-v6-tie-break-eco.rst)). Both causes are fixed in
+[runs/tie-break-eco.rst](runs/tie-break-eco.rst)). Both causes are fixed in
 the scripts at commit fda2006, which has not been run yet. Release 1.0, a `make signoff`
 from an empty build folder that signs off both revisions, has not been run. The
 revision's bench, coverage and mutant checks on the patched RTL pass (sign-off runs of
