@@ -126,8 +126,8 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_repair.odb $(STAMPS)/fin
 # Its sources are the base's with eco/tie_break.patch applied to a copy, which is
 # synthesised as the base is. The ECO starts from the base's final database: the revised
 # cones go in by eco/eco_netlist.tcl, the repair and routing of the base's flow follow on
-# the nets that the ECO changed, eco/eco_mend.tcl mends hold at the window SRAMs' address
-# and antennas on the routed database, and the final stage is the base's.
+# the nets that the ECO changed, eco/eco_mend.tcl repairs setup on the routed database's
+# extraction and mends hold and antennas, and the final stage is the base's.
 ECO_BUILD = build/tillite_mvr_eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_NETLIST = $(CURDIR)/$(ECO_BUILD)/synth/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
@@ -177,7 +177,7 @@ $(ECO_BUILD)/eco_2_repair.odb: $(ECO_BUILD)/eco_1_netlist.odb $(STAMPS)/repair.m
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_1_netlist_extract.log && \
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_2_repair.log
 
-# Hold at the window SRAMs' address and antennas, mended on the routed revision
+# Setup, hold and antennas, mended on the routed revision's extraction
 eco-mend: $(ECO_BUILD)/eco_3_mend.odb
 
 $(ECO_BUILD)/eco_3_mend.odb: $(ECO_BUILD)/eco_2_repair.odb $(STAMPS)/eco_mend.md5

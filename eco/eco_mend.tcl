@@ -154,7 +154,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
 
 # Chains of the resizer's rebuffer cells
-# In run V10 the repair above put 15 sg13g2_buf_1 in a row, behind two more from the
+# In run V10 the repair above put 16 sg13g2_buf_1 in a row, behind one more from the
 # repair step, between two gates of u_select 8 um apart. Inserted at one spot and timed
 # there they cost little; legalised, they spread over 120 um and took 3.3 ns, and setup
 # that was +0.001 ns on the estimates came out -1.678 ns extracted. The chains are

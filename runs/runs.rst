@@ -180,6 +180,15 @@ placement parasitics. Area is standard-cell area without macros.
      - not read
      - 0 router
      - n/a
+   * - V10
+     - R5's ECO netlist and repair (c9d5c75), mend and final at commit ab41586
+     - GDS; 0 router violations, 0 antenna nets; setup misses
+     - -1.678 extracted
+     - -32.1
+     - -0.040 at fast, extracted
+     - not read
+     - 0 router
+     - 1,011,196
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL

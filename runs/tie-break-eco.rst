@@ -186,3 +186,83 @@ goes), and its database was not written. Its edits are in commits 8694816 and ab
 diodes go at the violating pin instead of the cell's origin (a window SRAM is 703 um
 wide), the wires with extended points are routed again only at the session's first
 route, and a warning names any antenna net left after three rounds.
+
+V10
+---
+
+V10 is the revision's side of R5: the ECO netlist and repair steps of commit c9d5c75
+inside R5's ``make signoff`` (eight threads), and then, in the same build folder,
+``make eco-final THREADS=8`` at commit ab41586 for the mend and final steps. Its repair
+step gave V7's figures (the router's passes left 22,604, 12,124, 12,632, 467 and 0
+violations, as in V7 at six threads), and its mend step V9's up to the first route.
+That route took 1,985 nets and ended with 0 router violations and 11 antenna nets; one
+round of 11 diodes at the pins, with only those 11 nets routed again, left none. The
+step reports 397 cells new or resized for setup, 15 delay cells, 31 diodes and 1,996
+nets routed again; the final database holds 63,453 cells with 1,011,196 um2 of cell
+area (59.80% of the core with the macros).
+
+The final stage's extraction (reports/6_final_slack.txt):
+
+=====================================  ==========================================
+figure                                 V10
+=====================================  ==========================================
+setup WNS ``clk``, slow / fast         -1.678 ns (50 endpoints, TNS -32.1) / +3.072
+hold WNS ``clk``, slow / fast          +0.210 / -0.040 ns (1 endpoint)
+``aclk`` setup and hold                +5.322 / +0.396 ns slow, +6.996 / +0.109 fast
+``clk`` insertion, slow / fast         2.288 to 2.536 ns / 1.019 to 1.143 ns
+``aclk`` insertion, slow / fast        0.429 to 0.447 ns / 0.182 to 0.203 ns
+one-cycle path, slow                   +0.142 ns, ``u_select.block_margin[1]`` to
+                                       ``u_win_prev_1`` ``B_ADDR[3]``
+=====================================  ==========================================
+
+The worst setup path runs from ``u_select.quadrant_winner[5]`` through 17
+``sg13g2_buf_1`` rebuffer cells in a row, 16 from the mend step (``rebuffer30910`` to
+``rebuffer30924`` and ``rebuffer30833``) and one from the repair step (``rebuffer30425``), between
+``eco_104337_`` at (614.9, 805.1) um and ``eco_104463_`` at (611.5, 812.7) um. The
+resizer had put each at one spot and timed it there; legalised, they lie between x 548
+and 680 um and y 737 and 858 um and take 3.3 ns. The hold miss is the write address
+``A_ADDR[6]`` of ``u_win_prev_1`` (-0.040 ns), which the mend step left alone because it
+was above 0 on the estimates. Commit a772f6d takes out rebuffer chains longer than three
+after the setup repair, as the tree stage does after placement, repairs setup again by
+sizing only, and mends every hold endpoint below 0.1 ns.
+
+V11
+---
+
+V11 is the mend step of commit a772f6d on V7's repair step, in the build folder that
+holds R4's base, at six threads. The first setup repair again reached +0.001 ns on the
+estimates (212 buffers, 159 cells upsized); the chain search then found 132 cells in
+rebuffer chains longer than three (``remove_buffers`` took out 134 buffers), and the
+sizing-only repair after it stopped at -1.222 ns on the estimates (30 endpoints, TNS
+-14.4 ns; 52 cells upsized). The hold floor of 0.1 ns gave three rounds of 13, 9 and 6
+delay cells and left hold at +0.341 ns slow and +0.101 ns fast. Since setup was missed
+before any routing, V11 was stopped in its first route. Taking the chains out
+therefore does not close setup by itself: the buffering that the resizer chose is
+needed, but not at the places that legalisation gives its cells in the crowded area of
+the new logic.
+
+Probe: legalisation against the setup estimates
+-----------------------------------------------
+
+A probe script, not part of the flow, ran the mend step's repairs on V7's repair step
+(six threads) and legalised the new and resized cells after each setup repair, with a
+fresh placement estimate after each legalisation:
+
+==============================  =====================  ==================================
+step                            setup WNS, slow        cells
+==============================  =====================  ==================================
+repair step, extracted          -0.724 ns, 93 ends
+setup repair 1                  +0.001 ns              212 buffers, 159 upsized
+legalised                       -1.302 ns, 48 ends     largest move 127.7 um; 132 cells
+                                                       in rebuffer chains
+setup repair 2                  -0.434 ns, 27 ends     300 buffers, 172 resized
+legalised                       -3.259 ns, 54 ends     largest move 167.3 um; 335 cells
+                                                       in rebuffer chains
+==============================  =====================  ==================================
+
+The estimates give out at legalisation, not at extraction: the resizer puts its
+buffers where the new logic already fills the rows, and legalisation moves them up to
+167 um away. Repeating the repair makes it worse. Setup on the revision needs room for
+repair cells beside the new logic (placement padding or a lower density when the ECO
+netlist step places the new cells), or repair that legalises as it goes; neither has
+been tried.

@@ -15,30 +15,32 @@ the two vector SRAMs at the west edge.*
 
 ## Status
 
-The base revision is **signed off from an empty build folder**: run R4,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit 23d62d0, ended
-`SIGNOFF PASS tillite_mvr: 29 passed` on the base, and every project check passed on it
-(floorplan and scan targets, scan shift through eight chains, four-state simulation of
-the RTL, the netlist and the layout, clock insertion and skew, and the margins left for
-the tie-break revision). R4's routed database and its layout picture are the same, byte
-for byte, as those of R3c, the earlier run that assembled the base from two builds.
+The base revision is **signed off from an empty build folder**, twice: run R4,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit 23d62d0, and run R5, the same
+command at commit c9d5c75. Both ended `SIGNOFF PASS tillite_mvr: 29 passed` on the base,
+and every project check passed on both (floorplan and scan targets, scan shift through
+eight chains, four-state simulation of the RTL, the netlist and the layout, clock
+insertion and skew, and the margins left for the tie-break revision). R5's routed and
+final databases have R4's checksums, and R4's equal those of R3c, the earlier run that
+assembled the base from two builds, so the base has been built three times to the same
+database.
 
-The tie-break revision is **not signed off**. In R4 the revision's repair step crashed in
-the router's antenna repair, so `make signoff` exited with status 2 after the base's
-verdict. Run V6 built the revision to GDS with a new mend step for hold and antennas,
-but its sign-off found 10,756 of the ECO's new nets without wires and `rst_n` read
-ahead of its input buffer (see
-[runs/tie-break-eco.rst](runs/tie-break-eco.rst)). Both causes are fixed in
-the scripts at commit fda2006, which has not been run yet. Release 1.0, a `make signoff`
-from an empty build folder that signs off both revisions, has not been run. The
-revision's bench, coverage and mutant checks on the patched RTL pass (sign-off runs of
-the revision's configuration with `--only`, and in V6's sign-off run).
+The tie-break revision is **not signed off**, and release 1.0 has not been made. Its
+ECO now routes every net (V7 on, against 10,756 unrouted nets in V6), and its mend step
+left 0 router violations and 0 antenna nets in V10, but V10's final extraction misses
+setup by 1.678 ns at the slow corner, through a chain of 17 rebuffer cells that the
+setup repair strung between two gates 8 um apart, and hold by 0.040 ns at one window
+SRAM write address. Commit a772f6d takes the chains out and mends hold below 0.1 ns;
+run V11 of that commit had not finished when these figures were written. See
+[runs/tie-break-eco.rst](runs/tie-break-eco.rst). The revision's bench, coverage and
+mutant checks on the patched RTL pass (sign-off runs of the revision's configuration
+with `--only`, and V6's sign-off run).
 
 The RTL is frozen at commit 6dccf8f, with one change since, named in the specification
 (the output buffer's one-hot read select, commit 721d7ab). Figures come from the runs
 in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base, R4 (commit 23d62d0) |
+| target | specification | base, R4 (commit 23d62d0); R5 (commit c9d5c75) gave the same figures |
 |---|---|---|
 | core clock setup, 5% OCV, extracted | 8.51 ns, 250 ps uncertainty, slack >= 0 | slow +0.275 ns, typical +2.090, fast +3.087; TNS 0 |
 | hold, 50 ps uncertainty | slack >= 0 at every corner | slow +0.294, typical +0.116, fast +0.019 ns; TNS 0 |
@@ -72,16 +74,15 @@ priorities, coverage and mutants, constraints for `func` and `shift`, floorplan,
 grid and the chip's feed points for the static drop, scan (eight chains, flushed by the
 project's own simulation), placement, clock trees, routing to GDS, repair of the routed
 database on its extraction, the project's own checks, hand-off views of the base, and
-the base's sign-off from an empty build folder (R4). The tie-break revision's
+the base's sign-off from an empty build folder (R4, and again R5). The tie-break revision's
 specification, review, model, RTL and bench patch, and its bench, coverage and mutant
 runs are closed too.
 
 Open: the tie-break revision's layout and sign-off, its hand-off views, and release
-1.0. The repair step's whole global route for the ECO has not been seen through
-detailed routing. Since commit 9f724e0 the base's repair stage calls two shared procs
-in place of its own blocks, with the same commands in the same order, so its stamps
-differ from R4's and the next `make signoff` from an empty folder reruns the base from
-the tree on. The held-read alignment
+1.0. Commit a772f6d moves the tree stage's search for rebuffer chains into a shared proc
+(the same code), so the base's stamps from the tree on differ from R5's and the next
+`make signoff` from an empty folder is also the test that the base still comes out as
+R4 and R5 did. The held-read alignment
 that the plan counted on for 103 cycles per block was not built, so the block takes 110
 cycles, within the limit of 128. The kit's antenna deck, made stricter so that a diode
 counts only where a gate has its own, found nothing on R3c's GDS; that deck is not part
@@ -97,7 +98,7 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the revision's lock, design and bench checks on the patched sources, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make final` | the flow on to clock trees, routing, fill, one round of repair on the routed database's extraction (`REPAIR_ROUNDS`), the final database and GDS |
-| `make eco-final` | the tie-break revision on the base's final database: `eco/tie_break.patch` applied to a copy of the sources (`eco-source`), its synthesis (`eco-synth`), the ECO netlist (`eco-netlist`), repair and routing of the changed nets (`eco-repair`), hold and antenna mending (`eco-mend`), the final database and GDS under `build/tillite_mvr_eco` |
+| `make eco-final` | the tie-break revision on the base's final database: `eco/tie_break.patch` applied to a copy of the sources (`eco-source`), its synthesis (`eco-synth`), the ECO netlist (`eco-netlist`), repair and routing of the changed nets (`eco-repair`), setup repair on the extraction with hold and antenna mending (`eco-mend`), the final database and GDS under `build/tillite_mvr_eco` |
 | `make signoff` | `make final`, then the base's whole sign-off run and project checks beside `make eco-final`, then the same for the revision; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make signoff-checks`, `make signoff-checks REVISION=eco` | the sign-off run and the project's checks on a database as it stands: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan or macro places, margins |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, an SDC per mode and the timing and drop reports of each revision, under `build/*/handoff` |
