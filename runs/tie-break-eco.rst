@@ -266,3 +266,29 @@ buffers where the new logic already fills the rows, and legalisation moves them 
 repair cells beside the new logic (placement padding or a lower density when the ECO
 netlist step places the new cells), or repair that legalises as it goes; neither has
 been tried.
+
+A second probe ran the ECO netlist step again in a scratch folder, once as it stands
+and once with two sites of placement padding on each side of the new ``eco_*`` cells,
+and then the same setup repair and legalisation on placement estimates alone (no
+extraction):
+
+==============================  =====================  =====================
+step, setup WNS at slow         no padding             padding 2 + 2 sites
+==============================  =====================  =====================
+ECO netlist, estimates          -25.502 ns             -27.605 ns
+setup repair                    +0.172 ns              -1.649 ns
+legalised                       -0.431 ns (moves up    -5.743 ns (moves up
+                                to 197.8 um)           to 253.8 um)
+==============================  =====================  =====================
+
+Padding spreads the new cells further and makes both figures worse, which points to
+rows beside the level select that are short of room. The base was planned for the
+change that the statement of work estimated (about 80 gates and four flops): its
+clock-target check asks for room on the clock leaves near the level select (at least four
+loads; 271 found) and nothing more than the core's ordinary whitespace (56.98%
+utilisation with the macros), and the patched synthesis puts 11,146 logic cells
+there. What is left to try: a
+smaller implementation of the rule in the RTL patch (the compares and distances that
+the 20 selects repeat), a placement of the new cells that may use the whitespace of a
+wider area with the repair cells counted in, or repair that legalises as it goes. The
+base's floorplan is signed off and is not changed for the revision.

@@ -30,8 +30,14 @@ ECO now routes every net (V7 on, against 10,756 unrouted nets in V6), and its me
 left 0 router violations and 0 antenna nets in V10, but V10's final extraction misses
 setup by 1.678 ns at the slow corner, through a chain of 17 rebuffer cells that the
 setup repair strung between two gates 8 um apart, and hold by 0.040 ns at one window
-SRAM write address. Commit a772f6d takes the chains out and mends hold below 0.1 ns;
-run V11 of that commit had not finished when these figures were written. See
+SRAM write address. Commit a772f6d takes the chains out and mends hold below 0.1 ns,
+but its run V11 then missed setup by 1.222 ns on the estimates, before routing. A probe
+showed why: the setup repair's buffers land where the new logic already fills the rows,
+and legalising them (moves up to 128 um) takes the estimate from +0.001 to -1.302 ns.
+Padding the new cells made it worse. The rule's logic (11,146 cells, where the
+statement of work estimated about 80 gates) crowds the rows beside the level select;
+a smaller implementation of the rule in the patch, or a placement of the new cells
+over a wider area, is the next step. See
 [runs/tie-break-eco.rst](runs/tie-break-eco.rst). The revision's bench, coverage and
 mutant checks on the patched RTL pass (sign-off runs of the revision's configuration
 with `--only`, and V6's sign-off run).
