@@ -187,8 +187,17 @@ placement parasitics. Area is standard-cell area without macros.
      - -32.1
      - -0.040 at fast, extracted
      - not read
-     - 0 router
+     - 0 router; sign-off: DRC, LVS, routing and antennas clean, only ``slack`` fails
      - 1,011,196
+   * - V11
+     - V7's repair with the mend step of commit a772f6d (rebuffer chains out)
+     - setup repair and hold mend; stopped before routing
+     - -1.222 as repaired
+     - -14.4
+     - +0.101 at fast, as mended
+     - not read
+     - not run
+     - n/a
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL

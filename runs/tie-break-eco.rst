@@ -292,3 +292,50 @@ smaller implementation of the rule in the RTL patch (the compares and distances 
 the 20 selects repeat), a placement of the new cells that may use the whitespace of a
 wider area with the repair cells counted in, or repair that legalises as it goes. The
 base's floorplan is signed off and is not changed for the revision.
+
+Sign-off of V10
+---------------
+
+``make signoff-checks REVISION=eco SIGNOFF_CORES=8 THREADS=4`` at commit ab41586 in
+R5's build folder, on V10's final database::
+
+    SIGNOFF FAIL tillite_mvr_eco (not signed off): 29 passed; failed: slack, record;
+    not applicable: rebuilt, levels, faults
+      fail setup/func/slow_1p08V_125C: -1.6775 ns (at least 0),
+        u_select.quadrant_winner[5]$_DFFE_PN0P_/Q to u_select.sub_block_vector[35]$_DFFE_PN0P_/D;
+        50 of 14418 endpoints miss, by 32.13 ns in all
+      fail hold/func/fast_1p32V_m40C: -0.039728 ns (at least 0),
+        u_loader.window_write_addr[6]$_DFFE_PP_/Q to u_win_prev_1.u_sram.u_macro/A_ADDR[6]
+      fail hold/shift/fast_1p32V_m40C: -0.039744 ns, the same path
+      error run: runs/signoff.csv has no row for tillite_mvr_eco: run once with --record
+
+The ``record`` error is the missing row of a revision that has never passed; the row is
+to be written by a passing run. Every other group passed, among them ``routing``,
+``parasitics``, ``lvs`` (11 of 11), ``drc`` (3 of 3, 4,773 s), ``antenna``,
+``electrical`` (19 of 19: ``rst_n`` now meets its input buffer first), ``frozen`` (ports,
+pins, pin order, outline and clock tree unchanged but for the nine listed flops),
+``equiv`` and ``rtl`` against the patched RTL, ``bench``, ``gatesim``, ``coverage`` and
+``mutants``, and ``goals`` (6 of 6). Its figures: 12,743 cells added (at most 24,047),
+4,422 removed, 30 resized, 18 moved (at most 150), 22,485 nets routed again; 1,011,200
+um2 of cell area, 4,369,400 um of wire, 103.83 mW on the sustained workload at margin 6.
+The project's checks: the SRAMs at their base places (10 passed), scan shift through
+8 chains of 6,975 flops (the base's 6,966 and the nine new ones, four in one chain and
+five in another), and four-state simulation of the patched RTL, the revision's netlist
+and its layout (5,165, 5,164 and 5,164 checks).
+The clock targets passed (8 of 8): ``clk`` insertion 2.242 to 2.498 ns at slow (skew
+0.256 ns) and 1.017 to 1.145 ns at fast (0.128 ns), ``aclk`` 0.424 to 0.442 and 0.177
+to 0.196 ns, 6,914 ``clk`` sinks, and 266 loads of room left on the 384 leaves beside
+the level select. The margins check, with no one-cycle margin asked of the revision,
+failed at the fast corner on the same hold miss (``A_ADDR[6]`` of ``u_win_prev_1``,
+-0.040 ns) and passed the rest:
+
+=========  ===========================  =================  =============================
+corner     one-cycle path, base (R5)    revision (V10)     hold at window address, V10
+=========  ===========================  =================  =============================
+slow       +1.709 ns                    +0.142 ns          +0.210 ns
+typical    +4.411 ns                    +3.352 ns          +0.052 ns
+fast       +5.827 ns                    +5.038 ns          -0.040 ns (fails)
+=========  ===========================  =================  =============================
+
+V10's one-cycle figure at slow is taken on a layout that misses setup elsewhere by
+1.678 ns, so it is not the revision's final figure.

@@ -30,7 +30,11 @@ ECO now routes every net (V7 on, against 10,756 unrouted nets in V6), and its me
 left 0 router violations and 0 antenna nets in V10, but V10's final extraction misses
 setup by 1.678 ns at the slow corner, through a chain of 17 rebuffer cells that the
 setup repair strung between two gates 8 um apart, and hold by 0.040 ns at one window
-SRAM write address. Commit a772f6d takes the chains out and mends hold below 0.1 ns,
+SRAM write address. V10's sign-off run failed only `slack` (and `record`, which has
+no revision row until a run passes): routing, LVS, DRC, antennas, electrical rules,
+the frozen ports, pins and clock tree, equivalence with the patched RTL and the goals
+(12,743 cells added, at most 24,047; 18 moved, at most 150) all passed. Commit a772f6d
+takes the chains out and mends hold below 0.1 ns,
 but its run V11 then missed setup by 1.222 ns on the estimates, before routing. A probe
 showed why: the setup repair's buffers land where the new logic already fills the rows,
 and legalising them (moves up to 128 um) takes the estimate from +0.001 to -1.302 ns.
@@ -40,7 +44,7 @@ a smaller implementation of the rule in the patch, or a placement of the new cel
 over a wider area, is the next step. See
 [runs/tie-break-eco.rst](runs/tie-break-eco.rst). The revision's bench, coverage and
 mutant checks on the patched RTL pass (sign-off runs of the revision's configuration
-with `--only`, and V6's sign-off run).
+with `--only`, and the sign-off runs of V6 and V10).
 
 The RTL is frozen at commit 6dccf8f, with one change since, named in the specification
 (the output buffer's one-hot read select, commit 721d7ab). Figures come from the runs
@@ -73,6 +77,20 @@ in [runs/runs.rst](runs/runs.rst).
 | DRC | clean, no waiver | `drc` passes, main and extra rules; density not checked (no fill in the block) |
 | RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches |
 | mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 |
+
+The tie-break revision's figures so far, from run V10 (commits c9d5c75 and ab41586;
+not signed off):
+
+| target | specification | tie-break revision, V10 |
+|---|---|---|
+| core clock setup, slow | slack >= 0 | **-1.678 ns**, 50 endpoints (fails) |
+| hold | slack >= 0 | slow +0.210 ns; **fast -0.040 ns** at one window SRAM write address (fails) |
+| one-cycle path slack (base keeps 1.5 ns for the revision) | >= 0 | slow +0.142, typical +3.352, fast +5.038 ns |
+| cells added, moved (goals) | at most 24,047 and 150 | 12,743 and 18; 30 resized, 4,422 removed, 22,485 nets routed again |
+| ports, pins, outline, clock tree against the base | unchanged but for the new flops | `frozen` passes |
+| routing, DRC, LVS, antennas | clean | pass |
+| scan | chains longer by the new flops | 8 chains, 6,975 flops, shift passes |
+| `clk` insertion | | slow 2.242 to 2.498 ns, fast 1.017 to 1.145 ns |
 
 Closed: specification, interface, review table, reference model, full RTL (frozen),
 testbench with eleven runs and the bound checks of the vector port and the register
