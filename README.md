@@ -21,9 +21,9 @@ command at commit c9d5c75. Both ended `SIGNOFF PASS tillite_mvr: 29 passed` on t
 and every project check passed on both (floorplan and scan targets, scan shift through
 eight chains, four-state simulation of the RTL, the netlist and the layout, clock
 insertion and skew, and the margins left for the tie-break revision). R5's routed and
-final databases have R4's checksums, and R4's equal those of R3c, the earlier run that
-assembled the base from two builds, so the base has been built three times to the same
-database.
+final databases have R4's checksums, and R4's routed database and layout picture
+equal those of R3c, the earlier run that assembled the base from two builds, so the
+base has been routed three times to the same database.
 
 The tie-break revision is **not signed off**, and release 1.0 has not been made. Its
 ECO now routes every net (V7 on, against 10,756 unrouted nets in V6), and its mend step
