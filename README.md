@@ -42,7 +42,11 @@ Padding the new cells made it worse. The rule's logic (11,146 cells, where the
 statement of work estimated about 80 gates) crowds the rows beside the level select;
 a smaller implementation of the rule in the patch, or a placement of the new cells
 over a wider area, is the next step. See
-[runs/tie-break-eco.rst](runs/tie-break-eco.rst). The revision's bench, coverage and
+[runs/tie-break-eco.rst](runs/tie-break-eco.rst). V10's three slack misses and the
+revision's missing row in `runs/signoff.csv` stand in `signoff/pending` with their
+figures, so that sign-off reads them as open (a re-run of `slack` and `record` on V10's
+database with those rows gave `OPEN`); no limit is changed, and the rows go once a run
+of the revision passes. The revision's bench, coverage and
 mutant checks on the patched RTL pass (sign-off runs of the revision's configuration
 with `--only`, and the sign-off runs of V6 and V10).
 
