@@ -184,7 +184,7 @@ findings held:
        compares gives well over a thousand cells against the statement's 80 gates and
        four flops.
      - high
-     - The specification states the nine flops and the order of the logic, and the count
+     - The specification states the new flops and the order of the logic, and the count
        from the patched synthesis goes into the revision's run record.
      - the revision's run record
    * - T4

@@ -560,22 +560,31 @@ Logic
 ~~~~~
 
 The revision adds four flops for ``CTRL.MARGIN`` in the register file and four for the
-block's copy in the select unit. The level-1 distances from ``B`` to ``N``, ``S``, ``W``
-and ``E`` come from the block-vector registers, which hold still for the whole block, and
-give each quadrant one bit that says whether its vertical candidate is no farther than its
-horizontal one. For level 2 each quadrant winner's vector is picked from the block vectors
-by its one-hot code, and each sub-block gets the same bit from the distances of its
-parent to its two neighbours. Sub-block (0, 0) lies on the one-cycle path, so its bit is
-registered in slot 45 (one flop) and its compare sees only registers. In every compare,
-the three differences of the errors take the place of the base's three comparisons. At
-``m = 0`` the base's choice is made from their signs, and at ``m >= 1`` each difference is
-tested against ``m`` and ``-m``. We expect the added compare logic to cost the one-cycle
-path about 0.5 to 1 ns of its 1.7 ns at the slow corner.
+block's copy in the select unit. The block vectors change only when the fetch loads a
+block's context at the block's start, so the select unit registers the city-block
+distances between every two of the five (ten distances of 7 bits, 70 flops) in every
+cycle, and the compares, which read them from slot 44 on, tens of cycles after the load,
+find them one cycle behind the vectors and therefore equal to the distances of the block
+being compared. Each quadrant takes the bit
+that says whether its vertical candidate is no farther than its horizontal one from two
+of these registers. For level 2 the distance between two candidates is picked from the
+same registers by the candidates' one-hot codes (0 for a candidate equal to the parent),
+and each sub-block's bit, which depends only on the quadrant winners of slot 44 and the
+block vectors, is registered in slot 45 (sixteen flops, loaded with the parent sum of
+sub-block (0, 0)), so no distance lies on the compares of slot 46. In every compare, the
+three differences of the errors take the place of the base's three comparisons. At
+``m = 0`` the base's choice is made from their signs, and at ``m >= 1`` each difference
+``d`` is tested against the margin from its bits: ``d < m`` holds for a negative ``d`` or
+for one below 16 whose four low bits are below ``m``, and ``-d < m`` for a ``d`` of 0 or
+more or for one of -16 to -1 whose low bits ``l`` give ``16 - l < m``. We expect the added
+compare logic to cost the one-cycle path about 0.5 to 1 ns of its 1.7 ns at the slow
+corner.
 
 The statement of work estimated the change at about 80 gates and four flops. The rule
-needs nine flops as above, and twenty compares that each test three differences against
-the margin, sixteen distances and twenty distance compares, which is well over a thousand
-cells. The count from the patched synthesis is given in the run record of the revision.
+needs 94 flops as above (4 + 4 + 70 + 16), and twenty compares that each test three
+differences against the margin, ten distances and twenty distance compares with their
+selects, which is well over a thousand cells. The count from the patched synthesis is
+given in the run record of the revision.
 
 Floorplan
 ---------

@@ -247,10 +247,11 @@ foreach inst [$block getInsts] {
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 
 # Clock leaves and scan
-# A new flop takes the leaf net of the nearest base flop of its own unit whose leaf has
-# fewer than eight loads, and that flop's scan enable, since the units' flops hang on the
-# ungated clock. The new flops are stitched into the chain just ahead of the base flop of
-# their unit nearest their middle, in order of distance from it.
+# A new flop takes the leaf net of the nearest base flop whose leaf has fewer than eight
+# loads and comes from the same clock root as the leaves of the flop's own unit (the
+# ungated clock, not a clock gate's output), and that flop's scan enable. The new flops
+# are stitched into the chain just ahead of the base flop of their unit nearest their
+# middle, in order of distance from it.
 proc leaf_loads {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -265,6 +266,30 @@ proc unit {inst} {
   return [lindex [split [$inst getName] .] 0]
 }
 
+# The net that a clock net's buffers and inverters lead back to: a port's net, or the
+# output of the first other cell, such as a clock gate
+array set root_of {}
+proc clock_root {net} {
+  set start [$net getName]
+  if {[info exists ::root_of($start)]} {
+    return $::root_of($start)
+  }
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set ::root_of($start) [$net getName]
+  return [$net getName]
+}
+
 set base_flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [info exists base_place([$inst getName])]} {
@@ -274,12 +299,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+array set unit_roots {}
+foreach inst $base_flops {
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set key "[unit $inst] $root"
+  set unit_roots($key) [expr {[info exists unit_roots($key)] ? $unit_roots($key) + 1 : 1}]
+}
+proc unit_root {name} {
+  set best ""
+  set most 0
+  foreach key [array names ::unit_roots "$name *"] {
+    if {$::unit_roots($key) > $most} {
+      set most $::unit_roots($key)
+      set best [lindex $key 1]
+    }
+  }
+  return $best
+}
 foreach flop $new_flops {
   lassign [$flop getLocation] x y
+  set root [unit_root [unit $flop]]
   set best ""
   foreach other $base_flops {
     set clock_net [[$other findITerm CLK] getNet]
-    if {[unit $other] ne [unit $flop] || [leaf_loads $clock_net] >= 8} {
+    if {[leaf_loads $clock_net] >= 8 || [clock_root $clock_net] ne $root} {
       continue
     }
     lassign [$other getLocation] ox oy

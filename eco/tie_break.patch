@@ -1,9 +1,6 @@
-Tie-break revision: the RTL and testbench changes against the base revision.
-make eco-source applies this to a copy of rtl/, tb/ and design.json.
-
 diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
+--- a/design.json	2026-12-22 00:52:29.910392766 +0000
++++ b/design.json	2026-12-22 00:52:29.919568309 +0000
 @@ -63,7 +63,8 @@
        "+test=core_reset +where=parity",
        "+test=control_reset +aclk_phase_ns=5.3",
@@ -15,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/rtl/mvr_regfile.sv b/rtl/mvr_regfile.sv
---- a/rtl/mvr_regfile.sv
-+++ b/rtl/mvr_regfile.sv
+--- a/rtl/mvr_regfile.sv	2026-12-22 00:52:29.901085947 +0000
++++ b/rtl/mvr_regfile.sv	2026-12-22 00:52:29.919966497 +0000
 @@ -32,6 +32,7 @@
  
    logic        sat;
@@ -52,8 +49,8 @@ diff -ruN a/rtl/mvr_regfile.sv b/rtl/mvr_regfile.sv
    // read mux
    always_comb begin
 diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
---- a/rtl/mvr_select_median.sv
-+++ b/rtl/mvr_select_median.sv
+--- a/rtl/mvr_select_median.sv	2026-12-22 00:52:29.902707168 +0000
++++ b/rtl/mvr_select_median.sv	2026-12-22 02:07:26.606712663 +0000
 @@ -1,6 +1,7 @@
  // Level select and pixel medians.
  // The quadrant compare picks Q for each quadrant from the level-1 sums, and two cycles
@@ -71,9 +68,21 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
    input  logic [4:0][15:0][9:0] sub_block_sum,
    input  logic [4:0][3:0][11:0] quadrant_sum,
    input  logic [4:0][12:0]     block_vector,
-@@ -48,16 +50,58 @@
+@@ -47,17 +49,74 @@
+   localparam logic [4:0] ONE_HOT_W = 5'b01000;
    localparam logic [4:0] ONE_HOT_E = 5'b10000;
  
++  // Tests of an error difference d against a margin m of 1 to 15, from d's bits: d < m
++  // holds for a negative d, or for one below 16 whose low bits are below m. -d < m holds
++  // for a d of 0 or more, or for one of -16 to -1, that is low bits l with 16 - l < m.
++  function automatic logic below_margin(input logic signed [12:0] difference, input logic [3:0] margin);
++    below_margin = difference[12] || (difference[11:4] == 8'd0 && difference[3:0] < margin);
++  endfunction
++
++  function automatic logic above_minus_margin(input logic signed [12:0] difference, input logic [3:0] margin);
++    above_minus_margin = !difference[12] || (difference[11:4] == 8'hff && 5'(difference[3:0]) + 5'(margin) > 5'd16);
++  endfunction
++
    // Lowest error wins, ties go to parent, then vertical. One-hot {horizontal, vertical, parent}.
 -  function automatic logic [2:0] choose(input logic [11:0] parent, input logic [11:0] vertical, input logic [11:0] horizontal);
 -    if (parent <= vertical && parent <= horizontal) begin
@@ -85,17 +94,15 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
 +    logic signed [12:0] parent_vertical;
 +    logic signed [12:0] parent_horizontal;
 +    logic signed [12:0] vertical_horizontal;
-+    logic signed [12:0] limit;
 +    logic               parent_within;
 +    logic               vertical_within;
 +    logic               horizontal_within;
 +    parent_vertical = signed'({1'b0, parent}) - signed'({1'b0, vertical});
 +    parent_horizontal = signed'({1'b0, parent}) - signed'({1'b0, horizontal});
 +    vertical_horizontal = signed'({1'b0, vertical}) - signed'({1'b0, horizontal});
-+    limit = signed'({9'd0, margin});
-+    parent_within = parent_vertical < limit && parent_horizontal < limit;
-+    vertical_within = -parent_vertical < limit && vertical_horizontal < limit;
-+    horizontal_within = -parent_horizontal < limit && -vertical_horizontal < limit;
++    parent_within = below_margin(parent_vertical, margin) && below_margin(parent_horizontal, margin);
++    vertical_within = above_minus_margin(parent_vertical, margin) && below_margin(vertical_horizontal, margin);
++    horizontal_within = above_minus_margin(parent_horizontal, margin) && above_minus_margin(vertical_horizontal, margin);
 +    if (margin == 4'd0) begin
 +      if (parent_vertical <= 0 && parent_horizontal <= 0) begin
 +        choose = 3'b001;
@@ -123,32 +130,64 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
 +    distance = 7'(horizontal < 0 ? -horizontal : horizontal) + 7'(vertical < 0 ? -vertical : vertical);
 +  endfunction
 +
-+  function automatic logic [12:0] pick_block_vector(input logic [4:0] one_hot, input logic [4:0][12:0] vectors);
-+    pick_block_vector = 13'd0;
-+    for (int v = 0; v < 5; v++) begin
-+      pick_block_vector = pick_block_vector | ({13{one_hot[v]}} & vectors[v]);
++  // Distance between two of the block vectors, given as one-hot codes, from the table of
++  // the distances between every two of them. A vector's distance to itself is 0.
++  function automatic logic [6:0] code_distance(input logic [4:0] a, input logic [4:0] b, input logic [4:0][4:0][6:0] table_);
++    code_distance = 7'd0;
++    for (int i = 0; i < 5; i++) begin
++      for (int j = 0; j < 5; j++) begin
++        if (i != j) begin
++          code_distance = code_distance | ({7{a[i] && b[j]}} & table_[i][j]);
++        end
++      end
 +    end
 +  endfunction
 +
    function automatic logic [4:0] pick_vector(input logic [2:0] winner, input logic [4:0] parent, input logic [4:0] vertical, input logic [4:0] horizontal);
      pick_vector = ({5{winner[0]}} & parent) | ({5{winner[1]}} & vertical) | ({5{winner[2]}} & horizontal);
    endfunction
-@@ -87,13 +131,33 @@
+@@ -87,13 +146,59 @@
    wire [3:0][2:0] quadrant_choice;
    wire [3:0][4:0] quadrant_vector;
  
-+  // Distances of the neighbours from B. The block vectors hold still for the whole block.
-+  wire [4:0][6:0] block_distance;
++  // Distances between every two block vectors. The block vectors change only when the
++  // fetch loads a block's context at the block's start, and the compares read the
++  // distances tens of cycles later, so these registers, one cycle behind the vectors,
++  // always hold the distances of the block being compared, and no distance lies on a
++  // compare's path.
++  logic [9:0][6:0]      pair_register;
++  wire [4:0][4:0][6:0]  pair_distance;
 +
-+  for (genvar v = 0; v < 5; v++) begin : neighbour
-+    assign block_distance[v] = distance(block_vector[v], block_vector[VECTOR_B]);
++  // Register of the pair a < b: 0 to 3 for a = 0, then 4 to 6, 7 to 8 and 9
++  function automatic int pair_index(input int a, input int b);
++    pair_index = 4 * a - a * (a - 1) / 2 + b - a - 1;
++  endfunction
++
++  always_ff @(posedge clk) begin
++    for (int a = 0; a < 5; a++) begin
++      for (int b = a + 1; b < 5; b++) begin
++        pair_register[pair_index(a, b)] <= distance(block_vector[a], block_vector[b]);
++      end
++    end
++  end
++
++  for (genvar a = 0; a < 5; a++) begin : distance_row
++    for (genvar b = 0; b < 5; b++) begin : distance_column
++      if (a < b) begin : pair
++        assign pair_distance[a][b] = pair_register[pair_index(a, b)];
++      end else if (a > b) begin : mirror
++        assign pair_distance[a][b] = pair_register[pair_index(b, a)];
++      end else begin : same
++        assign pair_distance[a][b] = 7'd0;
++      end
++    end
 +  end
 +
    for (genvar q = 0; q < 4; q++) begin : quadrant
      localparam logic [2:0] VERTICAL = q / 2 == 0 ? VECTOR_N : VECTOR_S;
      localparam logic [2:0] HORIZONTAL = q % 2 == 0 ? VECTOR_W : VECTOR_E;
 -    assign quadrant_choice[q] = choose(quadrant_sum[VECTOR_B][q], quadrant_sum[VERTICAL][q], quadrant_sum[HORIZONTAL][q]);
-+    wire vertical_nearer = block_distance[VERTICAL] <= block_distance[HORIZONTAL];
++    wire vertical_nearer = pair_distance[VERTICAL][VECTOR_B] <= pair_distance[HORIZONTAL][VECTOR_B];
 +    assign quadrant_choice[q] = choose(quadrant_sum[VECTOR_B][q], quadrant_sum[VERTICAL][q], quadrant_sum[HORIZONTAL][q],
 +                                       tie_margin, vertical_nearer);
      assign quadrant_vector[q] = pick_vector(quadrant_winner[q], ONE_HOT_B, 5'b1 << VERTICAL, 5'b1 << HORIZONTAL);
@@ -168,44 +207,40 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        quadrant_winner <= '0;
-@@ -109,6 +173,8 @@
+@@ -109,6 +214,8 @@
    // region that is a quadrant contributes the sum of its winner, picked with the one-hot
    // quadrant winner so that no code is decoded on the way to the compare.
    logic [9:0]      first_parent_sum;
-+  logic            first_nearer;
-+  wire             first_nearer_next;
++  logic [15:0]     sub_block_nearer;
++  wire [15:0]      sub_block_nearer_next;
    wire [15:0][2:0] sub_block_choice;
    wire [15:0][4:0] sub_block_choice_vector;
    wire [9:0]       first_parent_next;
-@@ -120,6 +186,10 @@
+@@ -120,6 +227,7 @@
        localparam int ABOVE_BELOW = sy == 1 ? 2 + sx / 2 : sx / 2;
        localparam int BESIDE = sx == 1 ? 2 * (sy / 2) + 1 : 2 * (sy / 2);
        wire [3:0][9:0] winner_sum;
-+      logic [12:0]    parent_vector_value;
-+      logic [12:0]    vertical_vector_value;
-+      logic [12:0]    horizontal_vector_value;
 +      logic           vertical_nearer;
        logic [9:0]     parent_sum;
        logic [9:0]     vertical_sum;
        logic [9:0]     horizontal_sum;
-@@ -146,23 +216,34 @@
+@@ -146,6 +254,14 @@
          assign horizontal_vector = quadrant_vector[BESIDE];
          assign horizontal_sum = winner_sum[BESIDE];
        end
-+      assign parent_vector_value = pick_block_vector(quadrant_vector[PARENT], block_vector);
-+      assign vertical_vector_value = pick_block_vector(vertical_vector, block_vector);
-+      assign horizontal_vector_value = pick_block_vector(horizontal_vector, block_vector);
++
++      // Whether the vertical neighbour is no farther from the parent than the horizontal
++      // one depends only on the quadrant winners and the block vectors, which hold still
++      // from the quadrant compare on, so it is registered in the cycle before the compare.
++      assign sub_block_nearer_next[K] = code_distance(vertical_vector, quadrant_vector[PARENT], pair_distance)
++                                     <= code_distance(horizontal_vector, quadrant_vector[PARENT], pair_distance);
++      assign vertical_nearer = sub_block_nearer[K];
 +
        if (K == 0) begin : first
          assign first_parent_next = winner_sum[PARENT];
-+        assign first_nearer_next = distance(vertical_vector_value, parent_vector_value)
-+                                <= distance(horizontal_vector_value, parent_vector_value);
          assign parent_sum = first_parent_sum;
-+        assign vertical_nearer = first_nearer;
-       end else begin : other
+@@ -153,16 +269,19 @@
          assign parent_sum = winner_sum[PARENT];
-+        assign vertical_nearer = distance(vertical_vector_value, parent_vector_value)
-+                              <= distance(horizontal_vector_value, parent_vector_value);
        end
  
 -      assign sub_block_choice[K] = choose(12'(parent_sum), 12'(vertical_sum), 12'(horizontal_sum));
@@ -215,20 +250,20 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
      end
    end
  
--  // The parent sum of sub-block (0, 0) is registered a cycle ahead, so its compare reads
+   // The parent sum of sub-block (0, 0) is registered a cycle ahead, so its compare reads
 -  // three flops and nothing else on the one-cycle path.
-+  // The parent sum and the nearer neighbour of sub-block (0, 0) are registered a cycle
-+  // ahead, so its compare reads flops and nothing else on the one-cycle path.
++  // flops and nothing else on the one-cycle path. The nearer-neighbour bits of all sixteen
++  // sub-blocks are registered in the same cycle, which keeps the distances off the compares.
    always_ff @(posedge clk) begin
      if (sub_block_prepare) begin
        first_parent_sum <= first_parent_next;
-+      first_nearer <= first_nearer_next;
++      sub_block_nearer <= sub_block_nearer_next;
      end
    end
  
 diff -ruN a/rtl/tillite_mvr.sv b/rtl/tillite_mvr.sv
---- a/rtl/tillite_mvr.sv
-+++ b/rtl/tillite_mvr.sv
+--- a/rtl/tillite_mvr.sv	2026-12-22 00:52:29.907674565 +0000
++++ b/rtl/tillite_mvr.sv	2026-12-22 00:52:29.920731476 +0000
 @@ -153,6 +153,7 @@
    logic       enable;
    logic [7:0] frame_width;
@@ -255,8 +290,8 @@ diff -ruN a/rtl/tillite_mvr.sv b/rtl/tillite_mvr.sv
      .quadrant_sum                        (quadrant_sum),
      .block_vector                        (block_vector),
 diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
---- a/tb/tillite_mvr_tb.sv
-+++ b/tb/tillite_mvr_tb.sv
+--- a/tb/tillite_mvr_tb.sv	2026-12-22 00:52:29.907874727 +0000
++++ b/tb/tillite_mvr_tb.sv	2026-12-22 00:52:29.921251153 +0000
 @@ -243,11 +243,14 @@
      $display("case %s: %0d x %0d blocks, %0d frames", name, info.width, info.height, info.frames);
    endtask

@@ -1,4 +1,4 @@
-Tie-break ECO on the routed base: runs V1 to V10
+Tie-break ECO on the routed base: runs V1 to V13
 ================================================
 
 The tie-break revision is made on the base's final database by three steps:
@@ -13,24 +13,35 @@ Size of the change
 ------------------
 
 The statement of work estimated about 80 gates and four flops. The patched synthesis
-(``build/tillite_mvr_eco/logs/patch.log``) changes the cones of 168 endpoints:
+(``build/tillite_mvr_eco/logs/patch.log``) changes the cones of the endpoints below. Three
+implementations of the same rule were synthesised; V1 to V11 ran the first, V12 the
+second and V13 the third:
 
-=======================================  ==============  ==================
-cells in the cones of the 168 endpoints  base            tie-break revision
-=======================================  ==============  ==================
-logic, without ABC's buffers             3,992           11,146
-with ABC's buffers                       5,734           24,038
-new flops                                                9
-=======================================  ==============  ==================
+=======================================  ========  ==============  ==============  ==============
+cells in the cones of the endpoints      base      first (V1-V11)  second (V12)    third (V13)
+=======================================  ========  ==============  ==============  ==============
+endpoints                                          168             183             183
+logic, without ABC's buffers             3,992     11,146          11,023          9,833
+with ABC's buffers                       5,734     24,038          23,851          21,490
+new flops                                          9               24              94
+=======================================  ========  ==============  ==============  ==============
 
 The rule is applied at every compare of both levels, as the specification asks. Each of
-the 20 compares tests three error differences against the margin, and the nearer
-candidate comes from sixteen L1 distances and twenty distance compares. In an earlier
-count with Yosys's generic gates, the select unit grew from 6,728 to 12,902 cells, of
-which about 2,800 are the margin compares, 780 the level-1 distances and 2,600 the
-level-2 distances. The nine flops are the four of ``CTRL.MARGIN``, the four of the
-block's copy and the registered nearer bit of sub-block (0, 0). ECO step 1 adds the 11,146 cells and 9 flops (11,155)
-and sweeps the 4,422 base cells that nothing reads any longer.
+the 20 compares tests three error differences against the margin. In the first
+implementation the nearer candidate came from sixteen L1 distances on vectors picked by
+the quadrant winners, computed in the compare's own cycle, and only sub-block (0, 0)'s
+nearer bit was registered; its nine flops were the four of ``CTRL.MARGIN``, the four of
+the block's copy and that bit. In an earlier count with Yosys's generic gates, the
+select unit grew from 6,728 to 12,902 cells, of which about 2,800 are the margin
+compares, 780 the level-1 distances and 2,600 the level-2 distances. The second
+registers all sixteen sub-blocks' nearer bits in slot 45 (24 flops). The third, the
+one in the patch now, also registers the ten distances between the block vectors (70
+flops, in every cycle: the vectors change only at a block's start), picks a level-2
+distance from them by the candidates' one-hot codes, and tests each error difference
+against the margin from its bits instead of by a compare with the margin and its
+negative (94 flops in all). The specification's section on the revision's logic gives the
+argument for the registered distances; the revision's bench (its eleven runs and the
+tie-break run) passes on each implementation.
 
 Runs
 ----
@@ -339,3 +350,29 @@ fast       +5.827 ns                    +5.038 ns          -0.040 ns (fails)
 
 V10's one-cycle figure at slow is taken on a layout that misses setup elsewhere by
 1.678 ns, so it is not the revision's final figure.
+
+V12
+---
+
+V12 is the second implementation (sixteen registered nearer bits) on R5's base, in R5's
+build folder, at six threads: ``make eco-mend`` with the base's final database and
+netlist held as made (``-o``). The ECO netlist step added 11,047 cells (24 flops) and
+swept 4,422. The repair step's estimates gave setup +0.035 ns at slow and hold -0.026 ns
+slow and -0.064 ns fast at window ``B_ADDR`` pins; it changed, added or moved 1,226 cells,
+routed 14,846 nets again with 0 router violations, and left 32 antenna nets to the mend
+step. On its extraction setup was -0.560 ns at slow (38 endpoints, TNS -5.9 ns) and
+hold -0.099 ns at fast (24 endpoints). The worst paths were four kinds:
+
+==============================================================  ==========================
+path, slow corner, extracted                                    worst slack
+==============================================================  ==========================
+block-vector register, level-1 distances, quadrant compare      -0.560 ns (``u_fetch.next_west[0]``
+                                                                to ``quadrant_winner[8]``)
+quadrant winner, picked vectors, level-2 distances, slot 45     -0.38 ns (``sub_block_nearer[13]``)
+one-cycle path to the window banks' ``B_ADDR``                  -0.36 ns
+sub-block compare                                               -0.28 ns
+==============================================================  ==========================
+
+The distances, computed in the compare's own cycle from vectors picked by one-hot codes,
+were two of the four. V12 was stopped at the start of its mend step, and the third
+implementation, which takes every distance off those paths, went into V13.

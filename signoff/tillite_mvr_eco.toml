@@ -16,20 +16,20 @@ gds = "build/tillite_mvr_eco/6_final.gds"
 [frozen]
 start = "build/tillite_mvr/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regfile.tie_margin*", "u_select.block_margin*", "u_select.first_nearer*"]
-reason = "the tie-break's margin register, its copy for the block and the nearer-neighbour bit of sub-block (0, 0) are new flops on existing leaves of clk"
+except = ["u_regfile.tie_margin*", "u_select.block_margin*", "u_select.pair_distance*", "u_select.sub_block_nearer*"]
+reason = "the tie-break's margin register, its copy for the block, the registered distances between the block vectors and the sub-blocks' registered nearer-neighbour bits are new flops on existing leaves of clk"
 
 [[goal]]
 figure = "cells_moved"
 max = 150
 
-# The patched synthesis holds 24,038 cells, ABC's buffers included, in the cones of the
-# 168 endpoints that the tie-break changes, and 9 new flops (build/tillite_mvr_eco/logs/
+# The patched synthesis holds 21,490 cells, ABC's buffers included, in the cones of the
+# 183 endpoints that the tie-break changes, and 94 new flops (build/tillite_mvr_eco/logs/
 # patch.log). The ECO puts in the cones without ABC's buffers and lets repair buffer them,
 # so it may add no more cells than synthesis itself put there.
 [[goal]]
 figure = "cells_added"
-max = 24047
+max = 21584
 
 # Power on the sustained workload at margin 6 inside the tie-break run
 [power]
