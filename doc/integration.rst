@@ -117,8 +117,11 @@ chain 7 on ``aclk`` (79 flops), with ``scan_in[7:0]`` and ``scan_out[7:0]`` on t
 edge. ``scan_mode`` high bypasses the reset synchronisers and opens the clock gates, and
 ``scan_en`` high selects the chain input of every scan flop. The tester drives both clock
 pins at 25 MHz and holds both resets inactive while it shifts. In functional operation
-``scan_mode`` and ``scan_en`` must be tied low. The tie-break revision adds four flops to
-one ``clk`` chain and five to another.
+``scan_mode`` and ``scan_en`` must be tied low. The tie-break revision adds 94 flops on
+``clk``: the four of ``CTRL.MARGIN`` in one chain, and the select unit's 90 (the block's
+copy of the margin, the registered distances between the block vectors and the
+sub-blocks' nearer bits) in another, so two of its ``clk`` chains are 4 and 90 flops
+longer than the base's.
 
 SRAM test pins
 --------------

@@ -198,6 +198,25 @@ placement parasitics. Area is standard-cell area without macros.
      - not read
      - not run
      - n/a
+   * - V12
+     - R5's base, tie-break patch with sixteen registered nearer bits (working tree of
+       commit 6b967b8's parent)
+     - repair step routed; stopped at the mend step's start
+     - -0.560 extracted
+     - -5.9
+     - -0.099 at fast, extracted
+     - not read
+     - 0 router violations
+     - n/a
+   * - V13
+     - R5's base, commit 6b967b8 (registered distances), eight threads
+     - GDS
+     - +0.118 extracted
+     - 0
+     - +0.071 at fast, extracted
+     - not read
+     - 0 router violations, 0 antenna nets
+     - 993,375
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL

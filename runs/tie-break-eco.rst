@@ -376,3 +376,47 @@ sub-block compare                                               -0.28 ns
 The distances, computed in the compare's own cycle from vectors picked by one-hot codes,
 were two of the four. V12 was stopped at the start of its mend step, and the third
 implementation, which takes every distance off those paths, went into V13.
+
+V13
+---
+
+V13 is the third implementation (registered distances between the block vectors, the
+sixteen registered nearer bits and the margin tests from the difference's bits), commit
+6b967b8, on R5's base in R5's build folder at eight threads: ``make eco-repair``, then
+``make eco-mend`` and ``make eco-final``, with the base's final database and netlist held
+as made (``-o``). R6 (below) repeats it inside ``make signoff``.
+
+=====================================  =====================  ==========================
+step                                   setup WNS, slow        hold WNS, slow / fast
+=====================================  =====================  ==========================
+ECO netlist, estimates                 -0.099 ns, 2 ends      -0.876 / -0.431 ns
+repair step, repaired, estimates       +0.076 ns              +0.033 / -0.052 ns
+repair step, extracted                 -0.593 ns, 29 ends     -0.013 / -0.093 ns
+mend step, setup repaired              +0.303 ns              -0.013 / -0.093 ns
+mend step, hold mended                 +0.303 ns              +0.316 / +0.101 ns
+final, extracted                       +0.118 ns              +0.327 / +0.071 ns
+=====================================  =====================  ==========================
+
+The ECO netlist step added 9,927 cells, 94 of them flops, and swept 4,422; 72 of the new
+flops found room on leaves of the select unit's own flops and the rest on other leaves of
+the same ungated clock root (55 beside fetch flops). The repair step changed, added or
+moved 1,073 cells and routed 13,705 nets again (0 router violations, 23 antenna nets left).
+On its extraction the distance paths of V12 were gone; what missed was the one-cycle path
+into the window banks' ``B_ADDR`` (-0.593 ns, from ``block_margin`` through buffer trees of
+``sg13g2_buf_1`` and a hold delay cell) and the sub-block compares (-0.24 ns). The mend
+step's setup repair on the extraction reached +0.303 ns with 131 new or resized cells and
+found no rebuffer chain to remove; its hold floor took four rounds and 70 delay cells; 48
+diodes in two rounds left 0 antenna nets, and 1,662 nets were routed again with 0 router
+violations. The final database has 61,849 cells and 993,375 um2 of standard cells
+(59.23% of the core with the macros). The flow's final report, on the final extraction:
+
+=========  ======================================  =====================
+corner     setup WNS                               hold WNS
+=========  ======================================  =====================
+slow       +0.118 ns (``u_lanes`` sum to           +0.327 ns
+           ``u_win_next_0`` ``B_ADDR[2]``)
+fast       +3.073 ns                               +0.071 ns
+=========  ======================================  =====================
+
+The one-cycle path (``block_margin`` to ``u_win_prev_1`` ``B_ADDR[5]``) has +0.255 ns at
+slow in the same report. The layout picture is ``v13-routed.png``.
