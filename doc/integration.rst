@@ -94,6 +94,12 @@ clock     slow                    typical                 fast
           mean 0.429              mean 0.277              mean 0.185
 ========  ======================  ======================  ======================
 
+The tie-break revision hangs its new flops on existing leaves and leaves the trees as
+they are. Its insertion on the same check, run R6: ``clk`` 2.252 to 2.522 ns (mean 2.416)
+at slow and 1.021 to 1.166 ns (mean 1.091) at fast; ``aclk`` 0.424 to 0.442 ns (mean
+0.433) at slow and 0.177 to 0.196 ns (mean 0.186) at fast. A chip that takes either
+revision balances to that revision's figures.
+
 The port budgets are measured from the register nearest the mean arrival, so the chip
 balances its own launching and capturing registers to the mean insertion delay of the
 corner it signs off. The Liberty models of ``make handoff`` carry the same latencies in

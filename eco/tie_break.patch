@@ -50,7 +50,7 @@ diff -ruN a/rtl/mvr_regfile.sv b/rtl/mvr_regfile.sv
    always_comb begin
 diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
 --- a/rtl/mvr_select_median.sv	2026-12-22 00:52:29.902707168 +0000
-+++ b/rtl/mvr_select_median.sv	2026-12-22 02:07:26.606712663 +0000
++++ b/rtl/mvr_select_median.sv	2026-12-22 05:32:52.140889917 +0000
 @@ -1,6 +1,7 @@
  // Level select and pixel medians.
  // The quadrant compare picks Q for each quadrant from the level-1 sums, and two cycles
@@ -68,7 +68,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
    input  logic [4:0][15:0][9:0] sub_block_sum,
    input  logic [4:0][3:0][11:0] quadrant_sum,
    input  logic [4:0][12:0]     block_vector,
-@@ -47,17 +49,74 @@
+@@ -47,17 +49,75 @@
    localparam logic [4:0] ONE_HOT_W = 5'b01000;
    localparam logic [4:0] ONE_HOT_E = 5'b10000;
  
@@ -132,12 +132,13 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
 +
 +  // Distance between two of the block vectors, given as one-hot codes, from the table of
 +  // the distances between every two of them. A vector's distance to itself is 0.
-+  function automatic logic [6:0] code_distance(input logic [4:0] a, input logic [4:0] b, input logic [4:0][4:0][6:0] table_);
++  // The table is passed flat, row a's entry b at bits 7 * (5 * a + b) and up.
++  function automatic logic [6:0] code_distance(input logic [4:0] a, input logic [4:0] b, input logic [174:0] table_);
 +    code_distance = 7'd0;
 +    for (int i = 0; i < 5; i++) begin
 +      for (int j = 0; j < 5; j++) begin
 +        if (i != j) begin
-+          code_distance = code_distance | ({7{a[i] && b[j]}} & table_[i][j]);
++          code_distance = code_distance | ({7{a[i] && b[j]}} & table_[7 * (5 * i + j) +: 7]);
 +        end
 +      end
 +    end
@@ -146,7 +147,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
    function automatic logic [4:0] pick_vector(input logic [2:0] winner, input logic [4:0] parent, input logic [4:0] vertical, input logic [4:0] horizontal);
      pick_vector = ({5{winner[0]}} & parent) | ({5{winner[1]}} & vertical) | ({5{winner[2]}} & horizontal);
    endfunction
-@@ -87,13 +146,59 @@
+@@ -87,13 +147,59 @@
    wire [3:0][2:0] quadrant_choice;
    wire [3:0][4:0] quadrant_vector;
  
@@ -207,7 +208,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        quadrant_winner <= '0;
-@@ -109,6 +214,8 @@
+@@ -109,6 +215,8 @@
    // region that is a quadrant contributes the sum of its winner, picked with the one-hot
    // quadrant winner so that no code is decoded on the way to the compare.
    logic [9:0]      first_parent_sum;
@@ -216,7 +217,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
    wire [15:0][2:0] sub_block_choice;
    wire [15:0][4:0] sub_block_choice_vector;
    wire [9:0]       first_parent_next;
-@@ -120,6 +227,7 @@
+@@ -120,6 +228,7 @@
        localparam int ABOVE_BELOW = sy == 1 ? 2 + sx / 2 : sx / 2;
        localparam int BESIDE = sx == 1 ? 2 * (sy / 2) + 1 : 2 * (sy / 2);
        wire [3:0][9:0] winner_sum;
@@ -224,7 +225,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
        logic [9:0]     parent_sum;
        logic [9:0]     vertical_sum;
        logic [9:0]     horizontal_sum;
-@@ -146,6 +254,14 @@
+@@ -146,6 +255,14 @@
          assign horizontal_vector = quadrant_vector[BESIDE];
          assign horizontal_sum = winner_sum[BESIDE];
        end
@@ -239,7 +240,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
        if (K == 0) begin : first
          assign first_parent_next = winner_sum[PARENT];
          assign parent_sum = first_parent_sum;
-@@ -153,16 +269,19 @@
+@@ -153,16 +270,19 @@
          assign parent_sum = winner_sum[PARENT];
        end
  

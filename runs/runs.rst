@@ -217,6 +217,16 @@ placement parasitics. Area is standard-cell area without macros.
      - not read
      - 0 router violations, 0 antenna nets
      - 993,375
+   * - R6
+     - ``make final`` at f456a3f, ``make signoff`` at 6b967b8, the revision's sign-off
+       again at 68ff5e1, one build folder
+     - base and revision to GDS and sign-off
+     - base +0.275; revision +0.118
+     - 0
+     - base +0.019, revision +0.071, at fast
+     - 0
+     - base: ``SIGNOFF PASS``; revision: see ``r6-two-revisions.rst``
+     - base 922,889; revision 993,375
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -239,5 +249,5 @@ placement parasitics. Area is standard-cell area without macros.
 Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
-``r5-head-base.rst``,
+``r5-head-base.rst``, ``r6-two-revisions.rst``,
 ``tie-break-eco.rst``, ``b1-bench.rst``.

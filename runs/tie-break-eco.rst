@@ -420,3 +420,59 @@ fast       +3.073 ns                               +0.071 ns
 
 The one-cycle path (``block_margin`` to ``u_win_prev_1`` ``B_ADDR[5]``) has +0.255 ns at
 slow in the same report. The layout picture is ``v13-routed.png``.
+
+Sign-off of V13
+---------------
+
+``make signoff-checks REVISION=eco SIGNOFF_CORES=4 THREADS=4`` in R5's build folder, on
+V13's final database, with the ``signoff/pending`` of commit 6b967b8 (V10's rows still
+in it). It was stopped during DRC, once R6 (below) had made the same layout, to leave the
+cores to R6's sign-off; ``drc``, ``gatesim``, ``goals`` and ``macros`` had not finished and
+the project's checks had not started. Of the groups that finished, every one passed but
+``slack``, whose 42 items all met their limits and which failed only because the three
+slack rows of ``signoff/pending`` covered nothing any more (``nothing fails under the
+pending row ...: remove the row``); the rows were removed in commit 68ff5e1. Passed:
+``lock``, ``design``, ``size``, ``structure``, ``placement``, ``crossings``, ``bench`` (16),
+``frozen`` (6: ports, pins, pin order, outline and clock tree as the base's but for the
+listed new flops), ``equiv`` and ``rtl`` against the patched RTL, ``electrical`` (19),
+``parasitics``, ``corners``, ``grid``, ``routing``, ``exceptions``, ``constrained``,
+``clocks``, ``sdc``, ``antenna``, ``ir``, ``lvs`` (11), ``power``, ``coverage`` and
+``mutants``. Worst slack in its timing reports (every check of the mode, recovery and
+output paths included):
+
+=========  ==============================  ==============================
+corner     ``func``, max / min             ``shift``, max / min
+=========  ==============================  ==============================
+slow       +0.118 ns / +0.327 ns           +2.078 ns / +0.327 ns
+typical    +2.168 ns / +0.188 ns           +4.725 ns / +0.188 ns
+fast       +3.070 ns / +0.071 ns           +6.235 ns / +0.071 ns
+=========  ==============================  ==============================
+
+The worst setup path at slow is a lane sum into ``u_win_next_0`` ``B_ADDR[2]``, and the
+worst hold path at fast is V10's failing one, ``u_loader.window_write_addr[6]`` into
+``u_win_prev_1`` ``A_ADDR[6]``, now +0.071 ns after the mend step's hold floor.
+
+R6 and the four-state finding
+-----------------------------
+
+R6 (``r6-two-revisions.rst``) built the third implementation again inside ``make
+signoff`` at commit 6b967b8 and signed it off at commit 68ff5e1. Its project checks on
+the revision passed but one: the SRAMs at their base places (10 of 10), scan shift
+through 8 chains of 7,060 flops (chains 5 and 6 longer than the base's by 90 and 4), the
+clock targets (8 of 8) and the margins at each corner (one-cycle path +0.255, +3.436 and
++5.180 ns; hold at the window address pins +0.410, +0.191 and +0.071 ns), and four-state
+simulation of the revision's netlist and layout (5,164 checks each). The four-state run
+of the patched RTL failed: Icarus refused the select unit's distance pick (``A reference
+to a net or variable ('i') is not allowed in a constant expression``), a variable index
+into a two-dimensional packed function argument that Verilator, Yosys and sign-off's
+simulators accept.
+
+The patch now passes the distance table to that function as one flat vector and picks an
+entry with an indexed part-select. On it, the four-state run of the patched RTL passes
+(``FOUR-STATE PASS: 5165 checks of every control output``), and the revision's ``lock``,
+``design``, ``bench`` (16), ``coverage`` and ``mutants`` checks pass. Its synthesis at four
+threads gave R6's netlist with every line equal once the ``src`` attributes (paths and line
+numbers) are taken out, and ``eco/netlist_patch.py`` on it wrote a patch script with R6's
+checksum (e7e23fbb...), so the ECO steps, which read only that script and the base
+database, start from R6's inputs. The revision has not been built or signed off from this
+commit.
