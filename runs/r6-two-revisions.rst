@@ -54,3 +54,27 @@ hold +0.071 ns at fast, 61,849 cells, 993,375 um2). Its ``eco_1_netlist.odb`` an
 ``eco_2_repair.odb`` have V13's checksums; its mended and final databases differ from
 V13's in their bytes but write the same DEF (``write_def`` of both, compared with
 ``diff``: no line differs).
+
+The revision's sign-off (third command) ended::
+
+    SIGNOFF PASS tillite_mvr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: bench_block_cycles=110 bench_latency_cycles=68 synth_cells=1.0389e+05
+    die_area_um2=3.215e+06 core_area_um2=3.1302e+06 cell_area_um2=9.9337e+05
+    wire_length_um=4.3349e+06 power_mw=104.42 period_ns=8.51 setup_slack_ns=0.11832
+    hold_slack_ns=0.070733 timed_endpoints=30152 exceptions=10 excepted_endpoints=1152
+    max_delays_ns=8.5
+
+with ``drc`` 3 of 3 (3,570 s), ``lvs`` 11 of 11, ``frozen``, ``equiv`` and ``rtl`` against
+the patched RTL, and ``goals`` 6 of 6: 11,122 cells added (at most 21,584), 12 moved (at
+most 150), 18 resized, 4,422 removed, 20,476 nets routed again. ``--record`` wrote the
+revision's 17 figures to ``runs/signoff.csv``. The project's checks on the revision were
+run beside the sign-off run in the same folder (``make -k macro-check scan-check xcheck
+clock-check margins REVISION=eco THREADS=4``, once the sign-off run had written its
+parasitics), since the third command runs them only after sign-off: SRAM places 10 of 10,
+scan shift 8 chains of 7,060 flops, clock targets 8 of 8 (``clk`` insertion 2.252 to
+2.522 ns at slow, 1.021 to 1.166 ns at fast; room for 235 more loads beside the level
+select), margins 3 of 3 at each corner (one-cycle path +0.255, +3.436, +5.180 ns; hold at
+the window address pins +0.410, +0.191, +0.071 ns), four-state simulation of the netlist
+and the layout (5,164 checks each) passed; four-state simulation of the patched RTL
+failed, since the RTL did not build in Icarus (``tie-break-eco.rst``, section on R6).
+The third command itself was still in those checks when the session's work stopped.

@@ -25,8 +25,10 @@ the tie-break revision). R5's and R6's routed and final databases have R4's chec
 and R4's routed database and layout picture equal those of R3c, the earlier run that
 assembled the base from two builds.
 
-The tie-break revision now **meets every sign-off check that has been run on it** (run
-V13 and the revision side of R6, commit 6b967b8; figures below), after two changes to
+The tie-break revision is **signed off**: R6's revision ended `SIGNOFF PASS
+tillite_mvr_eco: 30 passed` (built at commit 6b967b8, signed off at commit 68ff5e1;
+figures below), and its project checks passed but one, the four-state run of the
+patched RTL (see Open), after two changes to
 the rule's logic in the RTL patch: the distances between the block vectors are
 registered (the vectors change only at a block's start), every sub-block's
 nearer-neighbour bit is registered a cycle ahead of its compare, and each error
@@ -96,14 +98,14 @@ at commit 68ff5e1; V13 gave the same timing on the same layout):
 | one-cycle path slack after routing (the base kept 1.5 ns for the revision) | >= 0 | slow +0.255, typical +3.436, fast +5.180 ns (base R6: +1.709, +4.411, +5.827) |
 | hold at the window SRAMs' address | slack >= 0 | slow +0.410, typical +0.191, fast +0.071 ns |
 | new logic and flops | about 80 gates and four flops (estimate) | 9,833 logic cells in the changed cones (11,146 in V1 to V11), 94 flops; see the run record |
-| cells added, moved, resized (goals) | at most 21,584 added and 150 moved | `goals` still running in R6 at this commit |
+| cells added, moved, resized (goals) | at most 21,584 added and 150 moved | 11,122 added, 12 moved, 18 resized, 4,422 removed, 20,476 nets routed again; `goals` passes (6 of 6) |
 | ports, pins, outline, clock tree against the base | unchanged but for the new flops | `frozen` passes; the ten SRAMs at their base places (10 of 10) |
 | scan | chains longer by the new flops | 8 chains, 7,060 flops (two `clk` chains longer by 90 and 4); shift passes |
 | four-state simulation | RTL, netlist, layout | netlist and layout pass (5,164 checks each); **the patched RTL of commit 68ff5e1 did not build in Icarus** (fails); the patch as fixed since passes (5,165 checks) and synthesises to the same netlist, but R6 did not run it |
 | clock skew and insertion, `clk` | | skew 0.270 ns at slow, 0.144 ns at fast; insertion 2.252 to 2.522 ns at slow, 1.021 to 1.166 ns at fast |
 | clock skew and insertion, `aclk` | | insertion 0.424 to 0.442 ns at slow, 0.177 to 0.196 ns at fast |
-| power on the workload | | `power` passes; figure with R6's record |
-| routing, antennas, LVS, DRC | clean | `routing`, `antenna`, `lvs` (11 of 11) pass; `drc` still running in R6 at this commit |
+| power on the workload | | 104.4 mW (typical corner, sustained workload at margin 6; base 103.2 mW on its workload) |
+| routing, antennas, LVS, DRC | clean | 0 router violations, 0 antenna nets; `routing`, `antenna`, `lvs` (11 of 11) and `drc` (3 of 3) pass |
 | slew, capacitance, fanout | Liberty limits | `electrical` passes, 19 of 19 |
 | gate-level bench, equivalence, RTL match | pass, against the patched RTL | `gatesim` (24), `equiv` and `rtl` pass |
 | RTL coverage, mutants | as the base | `coverage` and `mutants` pass on the patched RTL |
