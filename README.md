@@ -55,6 +55,11 @@ and `signoff run --release` on both configurations are still to do, and **releas
 has not been made**. R6's revision database writes the same DEF as V13's (compared with
 `diff`: no difference), and its flow reports equal V13's.
 
+The revision's routed layout, run V13 (R6's writes the same DEF), is
+[runs/v13-routed.png](runs/v13-routed.png). CI (`.ci/run` in a clean clone at commit
+5d07520, with an empty HOME) passed in 20 minutes 41 seconds; the later commits change
+only the README, the run records and `runs/signoff.csv`.
+
 The RTL is frozen at commit 6dccf8f, with one change since, named in the specification
 (the output buffer's one-hot read select, commit 721d7ab). Figures come from the runs
 in [runs/runs.rst](runs/runs.rst).
