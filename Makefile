@@ -308,6 +308,27 @@ handoff-views:
 	cp $(SIGNOFF_DIR)/ir/*.log $(HANDOFF)/reports/
 	ls -l $(HANDOFF)
 
+# The pin order document, generated from the base's LEF abstract after make handoff-views
+.PHONY: pin-table
+pin-table:
+	python3 flow/pin_table.py build/tillite_mvr/handoff/tillite_mvr.lef > doc/pins.rst
+
+# Figures for the integration notes, after make handoff-views: the worst setup and hold
+# path of each port group at every corner, once with the hand-off SDC that stands alone
+# and once with the project's own, and each clock's insertion delay at every corner, a
+# corner a session on the sign-off run's extraction.
+.PHONY: handoff-reports
+handoff-reports:
+	for corner in slow typ fast; do \
+	  spef=$$(ls $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef); \
+	  for sdc in $(HANDOFF)/tillite_mvr_func.sdc flow/sdc/func.sdc; do \
+	    DATABASE=$(CHECK_DATABASE) SPEF=$$spef SDC=$$sdc CORNER=$$corner \
+	      $(OPENROAD) flow/integration_report.tcl > $(HANDOFF)/report.log 2>&1 || exit 1; \
+	    echo "# SDC $$sdc"; grep -E '^(slow|typ|fast) |functional signal ports' $(HANDOFF)/report.log; \
+	  done; \
+	done > $(HANDOFF)/reports/integration.rpt
+	cat $(HANDOFF)/reports/integration.rpt
+
 # Both revisions are built, then every check runs on each, and any failure fails the whole.
 # The base's checks run beside the revision's build, which starts from the base's final
 # database; sign-off then takes SIGNOFF_CORES of the cores. Each side runs its steps in

@@ -11,8 +11,10 @@ Pins
 ----
 
 Signal pins sit on three edges, on Metal2 along the north edge and on Metal3 along the
-west and east edges. Their exact order and places are in the LEF abstract that
-``make handoff`` writes. The south edge has no pin.
+west and east edges, at a pitch of 0.96 um on Metal2 and 0.84 um on Metal3. Every pin,
+in order along its edge with its centre, is listed in *Tillite-MVR pin order*, which is
+generated from the LEF abstract that ``make handoff`` writes; both revisions have the
+same pins. The south edge has no pin.
 
 ==========  ======  ==============================================  ==============
 edge        layer   ports                                           span (um)
@@ -82,23 +84,30 @@ Clocks
 
 ``clk`` (117.5 MHz) and ``aclk`` (58.75 MHz) each have their own tree, built from the port
 and split so that no clock net has more than eight loads. The chip treats them as
-asynchronous. Insertion delay from the port to the registers and SRAM clock pins, on
-the project's clock check on the extracted parasitics of run R4 (the same in R3c):
+asynchronous. Insertion delay from the port to the registers and SRAM clock pins, on the
+sign-off run's extraction of each corner with that corner's views alone, as the Liberty
+models of ``make handoff`` are written (``make handoff-reports``, run R6):
 
-========  ======================  ======================  ======================
-clock     slow                    typical                 fast
-========  ======================  ======================  ======================
-``clk``   2.225 to 2.494 ns,      1.456 to 1.634 ns,      1.012 to 1.141 ns,
-          mean 2.392              mean 1.565              mean 1.081
-``aclk``  0.420 to 0.438 ns,      0.267 to 0.287 ns,      0.176 to 0.194 ns,
-          mean 0.429              mean 0.277              mean 0.185
-========  ======================  ======================  ======================
+============  =========================  =========================  =========================
+clock         slow                       typical                    fast
+============  =========================  =========================  =========================
+``clk``,      2.268 to 2.536 ns,         1.456 to 1.634 ns,         1.015 to 1.139 ns,
+base          mean 2.438                 mean 1.565                 mean 1.086
+``clk``,      2.299 to 2.581 ns,         1.473 to 1.665 ns,         1.023 to 1.161 ns,
+revision      mean 2.465                 mean 1.581                 mean 1.095
+``aclk``,     0.424 to 0.443 ns,         0.267 to 0.287 ns,         0.181 to 0.201 ns,
+base          mean 0.434                 mean 0.277                 mean 0.191
+``aclk``,     0.429 to 0.447 ns,         0.270 to 0.290 ns,         0.182 to 0.203 ns,
+revision      mean 0.438                 mean 0.280                 mean 0.192
+============  =========================  =========================  =========================
 
-The tie-break revision hangs its new flops on existing leaves and leaves the trees as
-they are. Its insertion on the same check, run R6: ``clk`` 2.252 to 2.522 ns (mean 2.416)
-at slow and 1.021 to 1.166 ns (mean 1.091) at fast; ``aclk`` 0.424 to 0.442 ns (mean
-0.433) at slow and 0.177 to 0.196 ns (mean 0.186) at fast. A chip that takes either
-revision balances to that revision's figures.
+``clk`` reaches 6,905 sinks in the base (18 of them SRAM clock pins) and 6,999 in the
+revision, ``aclk`` 79 in both. The tie-break revision hangs its new flops on existing
+leaves and leaves the trees' cells as they are; with those added loads and the new
+wiring beside the tree, its latest ``clk`` arrival is 45 ps later at the slow corner. A chip that takes either
+revision balances to that revision's figures. The project's clock check, which extracts
+both corners at nominal RC, reads ``clk`` at 2.225 to 2.494 ns (slow) and 1.012 to 1.141
+ns (fast) in the base, lower at the slow corner than the sign-off extraction above.
 
 The port budgets are measured from the register nearest the mean arrival, so the chip
 balances its own launching and capturing registers to the mean insertion delay of the
@@ -118,16 +127,24 @@ The interface document gives what each reset does to a transfer in flight.
 Scan
 ----
 
-Eight chains of muxed scan flops: chains 0 to 6 on ``clk`` (983 or 984 flops each) and
-chain 7 on ``aclk`` (79 flops), with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the north
-edge. ``scan_mode`` high bypasses the reset synchronisers and opens the clock gates, and
+Eight chains of muxed scan flops, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the
+north edge. Chains 0 to 6 are on ``clk``, chain 7 on ``aclk``:
+
+============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+revision      0      1      2      3      4      5      6      7      total
+============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+base          984    984    984    984    984    984    983    79     6,966
+tie-break     984    984    984    984    984    1,074  987    79     7,060
+============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+``scan_mode`` high bypasses the reset synchronisers and opens the clock gates, and
 ``scan_en`` high selects the chain input of every scan flop. The tester drives both clock
 pins at 25 MHz and holds both resets inactive while it shifts. In functional operation
 ``scan_mode`` and ``scan_en`` must be tied low. The tie-break revision adds 94 flops on
-``clk``: the four of ``CTRL.MARGIN`` in one chain, and the select unit's 90 (the block's
+``clk``: the four of ``CTRL.MARGIN`` in chain 6, and the select unit's 90 (the block's
 copy of the margin, the registered distances between the block vectors and the
-sub-blocks' nearer bits) in another, so two of its ``clk`` chains are 4 and 90 flops
-longer than the base's.
+sub-blocks' nearer bits) in chain 5. The lengths are those that the project's scan
+shift check flushed through each netlist in run R6.
 
 SRAM test pins
 --------------
@@ -147,11 +164,42 @@ nets into the block's inputs itself, with a diode at the pin or by layer hopping
 Timing at the ports
 -------------------
 
-Every port budget is met with the block's own share of the period, as the interface
-document gives it. The east stream binds first: the worst setup path at the
-slow corner runs from the ``pvec_ready`` input into the enable of the output buffer's
-read-select register, with +0.275 ns of slack (R3c; R4 has the same layout and slack). If the chip spends more of the east budget
-than the 3.4 ns input delay that the specification allows, this path fails first.
+Each port group leaves the chip the share of the period that the specification gives it:
+an input delay and an output delay of 3.8 ns on the west streams and 3.4 ns on the east
+stream, against ``clk`` (8.51 ns), and 8.5 ns on the AXI4-Lite port against ``aclk``
+(17.02 ns), each measured from the register nearest the clock's mean arrival. The hold
+budget is 0 ns: the chip's paths into and out of the block may be as fast as they like.
+The table gives the worst path of each group on the final databases of run R6 with the
+sign-off run's extraction, setup at the slow corner and hold at the fast one
+(``make handoff-views`` then ``make handoff-reports``, for each revision; the report is
+``build/*/handoff/reports/integration.rpt``). The slack is what the block leaves beyond
+the budget: the chip may spend up to that much more than the budget on the path.
+
+===============  =====  ============  ============  ===========================================
+group            ports  setup, slow   hold, fast    worst setup path (base)
+                        base / rev.   base / rev.
+===============  =====  ============  ============  ===========================================
+west inputs      90     2.110 / 2.124 0.094 / 0.107 ``luma_valid`` to the loader's data clock gate
+west outputs     2      0.904 / 0.860 0.659 / 0.668 fetch's SRAM read flag to ``bvec_ready``
+east input       1      0.275 / 0.388 0.282 / 0.294 ``pvec_ready`` to the output buffer's read select
+east outputs     57     3.243 / 3.051 0.191 / 0.188 output registers to ``pvec_data``
+control inputs   71     6.711 / 6.707 0.119 / 0.115 ``s_axi_bready`` to ``s_axi_bvalid``'s register
+control outputs  41     5.336 / 5.339 0.163 / 0.163 the core reset flag to ``s_axi_wready``
+===============  =====  ============  ============  ===========================================
+
+The east stream binds first: in the base, ``pvec_ready`` reaches the enable of the output
+buffer's read-select register with 0.275 ns to spare at the slow corner; in the
+revision, whose ECO resized cells on that cone, the worst ``pvec_ready`` path ends at
+the east stage's data register with 0.388 ns. If the chip spends more of the east budget
+than 3.4 ns plus that slack, this path fails first. The west outputs come next (0.860 ns
+in the revision). Clocks, resets and scan ports (22) are not in the groups: the resets
+are timed to their synchronisers and the scan ports in the shift mode.
+
+The hand-off SDC of the ``func`` mode, which stands alone, gives the same slack as the
+project's own SDC to the picosecond at the slow corner and within 3 ps at the typical
+and fast corners (run R6, both revisions): it was written at the slow corner, and its
+port references keep the register nearest the slow corner's mean arrival, where the
+project's SDC picks that register again at each corner.
 
 Telling the revisions apart
 ---------------------------
