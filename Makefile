@@ -313,6 +313,13 @@ handoff-views:
 pin-table:
 	python3 flow/pin_table.py build/tillite_mvr/handoff/tillite_mvr.lef > doc/pins.rst
 
+# Power and static drop of both revisions at the slow corner, where the statement of work
+# sets its targets; the sign-off run judges them at the typical corner
+.PHONY: slow-ir
+slow-ir:
+	signoff run signoff/tillite_mvr_slow_ir.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/slow_ir_base
+	signoff run signoff/tillite_mvr_eco_slow_ir.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/slow_ir_eco
+
 # Figures for the integration notes, after make handoff-views: the worst setup and hold
 # path of each port group at every corner, once with the hand-off SDC that stands alone
 # and once with the project's own, and each clock's insertion delay at every corner, a

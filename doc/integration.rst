@@ -33,39 +33,61 @@ Supply
 ------
 
 VDD and VSS are the only supplies. Each has 33 TopMetal1 pins, 2.2 um wide, running the
-full height of the core (y = 11.12 to 1262.74 um) at a pitch of 75.6 um per net. VSS pins
-are centred at x = 24.64 + 75.6k um and VDD pins at x = 62.44 + 75.6k um, k = 0 to 32.
-TopMetal2 is free over the whole block and belongs to the chip.
+full height of the core (y = 11.12 to 1262.74 um; the four westmost VSS pins start at
+y = 10.71 and the four westmost VDD pins end at y = 1263.15) at a pitch of 75.6 um per
+net. VSS pins are centred at x = 24.64 + 75.6k um and VDD pins at x = 62.44 + 75.6k um,
+k = 0 to 32. TopMetal2 is free over the whole block and belongs to the chip.
 
 The block's static drop was computed with the chip's grid fed only where its TopMetal2
 straps cross the block's pins. We assumed the platform's chip grid on that layer, with straps
 2.2 um wide at a pitch of 75.6 um per net, running west to east, VSS centred at
 y = 24.64 + 75.6k um (k = 0 to 16) and VDD at y = 62.44 + 75.6k um (k = 0 to 15). That
-gives 561 VSS and 528 VDD feed points, listed in ``signoff/feed_points.toml``. The chip's
-TopMetal2 straps over the block must sit at these heights and be joined to the block's
-pins by TopVia2 at every crossing, and the chip's grid must hold each feed point within
-its own share of the drop.
+gives 561 VSS and 528 VDD feed points, listed in ``signoff/feed_points.toml``. These
+straps are an assumption behind the figures below, not a rule for the chip. A chip grid
+with another pitch or direction over the block changes the block's own drop, and the
+chip should then rerun the static analysis with its own feed points (the sign-off
+configuration takes them as a list). Feeding the TopMetal1 pins along their whole
+length instead of every 75.6 um lowers the base's drop by only 0.02 mV.
 
-============  =================  =================  ======================================
-rail          drop, chip feeds   drop, whole pins   left for the chip (3% of 1.2 V)
-============  =================  =================  ======================================
-VDD           1.33 mV (0.11%)    1.31 mV (0.11%)    34.7 mV (2.89%)
-VSS           1.52 mV (0.13%)    1.50 mV (0.12%)    34.5 mV (2.87%)
-============  =================  =================  ======================================
+=========  =========================  =========================  =====================
+rail       base, chip feeds           tie-break, chip feeds      base, whole pins
+=========  =========================  =========================  =====================
+VDD        1.33 mV (0.11%)            1.32 mV (0.11%)            1.31 mV (0.11%)
+VSS        1.52 mV (0.13%)            1.28 mV (0.11%)            1.50 mV (0.12%)
+=========  =========================  =========================  =====================
 
-The figures are sign-off's static analysis at the typical corner on the sign-off workload
-(103.2 mW). "Chip feeds" uses the feed points above, in run R4. "Whole pins" feeds every
-pin along its length, in run R3c, which has the same layout. Both rails peak over the
-east half of the lane array (VDD at x = 1764, y = 636 um, VSS at x = 1955, y = 828 um),
-not at an SRAM edge. The TopMetal1 straps are thick enough that feeding them every
-75.6 um instead of along their length adds only 0.02 mV.
+The figures are sign-off's static analysis at the typical corner (1.2 V), on each
+revision's sign-off workload: 103.2 mW for the base, 104.4 mW for the tie-break
+revision on its sustained workload at margin 6. The chip-feed columns come from run R6;
+the whole-pin column feeds every pin along its length, in run R3c, which has the base's
+layout. Both rails of the base peak over the east half of the lane array (VDD at
+x = 1764, y = 636 um, VSS at x = 1955, y = 828 um), not at an SRAM edge.
+
+The statement of work sets its targets at the slow corner, so the same analysis was also
+run there (``make slow-ir``, on run R6's databases), where the block draws less
+power at 1.08 V:
+
+=========  =========================  =========================
+rail       base, slow corner          tie-break, slow corner
+=========  =========================  =========================
+VDD        1.19 mV (0.11%)            1.18 mV (0.11%)
+VSS        1.38 mV (0.13%)            1.16 mV (0.11%)
+power      84.3 mW                    85.2 mW
+=========  =========================  =========================
+
+Against the limit of 3% per rail, the chip's own grid has about 34 mV of each rail left
+at 1.2 V and 31 mV at 1.08 V.
 
 Metal fill and density
 ----------------------
 
 The block carries no metal or active fill, and its GDS was not checked against the kit's
-density rules: the chip's fill must bring the block's area within them. The rules of the
-kit's density deck are:
+density rules. The LEF abstract obstructs TopMetal1 between the supply pins and Metal1
+to Metal5 over the block's own wiring (9,324 rectangles), so a chip fill step that works
+from the abstract leaves most of the block empty. Fill inside the outline must be added
+on the merged GDS, clear of the block's own shapes, and the window rules below apply
+inside the block too. The rules of the kit's density deck
+are:
 
 =============  ===========================================================  ============
 rule           layer and window                                             range
@@ -118,11 +140,22 @@ Resets
 ------
 
 ``rst_n`` resets the core on ``clk`` and ``aresetn`` the AXI4-Lite slave on ``aclk``.
-Both assert asynchronously and leave through a two-flop synchroniser in their own domain,
-so the chip needs no ordering between them and no clock while they are low. Each may be
-asserted alone at any time. After ``rst_n`` rises the block runs a 160 x 90 block frame
-with no register access, and the first AXI4-Lite request after either reset is served.
-The interface document gives what each reset does to a transfer in flight.
+Both assert asynchronously and are released through a two-flop synchroniser in their own
+domain, so the chip needs no ordering between them and each may be asserted alone at any
+time. Both clocks must run for a reset to be released. The core leaves its reset at the
+second rising ``clk`` edge after ``rst_n`` rises.
+
+The slave also sees the core reset, through its own synchroniser on ``aclk``. While that
+copy is low the slave's ready outputs stay low and a request already accepted is answered
+``SLVERR`` with read data 0. Once it rises, the slave starts no transfer for four
+``aclk`` cycles, and the core trusts the handshake only after it has seen the request
+low for eight ``clk`` cycles. After ``aresetn`` alone the slave waits for the core's
+acknowledge to be low before its first request, and the core keeps its registers.
+
+After ``rst_n`` the block runs a 160 x 90 block frame with no register access. In the
+tie-break revision ``CTRL.MARGIN`` returns to 0 with the core reset and keeps its value
+through a control reset alone. *Tillite-MVR interface* gives what each reset does to a
+transfer in flight.
 
 Scan
 ----
@@ -144,36 +177,64 @@ pins at 25 MHz and holds both resets inactive while it shifts. In functional ope
 ``clk``: the four of ``CTRL.MARGIN`` in chain 6, and the select unit's 90 (the block's
 copy of the margin, the registered distances between the block vectors and the
 sub-blocks' nearer bits) in chain 5. The lengths are those that the project's scan
-shift check flushed through each netlist in run R6.
+shift check traced in each netlist in run R6.
 
 SRAM test pins
 --------------
 
-The SRAMs' BIST inputs are tied low inside the block, their ``A_DLY`` and ``B_DLY``
-inputs high, as the kit's datasheet asks, and unused data inputs low. None of them reaches
-a port, so the SRAMs are tested through the logic in scan and in functional patterns only.
+None of the SRAMs' test pins reaches a port, so the SRAMs are tested through the logic in
+scan and in functional patterns only. Inside the block they are tied as follows.
+
+====================================  =====================================  ======
+pins                                  SRAMs                                  tie
+====================================  =====================================  ======
+``*_BIST_EN``, ``*_BIST_CLK``,        all ten                                low
+``*_BIST_MEN``, ``*_BIST_WEN``,
+``*_BIST_REN``, ``*_BIST_ADDR``,
+``*_BIST_DIN``, ``*_BIST_BM``
+``A_DLY``, ``B_DLY``                  all ten (the kit's datasheet asks      high
+                                      for it)
+``A_BM``, ``B_BM``                    all ten (whole-word writes)            high
+``A_REN``, ``B_WEN``, ``B_DIN``       the eight window SRAMs (port A         low
+                                      writes, port B reads)
+``A_DIN[15:13]``                      the two vector SRAMs (13-bit           low
+                                      vectors in 16-bit words)
+====================================  =====================================  ======
 
 Antenna protection at the ports
 -------------------------------
 
-Every input port drives one buffer beside its pin (``sg13g2_buf_1`` for most, gate area
-0.18 um2 on Metal1), and every output port is driven by one. The block has no diode at its
-ports, and its LEF abstract carries no antenna areas. The chip's router must protect long
-nets into the block's inputs itself, with a diode at the pin or by layer hopping.
+The block has no diode at its ports, and its LEF abstract carries no antenna areas. Of
+the base's 176 inputs, 148 drive one cell beside the pin: a buffer for 92 (86
+``sg13g2_buf_1``, three ``sg13g2_buf_2``, ``sg13g2_buf_4`` on ``pvec_ready`` and
+``sg13g2_buf_16`` on ``clk`` and ``aclk``), and a hold delay cell
+(``sg13g2_dlygate4sd3_1``) for 56, most of ``luma_data`` and ``bvec_data`` and
+``s_axi_bready``. The other 28 connect to no gate: the AXI4-Lite protection bits, address
+bits 1:0, ``s_axi_wdata[15:8]`` and ``[31:24]`` and ``s_axi_wstrb[1]`` and ``[3]``, which
+no register reads. The tie-break revision has one ``sg13g2_buf_1`` fewer and one
+``sg13g2_dlygate4sd1_1`` more. Every output but two is driven by an ``sg13g2_buf_1``;
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` share one ``sg13g2_tielo``. The chip's router
+must protect long nets into the block's inputs itself, with a diode at the pin or by
+layer hopping.
 
 Timing at the ports
 -------------------
 
-Each port group leaves the chip the share of the period that the specification gives it:
-an input delay and an output delay of 3.8 ns on the west streams and 3.4 ns on the east
-stream, against ``clk`` (8.51 ns), and 8.5 ns on the AXI4-Lite port against ``aclk``
-(17.02 ns), each measured from the register nearest the clock's mean arrival. The hold
-budget is 0 ns: the chip's paths into and out of the block may be as fast as they like.
-The table gives the worst path of each group on the final databases of run R6 with the
+Each port group leaves the chip the share of the period that the sign-off limits give
+it: an input delay and an output delay of 3.8 ns on the west streams and 3.4 ns on the
+east stream, against ``clk`` (8.51 ns), and 8.5 ns on the AXI4-Lite port against
+``aclk`` (17.02 ns), each measured from the register nearest the clock's mean arrival.
+The statement of work names the west input and east output delays; the limits apply the
+same figures to the west outputs and the east input. Every input is driven by an
+``sg13g2_buf_4`` and every output loaded with 15 fF. The minimum delays are 0 ns, so the
+block meets hold against a chip path of no delay, with the hold slack below for the
+chip's clock skew against the mean insertion. In the shift mode the scan ports have 16
+ns of the 40 ns tester period on each side. The table gives the worst path of each group on the final databases of run R6 with the
 sign-off run's extraction, setup at the slow corner and hold at the fast one
 (``make handoff-views`` then ``make handoff-reports``, for each revision; the report is
 ``build/*/handoff/reports/integration.rpt``). The slack is what the block leaves beyond
-the budget: the chip may spend up to that much more than the budget on the path.
+the budget: the chip may spend up to that much more than the budget on the path. The
+figures are those of the project's SDC.
 
 ===============  =====  ============  ============  ===========================================
 group            ports  setup, slow   hold, fast    worst setup path (base)
@@ -196,7 +257,7 @@ in the revision). Clocks, resets and scan ports (22) are not in the groups: the 
 are timed to their synchronisers and the scan ports in the shift mode.
 
 The hand-off SDC of the ``func`` mode, which stands alone, gives the same slack as the
-project's own SDC to the picosecond at the slow corner and within 3 ps at the typical
+project's own SDC to the picosecond at the slow corner and within 5 ps at the typical
 and fast corners (run R6, both revisions): it was written at the slow corner, and its
 port references keep the register nearest the slow corner's mean arrival, where the
 project's SDC picks that register again at each corner.

@@ -153,6 +153,7 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 | `make signoff-checks`, `make signoff-checks REVISION=eco` | the sign-off run and the project's checks on a database as it stands: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan or macro places, margins |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, an SDC per mode and the timing and drop reports of each revision, under `build/*/handoff` |
 | `make handoff-reports`, `make handoff-reports REVISION=eco` | after `make handoff`: the worst setup and hold path of each port group at every corner, with the hand-off SDC and with the project's own, and each clock's insertion delay at every corner |
+| `make slow-ir` | after `make signoff`: power and static drop of both revisions at the slow corner (`signoff run --only power,ir` on configurations that set the slow corner for power) |
 | `make pin-table` | after `make handoff`: regenerates `doc/pins.rst`, the pin order, from the base's LEF abstract |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database under `build/tillite_mvr` |
 | `python3 model/gen_cases.py` | regenerates the bench's cases under `tests/cases` from the reference model |
