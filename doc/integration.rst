@@ -58,13 +58,13 @@ VSS        1.52 mV (0.13%)            1.28 mV (0.11%)            1.50 mV (0.12%)
 
 The figures are sign-off's static analysis at the typical corner (1.2 V), on each
 revision's sign-off workload: 103.2 mW for the base, 104.4 mW for the tie-break
-revision on its sustained workload at margin 6. The chip-feed columns come from run R6;
+revision on its sustained workload at margin 6. The chip-feed columns come from run R7 (R6 gave the same);
 the whole-pin column feeds every pin along its length, in run R3c, which has the base's
 layout. Both rails of the base peak over the east half of the lane array (VDD at
 x = 1764, y = 636 um, VSS at x = 1955, y = 828 um), not at an SRAM edge.
 
 The statement of work sets its targets at the slow corner, so the same analysis was also
-run there (``make slow-ir``, on run R6's databases), where the block draws less
+run there (``make slow-ir``, on run R7's databases; R6's gave the same), where the block draws less
 power at 1.08 V:
 
 =========  =========================  =========================
@@ -108,7 +108,7 @@ Clocks
 and split so that no clock net has more than eight loads. The chip treats them as
 asynchronous. Insertion delay from the port to the registers and SRAM clock pins, on the
 sign-off run's extraction of each corner with that corner's views alone, as the Liberty
-models of ``make handoff`` are written (``make handoff-reports``, run R6):
+models of ``make handoff`` are written (``make handoff-reports``, run R7):
 
 ============  =========================  =========================  =========================
 clock         slow                       typical                    fast
@@ -177,7 +177,7 @@ pins at 25 MHz and holds both resets inactive while it shifts. In functional ope
 ``clk``: the four of ``CTRL.MARGIN`` in chain 6, and the select unit's 90 (the block's
 copy of the margin, the registered distances between the block vectors and the
 sub-blocks' nearer bits) in chain 5. The lengths are those that the project's scan
-shift check traced in each netlist in run R6.
+shift check flushed through each netlist in run R7.
 
 SRAM test pins
 --------------
@@ -229,7 +229,7 @@ same figures to the west outputs and the east input. Every input is driven by an
 ``sg13g2_buf_4`` and every output loaded with 15 fF. The minimum delays are 0 ns, so the
 block meets hold against a chip path of no delay, with the hold slack below for the
 chip's clock skew against the mean insertion. In the shift mode the scan ports have 16
-ns of the 40 ns tester period on each side. The table gives the worst path of each group on the final databases of run R6 with the
+ns of the 40 ns tester period on each side. The table gives the worst path of each group on the final databases of run R7 with the
 sign-off run's extraction, setup at the slow corner and hold at the fast one
 (``make handoff-views`` then ``make handoff-reports``, for each revision; the report is
 ``build/*/handoff/reports/integration.rpt``). The slack is what the block leaves beyond
@@ -258,7 +258,7 @@ are timed to their synchronisers and the scan ports in the shift mode.
 
 The hand-off SDC of the ``func`` mode, which stands alone, gives the same slack as the
 project's own SDC to the picosecond at the slow corner and within 5 ps at the typical
-and fast corners (run R6, both revisions): it was written at the slow corner, and its
+and fast corners (run R7, both revisions): it was written at the slow corner, and its
 port references keep the register nearest the slow corner's mean arrival, where the
 project's SDC picks that register again at each corner.
 

@@ -227,6 +227,16 @@ placement parasitics. Area is standard-cell area without macros.
      - 0
      - base: ``SIGNOFF PASS``; revision: see ``r6-two-revisions.rst``
      - base 922,889; revision 993,375
+   * - R7
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` at 45ca654, empty build folder
+       (release 1.0)
+     - base and revision to GDS, sign-off and project checks
+     - base +0.275; revision +0.118
+     - 0
+     - base +0.019, revision +0.071, at fast
+     - 0
+     - 0 router violations; ``SIGNOFF PASS`` on both, ``--release``
+     - base 922,889; revision 993,375
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -249,5 +259,5 @@ placement parasitics. Area is standard-cell area without macros.
 Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registers.rst``,
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
-``r5-head-base.rst``, ``r6-two-revisions.rst``,
+``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
 ``tie-break-eco.rst``, ``b1-bench.rst``.

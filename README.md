@@ -7,136 +7,109 @@ pixel levels, and sends one vector and one pass flag per pixel to the interpolat
 one flat block, `tillite_mvr`, in IHP SG13G2 at 117.5 MHz, with eight two-port window
 SRAMs, two single-port vector SRAMs and about 55,000 standard cells after synthesis.
 
-![Routed layout, run R4](runs/r4-routed.png)
+It comes in two revisions on one floorplan. The **base** tapes out without the tie-break
+rule. The **tie-break revision** adds the rule (a candidate nearer the parent vector wins
+where the match errors differ by less than the margin in `CTRL` bits 7:4) as an ECO on the
+base's routed database: the same pins, outline, macros and clock tree, with new logic in
+the whitespace beside the level select. Software tells them apart by writing `CTRL` bits
+7:4 and reading them back: the base reads 0.
 
-*Run R4: the routed and filled layout of the base. Previous-frame window SRAMs along the north
-edge, next-frame ones along the south edge, bank 3 of both frames at the east edge and
-the two vector SRAMs at the west edge.*
+| base, run R7 | tie-break revision, run R7 |
+|---|---|
+| ![Routed base](runs/r4-routed.png) | ![Routed tie-break revision](runs/v13-routed.png) |
 
-## Status
+*The routed and filled layouts of run R7 (the pictures are byte for byte those of runs R4
+and V13, whose databases R7 rebuilt). Previous-frame window SRAMs along the north edge,
+next-frame ones along the south edge, bank 3 of both frames at the east edge and the two
+vector SRAMs at the west edge.*
 
-The base revision is **signed off from an empty build folder**, three times: run R4,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit 23d62d0, run R5, the same
-command at commit c9d5c75, and the base side of run R6 (below). All ended
-`SIGNOFF PASS tillite_mvr: 29 passed` on the base, and every project check passed
-(floorplan and scan targets, scan shift through eight chains, four-state simulation of
-the RTL, the netlist and the layout, clock insertion and skew, and the margins left for
-the tie-break revision). R5's and R6's routed and final databases have R4's checksums,
-and R4's routed database and layout picture equal those of R3c, the earlier run that
-assembled the base from two builds.
+## Status: release 1.0
 
-The tie-break revision is **signed off**: R6's revision ended `SIGNOFF PASS
-tillite_mvr_eco: 30 passed` (built at commit 6b967b8, signed off at commit 68ff5e1;
-figures below), and its project checks passed but one, the four-state run of the
-patched RTL (see Open), after two changes to
-the rule's logic in the RTL patch: the distances between the block vectors are
-registered (the vectors change only at a block's start), every sub-block's
-nearer-neighbour bit is registered a cycle ahead of its compare, and each error
-difference is tested against the margin from its bits. That took every distance off the
-compare paths that V10 and V12 missed (V10: -1.678 ns; V12: -0.560 ns on the repair
-step's extraction), cut the new logic from 11,146 to 9,833 cells and added 94 flops
-where the statement of work estimated four. See
-[runs/tie-break-eco.rst](runs/tie-break-eco.rst).
+**Release 1.0 is commit 45ca654.** At that commit, run R7 (`make signoff THREADS=8
+SIGNOFF_FLAGS=--release` in a fresh clone, from an empty build folder, 1 hour 44
+minutes) built the base to GDS, built the tie-break revision on it, and ended
 
-Run R6 is `make final THREADS=8` in a fresh clone with an empty build folder at commit
-f456a3f, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the same folder at
-commit 6b967b8, with an empty HOME. Between the two, commits touched only the revision's
-files (the patch, the ECO netlist step, the revision's configuration) and documents, so
-the second command found the base up to date and rebuilt nothing of it; it signed off
-the base and built the revision to GDS. Before the revision's sign-off began, the
-clone's working tree moved to commit 68ff5e1, which differs from 6b967b8 only in
-`signoff/pending` (its rows, which covered V10's misses, emptied) and in documents and
-run records. The revision's sign-off inside that command was then stopped four minutes
-in by a `pkill` pattern meant for V13's sign-off that matched R6's too, and was run again
-on the same database as `make signoff-checks REVISION=eco SIGNOFF_FLAGS=--record
-THREADS=8 SIGNOFF_CORES=12` at commit 68ff5e1. R6 is therefore not the single command
-from an empty folder at one commit that release 1.0 asks for; that run, `make handoff`
-and `signoff run --release` on both configurations are still to do, and **release 1.0
-has not been made**. R6's revision database writes the same DEF as V13's (compared with
-`diff`: no difference), and its flow reports equal V13's.
+    SIGNOFF PASS tillite_mvr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tillite_mvr_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The revision's routed layout, run V13 (R6's writes the same DEF), is
-[runs/v13-routed.png](runs/v13-routed.png). CI (`.ci/run` in a clean clone at commit
-5d07520, with an empty HOME) passed in 20 minutes 41 seconds; the later commits change
-only the README, the run records and `runs/signoff.csv`.
+with `--release` on both configurations (`"release": true`, nothing left unrun), and
+every project check passed on both: floorplan and scan targets or the SRAMs at their base
+places, scan shift through eight chains of each netlist (6,966 and 7,060 flops),
+four-state simulation of the RTL, the netlist and the layout of each revision, clock
+insertion and skew, and the margins. `make handoff` then wrote both revisions' views in
+the same folder. CI (`.ci/run` in a fresh clone of 45ca654 with an empty HOME) passed in
+12 minutes 9 seconds. The record is [runs/r7-release.rst](runs/r7-release.rst); later
+commits change documents and run records only.
 
-The RTL is frozen at commit 6dccf8f, with one change since, named in the specification
-(the output buffer's one-hot read select, commit 721d7ab). Figures come from the runs
-in [runs/runs.rst](runs/runs.rst).
+R7's databases repeat the earlier runs: the base's routed and final databases have the
+checksums of R4, R5 and R6, and the revision's netlist patch is R6's. The RTL is frozen
+at commit 6dccf8f, with one change since, named in the specification (the output
+buffer's one-hot read select, commit 721d7ab); the tie-break revision is
+`eco/tie_break.patch` on it. Figures come from the runs in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base, R4 (commit 23d62d0); R5 (commit c9d5c75) and R6 (commits f456a3f, 6b967b8) gave the same figures |
-|---|---|---|
-| core clock setup, 5% OCV, extracted | 8.51 ns, 250 ps uncertainty, slack >= 0 | slow +0.275 ns, typical +2.090, fast +3.087; TNS 0 |
-| hold, 50 ps uncertainty | slack >= 0 at every corner | slow +0.294, typical +0.116, fast +0.019 ns; TNS 0 |
-| scan shift at 25 MHz | slack >= 0 | setup +2.257 ns at slow; hold +0.019 ns at fast |
-| control clock | 17.02 ns, 500 ps uncertainty | met at every corner |
-| port budgets, crossings, exceptions | west 3.8, east 3.4, AXI4-Lite 8.5 ns; 8.5 ns bound | `sdc`, `constrained`, `exceptions`, `crossings` pass |
-| cycles per block | at most 128 (103 planned) | 110 (103 missed, see below) |
-| latency, last west beat to first east beat | at most 150 cycles | 68 |
-| lanes | 16 to 24 | 16 (run S1) |
-| size | about 32,000 cells (estimate) | 43,058 logic cells and 56,816 cells after synthesis; 41,309 logic cells at S1, plan corrected |
-| die area | 3,214,900 to 3,215,100 um2 | 2523.84 x 1273.86 um, 3,215,019 um2 |
-| utilisation, 2:1 outline | 52% after global placement of the frozen RTL | 51.98% at the freeze (R2), 51.82% for commit 721d7ab (R3); 56.98% after routing, with the macros |
-| one-cycle path slack after routing | at least 1.5 ns | slow +1.709, typical +4.411, fast +5.827 ns |
-| hold at the window SRAMs' address | slack >= 0 | fast +0.019 ns |
-| clock skew and insertion, `clk` | | skew 0.269 ns at slow, 0.129 ns at fast; insertion 2.225 to 2.494 ns at slow, 1.012 to 1.141 ns at fast |
-| clock skew and insertion, `aclk` | | insertion 0.420 to 0.438 ns at slow, 0.176 to 0.194 ns at fast |
-| clock tree fanout | at most 8 | met |
-| static IR drop, chip feed points | at most 3% per rail | VDD 0.111% (1.33 mV), VSS 0.126% (1.52 mV); fed along whole pins (R3c, same layout) 1.31 and 1.50 mV |
-| power on the workload | | 103.2 mW (typical corner, activity from the bench) |
-| routing, antennas | clean | 0 router violations, global route 0 overflow; `antenna` passes |
-| slew, capacitance, fanout | Liberty limits | met |
-| gate-level bench, equivalence, RTL match | pass | `gatesim`, `equiv` and `rtl` pass |
-| LVS | clean | `lvs` passes, 11 of 11 items (SRAMs as black boxes) |
-| DRC | clean, no waiver | `drc` passes, main and extra rules; density not checked (no fill in the block) |
-| RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 |
+| target | specification | base, R7 (commit 45ca654) | tie-break revision, R7 (commit 45ca654) |
+|---|---|---|---|
+| core clock setup, 5% OCV, extracted | 8.51 ns, 250 ps uncertainty, slack >= 0 | slow +0.275 ns, typical +2.090, fast +3.087; TNS 0 | slow +0.118 ns, typical +2.168, fast +3.070; TNS 0 |
+| hold, 50 ps uncertainty | slack >= 0 at every corner | slow +0.294, typical +0.116, fast +0.019 ns | slow +0.327, typical +0.188, fast +0.071 ns |
+| scan shift at 25 MHz | slack >= 0 | setup +2.257 ns at slow; hold +0.019 ns at fast | setup +2.078 ns at slow; hold +0.071 ns at fast |
+| control clock | 17.02 ns, 500 ps uncertainty | met at every corner | met at every corner |
+| port budgets, crossings, exceptions | west 3.8, east 3.4, AXI4-Lite 8.5 ns; 8.5 ns bound | `sdc`, `constrained`, `exceptions`, `crossings` pass | the same pass |
+| cycles per block | at most 128 (103 planned) | 110 (103 missed, see Open) | 110 |
+| latency, last west beat to first east beat | at most 150 cycles | 68 | 68 |
+| lanes | 16 to 24 | 16 | 16 |
+| size | about 32,000 cells (estimate) | 56,816 cells after synthesis, 43,058 logic cells; plan corrected | 103,889 cells after synthesis; 61,849 placed |
+| the rule's logic | about 80 gates and four flops (estimate) | n/a | 9,833 logic cells in the changed cones, 94 flops (see Open) |
+| ECO goals | at most 21,584 cells added and 150 moved | n/a | 11,122 added, 12 moved, 18 resized, 4,422 removed, 20,476 nets routed again; `goals` 6 of 6 |
+| ports, pins, outline, clock tree against the base | unchanged but for the new flops | n/a | `frozen` 6 of 6; the ten SRAMs at their base places |
+| die area | 3,214,900 to 3,215,100 um2 | 2523.84 x 1273.86 um, 3,215,019 um2 | the same outline |
+| utilisation, 2:1 outline | 52% after global placement of the frozen RTL | 51.98% at the freeze (R2); 56.98% after routing, with the macros | 59.23% after routing, with the macros |
+| one-cycle path slack after routing | base at least 1.5 ns, revision >= 0 | slow +1.709, typical +4.411, fast +5.827 ns | slow +0.255, typical +3.436, fast +5.180 ns |
+| hold at the window SRAMs' address | slack >= 0 | slow +0.294, typical +0.116, fast +0.019 ns | slow +0.410, typical +0.191, fast +0.071 ns |
+| clock skew and insertion, `clk` | | skew 0.269 ns at slow, 0.129 at fast; insertion 2.225 to 2.494 ns at slow, 1.012 to 1.141 at fast | skew 0.270 ns at slow, 0.144 at fast; insertion 2.252 to 2.522 ns at slow, 1.021 to 1.166 at fast |
+| clock skew and insertion, `aclk` | | insertion 0.420 to 0.438 ns at slow, 0.176 to 0.194 at fast | insertion 0.424 to 0.442 ns at slow, 0.177 to 0.196 at fast |
+| clock tree fanout | at most 8 | met | met |
+| scan | chains flushed | 8 chains, 6,966 flops | 8 chains, 7,060 flops |
+| four-state simulation | RTL, netlist, layout | 5,165, 5,164 and 5,164 checks pass | 5,165 (patched RTL), 5,164 and 5,164 checks pass |
+| static IR drop, chip feed points | at most 3% per rail | VDD 1.335 mV (0.11%), VSS 1.515 mV (0.13%), typical corner; at slow 1.19 and 1.38 mV (`make slow-ir`) | VDD 1.32 mV (0.11%), VSS 1.28 mV (0.11%), typical corner; at slow 1.18 and 1.16 mV (`make slow-ir`) |
+| power on the workload | | 103.2 mW (typical corner, activity from the bench) | 104.4 mW (sustained workload at margin 6) |
+| routing, antennas | clean | 0 router violations, 0 overflow; `antenna` passes | 0 router violations, 0 antenna nets |
+| slew, capacitance, fanout | Liberty limits | `electrical` passes | `electrical` 19 of 19 |
+| gate-level bench, equivalence, RTL match | pass | `gatesim`, `equiv` and `rtl` pass | pass, against the patched RTL |
+| LVS | clean | `lvs` 11 of 11 (SRAMs as black boxes) | `lvs` 11 of 11 |
+| DRC | clean, no waiver | `drc` passes, main and extra rules; density not checked (no fill) | `drc` 3 of 3; density not checked |
+| RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches (patched RTL) |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
 
-The tie-break revision's figures, from R6's revision (built at commit 6b967b8, signed off
-at commit 68ff5e1; V13 gave the same timing on the same layout):
+Closed: specification, interface, review table, reference model, the RTL (frozen) and
+the tie-break patch, the testbench with its eleven runs and the revision's directed and
+model-driven cases, coverage and mutants of both, constraints for `func` and `shift`,
+floorplan, power grid and the chip's feed points, scan, placement, clock trees, routing
+to GDS, repair on the extraction, the ECO on the routed base, the project's own checks,
+the hand-off views of both revisions (`make handoff`), the integration notes
+([doc/integration.rst](doc/integration.rst), with the pin order in
+[doc/pins.rst](doc/pins.rst)) and release 1.0 (R7).
 
-| target | specification | tie-break revision, R6 |
-|---|---|---|
-| core clock setup, 5% OCV, extracted | 8.51 ns, 250 ps uncertainty, slack >= 0 | slow +0.118 ns, typical +2.168, fast +3.070; TNS 0 (V10: -1.678 ns) |
-| hold, 50 ps uncertainty | slack >= 0 at every corner | slow +0.327, typical +0.188, fast +0.071 ns; TNS 0 (V10: -0.040 ns) |
-| scan shift at 25 MHz | slack >= 0 | setup +2.078 ns at slow; hold +0.071 ns at fast |
-| one-cycle path slack after routing (the base kept 1.5 ns for the revision) | >= 0 | slow +0.255, typical +3.436, fast +5.180 ns (base R6: +1.709, +4.411, +5.827) |
-| hold at the window SRAMs' address | slack >= 0 | slow +0.410, typical +0.191, fast +0.071 ns |
-| new logic and flops | about 80 gates and four flops (estimate) | 9,833 logic cells in the changed cones (11,146 in V1 to V11), 94 flops; see the run record |
-| cells added, moved, resized (goals) | at most 21,584 added and 150 moved | 11,122 added, 12 moved, 18 resized, 4,422 removed, 20,476 nets routed again; `goals` passes (6 of 6) |
-| ports, pins, outline, clock tree against the base | unchanged but for the new flops | `frozen` passes; the ten SRAMs at their base places (10 of 10) |
-| scan | chains longer by the new flops | 8 chains, 7,060 flops (two `clk` chains longer by 90 and 4); shift passes |
-| four-state simulation | RTL, netlist, layout | netlist and layout pass (5,164 checks each); **the patched RTL of commit 68ff5e1 did not build in Icarus** (fails); the patch as fixed since passes (5,165 checks) and synthesises to the same netlist, but R6 did not run it |
-| clock skew and insertion, `clk` | | skew 0.270 ns at slow, 0.144 ns at fast; insertion 2.252 to 2.522 ns at slow, 1.021 to 1.166 ns at fast |
-| clock skew and insertion, `aclk` | | insertion 0.424 to 0.442 ns at slow, 0.177 to 0.196 ns at fast |
-| power on the workload | | 104.4 mW (typical corner, sustained workload at margin 6; base 103.2 mW on its workload) |
-| routing, antennas, LVS, DRC | clean | 0 router violations, 0 antenna nets; `routing`, `antenna`, `lvs` (11 of 11) and `drc` (3 of 3) pass |
-| slew, capacitance, fanout | Liberty limits | `electrical` passes, 19 of 19 |
-| gate-level bench, equivalence, RTL match | pass, against the patched RTL | `gatesim` (24), `equiv` and `rtl` pass |
-| RTL coverage, mutants | as the base | `coverage` and `mutants` pass on the patched RTL |
+Open, and left as they are:
 
-Closed: specification, interface, review table, reference model, full RTL (frozen),
-testbench with eleven runs and the bound checks of the vector port and the register
-priorities, coverage and mutants, constraints for `func` and `shift`, floorplan, power
-grid and the chip's feed points for the static drop, scan (eight chains, flushed by the
-project's own simulation), placement, clock trees, routing to GDS, repair of the routed
-database on its extraction, the project's own checks, hand-off views of the base, and
-the base's sign-off from an empty build folder (R4, R5 and R6). The tie-break revision's
-specification, review, model, RTL and bench patch, its bench, coverage and mutant runs,
-and its ECO to a routed layout whose sign-off run passes (R6) are closed too.
-
-Open: the revision's four-state simulation of the patched RTL, which did not build in
-Icarus in R6 (a variable index into a two-dimensional packed function argument, in the
-select unit's distance pick). The patch now passes that table flat: the four-state run of
-the patched RTL then passes (5,165 checks), the revision's bench, coverage and mutant
-checks pass, and its synthesis gives R6's netlist line for line but for source-location
-attributes, so the ECO's netlist patch script is byte for byte R6's; the revision's
-layout has not been built from this commit. Open too: one `make signoff` from an empty build folder at a single commit that
-passes on both revisions, the revision's hand-off views (`make handoff`), `signoff run
---release` on both configurations, and release 1.0. The held-read alignment that the plan
-counted on for 103 cycles per block was not built, so the block takes 110 cycles, within
-the limit of 128. The kit's antenna deck, made stricter so that a diode counts only where
-a gate has its own, found nothing on R3c's GDS; that deck is not part of sign-off.
+- The held-read alignment that the plan counted on for 103 cycles per block was not
+  built, so the block takes 110 cycles, within the limit of 128.
+- The rule's logic is 9,833 logic cells and 94 flops, where the statement of work
+  estimated about 80 gates and four flops: the rule applies at every compare of both
+  levels, and the distances and nearer bits are registered to meet timing
+  ([runs/tie-break-eco.rst](runs/tie-break-eco.rst)).
+- The revision's 90 new flops of the select unit all join one scan chain, which is then
+  1,074 flops long against 984 for the others; the tester's shift time follows the
+  longest chain.
+- The block carries no metal or active fill and its GDS was not checked against the
+  kit's density rules; fill and density are left to the chip (see the integration notes).
+- Sign-off judges the static drop at the typical corner. At the slow corner
+  (`make slow-ir`, figures in the integration notes) it is computed but not a sign-off
+  item.
+- The drop assumes a chip grid on TopMetal2 at the platform's pitch; another chip grid
+  needs its own feed points and a new run.
+- The kit's antenna deck, made stricter so that a diode counts only where a gate has its
+  own, found nothing on R3c's GDS; that deck is not part of sign-off and was not run on
+  R7.
 
 ## Using it
 
