@@ -38,7 +38,8 @@ places, scan shift through eight chains of each netlist (6,966 and 7,060 flops),
 four-state simulation of the RTL, the netlist and the layout of each revision, clock
 insertion and skew, and the margins. `make handoff` then wrote both revisions' views in
 the same folder. CI (`.ci/run` in a fresh clone of 45ca654 with an empty HOME) passed in
-12 minutes 9 seconds. The record is [runs/r7-release.rst](runs/r7-release.rst); later
+12 minutes 9 seconds, and at commit cd4295d, which adds these documents, in 13 minutes
+18 seconds. The record is [runs/r7-release.rst](runs/r7-release.rst); later
 commits change documents and run records only.
 
 R7's databases repeat the earlier runs: the base's routed and final databases have the
