@@ -234,7 +234,7 @@ placement parasitics. Area is standard-cell area without macros.
      - base +0.275; revision +0.118
      - 0
      - base +0.019, revision +0.071, at fast
-     - 0
+     - base 0; revision not printed by its incremental global route
      - 0 router violations; ``SIGNOFF PASS`` on both, ``--release``
      - base 922,889; revision 993,375
    * - B2, C1

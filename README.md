@@ -18,7 +18,7 @@ the whitespace beside the level select. Software tells them apart by writing `CT
 |---|---|
 | ![Routed base](runs/r4-routed.png) | ![Routed tie-break revision](runs/v13-routed.png) |
 
-*The routed and filled layouts of run R7 (the pictures are byte for byte those of runs R4
+*The routed layouts of run R7, with filler cells (the pictures are byte for byte those of runs R4
 and V13, whose databases R7 rebuilt). Previous-frame window SRAMs along the north edge,
 next-frame ones along the south edge, bank 3 of both frames at the east edge and the two
 vector SRAMs at the west edge.*
@@ -59,7 +59,7 @@ buffer's one-hot read select, commit 721d7ab); the tie-break revision is
 | latency, last west beat to first east beat | at most 150 cycles | 68 | 68 |
 | lanes | 16 to 24 | 16 | 16 |
 | size | about 32,000 cells (estimate) | 56,816 cells after synthesis, 43,058 logic cells; plan corrected | 103,889 cells after synthesis; 61,849 placed |
-| the rule's logic | about 80 gates and four flops (estimate) | n/a | 9,833 logic cells in the changed cones, 94 flops (see Open) |
+| the rule's logic | about 80 gates and four flops (estimate) | n/a | 9,833 logic cells in the changed cones, 94 flops (counted on the patched synthesis in run V13; R7's netlist patch is the same file); see Open |
 | ECO goals | at most 21,584 cells added and 150 moved | n/a | 11,122 added, 12 moved, 18 resized, 4,422 removed, 20,476 nets routed again; `goals` 6 of 6 |
 | ports, pins, outline, clock tree against the base | unchanged but for the new flops | n/a | `frozen` 6 of 6; the ten SRAMs at their base places |
 | die area | 3,214,900 to 3,215,100 um2 | 2523.84 x 1273.86 um, 3,215,019 um2 | the same outline |
