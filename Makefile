@@ -39,7 +39,7 @@ endef
 $(eval $(call stamp,synth,design.json $(RTL) flow/config.mk flow/sdc/func.sdc))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
-$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,repair,flow/extract.tcl flow/repair.tcl flow/report.tcl $(SDC) $(COMMON)))

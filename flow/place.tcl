@@ -1,6 +1,7 @@
 # Tillite-MVR global placement and scan stitching
 source flow/stage.tcl
 source flow/scan.tcl
+source flow/report.tcl
 load_stage 3_pdn
 read_constraints
 
@@ -99,3 +100,6 @@ report_checks -through $vector_read {*}$fields > $reports/4_place_vector_read.tx
 report_checks -from $select_registers -to $window_address {*}$fields > $reports/4_place_one_cycle.txt
 report_checks -from $select_registers -to $bank_registers {*}$fields > $reports/4_place_median_address.txt
 report_checks -group_path_count 20 -format end -scenes slow > $reports/4_place_worst.txt
+
+# Clock gate enables, on ideal clocks
+report_clock_gates 4_1_resize

@@ -439,8 +439,46 @@ proc clock_skew_text {scene} {
   return [string trim [utl::redirectStringEnd]]
 }
 
+# Clock gate enables
+# Each gate's latch takes its enable at the gate's own clock edge, which the tree below
+# the gate puts ahead of its flops' edge. Worst setup at the slow corner and worst hold at
+# the fast corner over every gate's enable pin, and the gates' count.
+proc report_clock_gates {stage} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      lappend gates [get_pins [$inst getName]/GATE]
+    }
+  }
+  set file [open $::env(BUILD)/reports/${stage}_clock_gates.txt w]
+  puts $file "clock gates: [llength $gates]"
+  foreach {side scene} {max slow min fast} {
+    set paths [find_timing_paths -to $gates -path_delay $side -scenes $scene \
+      -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    set failing 0
+    foreach path $paths {
+      if {[$path slack] < 0} {
+        incr failing
+      }
+    }
+    if {[llength $paths]} {
+      set worst [lindex $paths 0]
+      puts $file [format "%s %s: worst %.3f ns at %s, %d of %d enables failing" \
+        [expr {$side eq "max" ? "setup" : "hold"}] $scene [sta::time_sta_ui [$worst slack]] \
+        [get_full_name [$worst pin]] $failing [llength $paths]]
+    } else {
+      puts $file "$side $scene: no timed enable"
+    }
+  }
+  close $file
+  report_checks -to $gates -scenes slow -fields {slew capacitance fanout} -digits 3 \
+    > $::env(BUILD)/reports/${stage}_clock_gate_path.txt
+  puts [exec cat $::env(BUILD)/reports/${stage}_clock_gates.txt]
+}
+
 proc report_stage {stage} {
   report_slack $stage
   report_paths $stage
   report_clocks $stage
+  report_clock_gates $stage
 }
