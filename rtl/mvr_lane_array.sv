@@ -4,8 +4,9 @@
 // lane row registers for itself, and the lane registers |P - N|. In the level-1 sweep
 // the masked differences are binned by sub-block, and the bins are added into sixteen
 // 2x2 and four quadrant accumulators that are copied to the candidate's store on its
-// last step. The datapath runs on a gated clock that is open only while a slot of the
-// sweep or the pixel phase is in flight.
+// last step. The pipeline runs on a gated clock that is open only while a slot of the
+// sweep or the pixel phase is in flight, and the stores, windows and running sums have
+// gates of their own that open only in the cycles that write them.
 module mvr_lane_array #(
   parameter int LANES = 16
 ) (
@@ -194,17 +195,31 @@ module mvr_lane_array #(
   // store of B's differences
   // Entry (R, C) holds block pixel (R - 1, C - 1). Step (ky, kx) of the B sweep writes
   // entries 3 ky .. 3 ky + 2 by 3 kx .. 3 kx + 2 from lanes (0..2, 0..2), so every
-  // entry has one fixed source lane.
-  logic [7:0] block_difference [10][10];
-  logic       store_block;
+  // entry has one fixed source lane. Each step's region has its own gate on clk, which
+  // needs no term of lane_clk's enable because store_block implies stage2_active.
+  wire [7:0] block_difference [10][10];
+  logic      store_block;
 
   assign store_block = stage2_active && stage2_level1 && stage2_candidate == VECTOR_B;
 
-  for (genvar r = 0; r < 10; r++) begin : store_row
-    for (genvar c = 0; c < 10; c++) begin : store_column
-      always_ff @(posedge lane_clk) begin
-        if (store_block && stage2_step_row == 2'(r / 3) && stage2_step_column == 2'(c / 3)) begin
-          block_difference[r][c] <= difference[4 * (r % 3) + (c % 3)];
+  for (genvar ky = 0; ky < 4; ky++) begin : store_step_row
+    for (genvar kx = 0; kx < 4; kx++) begin : store_step_column
+      logic block_difference_clk;
+
+      mvr_clock_gate u_block_difference_gate (
+        .clk         (clk),
+        .enable      (store_block && stage2_step_row == 2'(ky) && stage2_step_column == 2'(kx)),
+        .test_enable (scan_mode),
+        .gated_clk   (block_difference_clk)
+      );
+
+      for (genvar r = 3 * ky; r < 3 * ky + 3 && r < 10; r++) begin : store_row
+        for (genvar c = 3 * kx; c < 3 * kx + 3 && c < 10; c++) begin : store_column
+          logic [7:0] entry;
+          always_ff @(posedge block_difference_clk) begin
+            entry <= difference[4 * (r % 3) + (c % 3)];
+          end
+          assign block_difference[r][c] = entry;
         end
       end
     end
@@ -217,35 +232,54 @@ module mvr_lane_array #(
   // synthesis, so that each copy drives 16 bits of the pick.
   logic [79:0]     window_rows [3];
   wire [8:0][7:0]  window;
+  logic            window_row_copy_clk;
+  logic            window_rows_clk;
+  logic            block_window_clk;
+
+  // window_load, window_capture and slot_active are terms of lane_clk's enable
+  mvr_clock_gate u_window_row_copy_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (scan_mode),
+    .gated_clk   (window_row_copy_clk)
+  );
+
+  mvr_clock_gate u_window_rows_gate (
+    .clk         (clk),
+    .enable      (window_capture),
+    .test_enable (scan_mode),
+    .gated_clk   (window_rows_clk)
+  );
+
+  mvr_clock_gate u_block_window_gate (
+    .clk         (clk),
+    .enable      (slot_active && pixel_phase),
+    .test_enable (scan_mode),
+    .gated_clk   (block_window_clk)
+  );
 
   for (genvar a = 0; a < 3; a++) begin : window_line
     logic [79:0] row;
     for (genvar g = 0; g < 5; g++) begin : entry_pair
       logic [2:0] window_row_copy;
       (* keep *)
-      always_ff @(posedge lane_clk) begin
-        if (window_load) begin
-          window_row_copy <= window_row;
-        end
+      always_ff @(posedge window_row_copy_clk) begin
+        window_row_copy <= window_row;
       end
       for (genvar c = 2 * g; c < 2 * g + 2; c++) begin : entry
         assign row[8 * c +: 8] = block_difference[4'(window_row_copy) + 4'(a)][c];
       end
     end
-    always_ff @(posedge lane_clk) begin
-      if (window_capture) begin
-        window_rows[a] <= row;
-      end
+    always_ff @(posedge window_rows_clk) begin
+      window_rows[a] <= row;
     end
     for (genvar b = 0; b < 3; b++) begin : window_entry
       assign window[3 * a + b] = window_rows[a][8 * (4'(window_column) + 4'(b)) +: 8];
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (slot_active && pixel_phase) begin
-      block_window <= window;
-    end
+  always_ff @(posedge block_window_clk) begin
+    block_window <= window;
   end
 
   // stage 2: bins by sub-block
@@ -339,27 +373,43 @@ module mvr_lane_array #(
                             + 12'(increment[SY + 1][SX]) + 12'(increment[SY + 1][SX + 1]);
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (stage3_active && stage3_level1) begin
-      sub_block_total <= sub_block_next;
-      quadrant_total <= quadrant_next;
-    end
+  logic running_total_clk;
+
+  // stage3_active implies lane_clk's enable
+  mvr_clock_gate u_running_total_gate (
+    .clk         (clk),
+    .enable      (stage3_active && stage3_level1),
+    .test_enable (scan_mode),
+    .gated_clk   (running_total_clk)
+  );
+
+  always_ff @(posedge running_total_clk) begin
+    sub_block_total <= sub_block_next;
+    quadrant_total <= quadrant_next;
   end
 
   // candidate stores, only where level 1 and 2 look
+  // store_now implies stage3_active, so each code's gate needs no term of lane_clk's enable.
   logic store_now;
 
   assign store_now = stage3_active && stage3_level1 && stage3_last;
 
   for (genvar code = 0; code < 5; code++) begin : candidate_store
+    logic candidate_store_clk;
+
+    mvr_clock_gate u_candidate_store_gate (
+      .clk         (clk),
+      .enable      (store_now && stage3_candidate == 3'(code)),
+      .test_enable (scan_mode),
+      .gated_clk   (candidate_store_clk)
+    );
+
     for (genvar sy = 0; sy < 4; sy++) begin : sub_row
       for (genvar sx = 0; sx < 4; sx++) begin : sub_column
         if (stored_sub_block(code, sy, sx)) begin : kept
           logic [9:0] total;
-          always_ff @(posedge lane_clk) begin
-            if (store_now && stage3_candidate == 3'(code)) begin
-              total <= sub_block_next[sy][sx];
-            end
+          always_ff @(posedge candidate_store_clk) begin
+            total <= sub_block_next[sy][sx];
           end
           assign sub_block_sum[code][4 * sy + sx] = total;
         end else begin : unused
@@ -370,10 +420,8 @@ module mvr_lane_array #(
     for (genvar q = 0; q < 4; q++) begin : quadrant
       if (stored_quadrant(code, q / 2, q % 2)) begin : kept
         logic [11:0] total;
-        always_ff @(posedge lane_clk) begin
-          if (store_now && stage3_candidate == 3'(code)) begin
-            total <= quadrant_next[q];
-          end
+        always_ff @(posedge candidate_store_clk) begin
+          total <= quadrant_next[q];
         end
         assign quadrant_sum[code][q] = total;
       end else begin : unused
