@@ -8,6 +8,7 @@ module mvr_verify_pack (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             enable,
+  input  logic             scan_mode,
   input  logic             block_start,
   input  logic             block_buffer,
   input  logic             pixel_valid,
@@ -132,13 +133,25 @@ module mvr_verify_pack (
     end
   end
 
-  // output buffers
-  logic [13:0] buffer [128];
+  // output buffers, one clock gate per entry
+  logic [127:0][13:0] buffer;
 
-  always_ff @(posedge clk) begin
-    if (store_valid) begin
-      buffer[store_index] <= store_result;
+  for (genvar e = 0; e < 128; e++) begin : entry
+    logic        buffer_clk;
+    logic [13:0] word;
+
+    mvr_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (store_valid && store_index == 7'(e)),
+      .test_enable (scan_mode),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      word <= store_result;
     end
+
+    assign buffer[e] = word;
   end
 
   // buffer state
@@ -226,17 +239,36 @@ module mvr_verify_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill) begin
-      stage_last <= read_beat == 4'd15;
-      for (int k = 0; k < 4; k++) begin
-        stage_data[14 * k +: 14] <= read_word[k];
-      end
+  // staging register
+  logic stage_clk;
+
+  mvr_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (fill),
+    .test_enable (scan_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_last <= read_beat == 4'd15;
+    for (int k = 0; k < 4; k++) begin
+      stage_data[14 * k +: 14] <= read_word[k];
     end
-    if (stage_moves) begin
-      pvec_data <= stage_data;
-      output_last <= stage_last;
-    end
+  end
+
+  // east port register
+  logic output_clk;
+
+  mvr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (stage_moves),
+    .test_enable (scan_mode),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    pvec_data <= stage_data;
+    output_last <= stage_last;
   end
 
   // The one-hot select always names the beat that the counter names.

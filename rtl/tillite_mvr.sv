@@ -526,6 +526,7 @@ module tillite_mvr (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .enable             (enable),
+    .scan_mode          (scan_mode),
     .block_start        (block_start),
     .block_buffer       (block_buffer),
     .pixel_valid        (pixel_valid),
