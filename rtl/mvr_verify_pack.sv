@@ -56,13 +56,20 @@ module mvr_verify_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_valid) begin
-      check_pixel <= {pixel_row, pixel_column};
-      check_vector <= pixel_vector;
-      check_block_vector <= pixel_block_vector;
-      check_buffer <= pixel_buffer;
-    end
+  logic check_clk;
+
+  mvr_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (pixel_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_pixel <= {pixel_row, pixel_column};
+    check_vector <= pixel_vector;
+    check_block_vector <= pixel_block_vector;
+    check_buffer <= pixel_buffer;
   end
 
   always_comb begin
@@ -94,15 +101,22 @@ module mvr_verify_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (check_valid) begin
-      compare_median_error <= median_error;
-      compare_block_error <= block_error;
-      compare_pixel <= check_pixel;
-      compare_vector <= check_vector;
-      compare_block_vector <= check_block_vector;
-      compare_buffer <= check_buffer;
-    end
+  logic compare_clk;
+
+  mvr_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (check_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_median_error <= median_error;
+    compare_block_error <= block_error;
+    compare_pixel <= check_pixel;
+    compare_vector <= check_vector;
+    compare_block_vector <= check_block_vector;
+    compare_buffer <= check_buffer;
   end
 
   // pass flag
@@ -121,15 +135,22 @@ module mvr_verify_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (compare_valid) begin
-      store_index <= {compare_buffer, compare_pixel};
-      store_completes <= completes_beat(compare_pixel[5:3], compare_pixel[2:0]);
-      if (compare_median_error <= compare_block_error) begin
-        store_result <= {1'b1, compare_vector};
-      end else begin
-        store_result <= {1'b0, compare_block_vector};
-      end
+  logic store_clk;
+
+  mvr_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (compare_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_index <= {compare_buffer, compare_pixel};
+    store_completes <= completes_beat(compare_pixel[5:3], compare_pixel[2:0]);
+    if (compare_median_error <= compare_block_error) begin
+      store_result <= {1'b1, compare_vector};
+    end else begin
+      store_result <= {1'b0, compare_block_vector};
     end
   end
 

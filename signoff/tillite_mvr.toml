@@ -4,6 +4,12 @@ design = "design.json"
 # 55,000 cells and ten SRAMs: every tool gets three times its usual time
 patience = 3
 
+# Power on the workload at the typical corner, at least 15% below release 1.0's 103.2 mW
+# (run R7)
+[[goal]]
+figure = "power_mw"
+max = 87.7
+
 [files]
 synth = "build/tillite_mvr/synth/results/ihp-sg13g2/tillite_mvr/base/1_2_yosys.v"
 odb = "build/tillite_mvr/6_final.odb"

@@ -31,6 +31,12 @@ max = 150
 figure = "cells_added"
 max = 21584
 
+# Power on the sustained workload at the typical corner, at least 15% below release 1.0's
+# 104.4 mW (run R7)
+[[goal]]
+figure = "power_mw"
+max = 88.7
+
 # Power on the sustained workload at margin 6 inside the tie-break run
 [power]
 workload = "test=tie_break"
