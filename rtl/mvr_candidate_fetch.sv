@@ -10,6 +10,7 @@ module mvr_candidate_fetch (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 enable,
+  input  logic                 scan_mode,
   input  logic [7:0]           frame_width,
   input  logic [7:0]           frame_height,
   input  logic                 bvec_valid,
@@ -177,10 +178,6 @@ module mvr_candidate_fetch (
       input_valid <= 1'b0;
       input_locked <= 1'b0;
       locked_parity <= 1'b0;
-      input_column <= 8'd0;
-      input_row_end <= 1'b0;
-      input_row <= 7'd0;
-      input_row_count <= 2'd0;
       pending_valid <= 1'b0;
       sat_set <= 1'b0;
       order_set <= 1'b0;
@@ -189,10 +186,6 @@ module mvr_candidate_fetch (
       input_valid <= 1'b0;
       input_locked <= 1'b0;
       locked_parity <= 1'b0;
-      input_column <= 8'd0;
-      input_row_end <= frame_width == 8'd1;
-      input_row <= 7'd0;
-      input_row_count <= 2'd0;
       pending_valid <= 1'b0;
       sat_set <= 1'b0;
       order_set <= 1'b0;
@@ -205,20 +198,6 @@ module mvr_candidate_fetch (
         input_locked <= 1'b1;
         locked_parity <= input_data[15];
       end
-      // The last column of a row is kept as a flag, which keeps the frame width out of
-      // the path to bvec_ready. The width changes only while ENABLE is low, and it is
-      // 160 after a core reset.
-      if (beat_used) begin
-        if (input_row_end) begin
-          input_column <= 8'd0;
-          input_row_end <= frame_width == 8'd1;
-          input_row <= {1'b0, input_row} == frame_height - 8'd1 ? 7'd0 : input_row + 7'd1;
-          input_row_count <= input_row_count + 2'd1;
-        end else begin
-          input_column <= input_column + 8'd1;
-          input_row_end <= input_column + 8'd2 == frame_width;
-        end
-      end
       if (beat_used) begin
         pending_valid <= 1'b1;
       end else if (pending_write) begin
@@ -227,15 +206,79 @@ module mvr_candidate_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bvec_ready) begin
-      input_data <= bvec_data;
+  // position in the frame
+  // The last column of a row is kept as a flag, which keeps the frame width out of the
+  // path to bvec_ready. The width changes only while ENABLE is low, and it is 160 after a
+  // core reset.
+  logic input_column_clk;
+  logic input_row_clk;
+
+  mvr_clock_gate u_input_column_gate (
+    .clk         (clk),
+    .enable      (beat_used || !enable),
+    .test_enable (scan_mode),
+    .gated_clk   (input_column_clk)
+  );
+
+  always_ff @(posedge input_column_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_column <= 8'd0;
+      input_row_end <= 1'b0;
+    end else if (!enable || input_row_end) begin
+      input_column <= 8'd0;
+      input_row_end <= frame_width == 8'd1;
+    end else begin
+      input_column <= input_column + 8'd1;
+      input_row_end <= input_column + 8'd2 == frame_width;
     end
-    if (beat_used) begin
-      pending_vector <= {saturated_y, saturated_x};
-      pending_row_count <= input_row_count;
-      pending_column <= input_column;
+  end
+
+  mvr_clock_gate u_input_row_gate (
+    .clk         (clk),
+    .enable      ((beat_used && input_row_end) || !enable),
+    .test_enable (scan_mode),
+    .gated_clk   (input_row_clk)
+  );
+
+  always_ff @(posedge input_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_row <= 7'd0;
+      input_row_count <= 2'd0;
+    end else if (!enable) begin
+      input_row <= 7'd0;
+      input_row_count <= 2'd0;
+    end else begin
+      input_row <= {1'b0, input_row} == frame_height - 8'd1 ? 7'd0 : input_row + 7'd1;
+      input_row_count <= input_row_count + 2'd1;
     end
+  end
+
+  // input register and pending write
+  logic input_data_clk;
+  logic pending_clk;
+
+  mvr_clock_gate u_input_data_gate (
+    .clk         (clk),
+    .enable      (bvec_ready),
+    .test_enable (scan_mode),
+    .gated_clk   (input_data_clk)
+  );
+
+  always_ff @(posedge input_data_clk) begin
+    input_data <= bvec_data;
+  end
+
+  mvr_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (beat_used),
+    .test_enable (scan_mode),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_vector <= {saturated_y, saturated_x};
+    pending_row_count <= input_row_count;
+    pending_column <= input_column;
   end
 
   assign vec_locked = input_locked;
@@ -264,7 +307,7 @@ module mvr_candidate_fetch (
   logic [1:0][8:0]   sram_read_address;
   logic [1:0]        sram_read_done;
   logic [1:0][15:0]  sram_read_data;
-  logic [1:0][12:0]  sram_capture;
+  wire [1:0][12:0]   sram_capture;
   logic [1:0]        sram_write;
   logic [1:0]        sram_enable;
   logic [1:0][8:0]   sram_address;
@@ -299,27 +342,53 @@ module mvr_candidate_fetch (
 
   // Read data arrives late in the cycle after the read, so it is captured before use.
   for (genvar k = 0; k < 2; k++) begin : capture
-    always_ff @(posedge clk) begin
-      if (sram_read_done[k]) begin
-        sram_capture[k] <= sram_read_data[k][12:0];
-      end
+    logic        sram_capture_clk;
+    logic [12:0] captured;
+
+    mvr_clock_gate u_sram_capture_gate (
+      .clk         (clk),
+      .enable      (sram_read_done[k]),
+      .test_enable (scan_mode),
+      .gated_clk   (sram_capture_clk)
+    );
+
+    always_ff @(posedge sram_capture_clk) begin
+      captured <= sram_read_data[k][12:0];
     end
+
+    assign sram_capture[k] = captured;
   end
+
+  // stored position
+  logic stored_row_end;
+  logic stored_column_clk;
+
+  assign stored_row_end = stored_column == frame_width - 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_row_count <= 2'd0;
-      stored_column <= 8'd0;
     end else if (!enable) begin
       stored_row_count <= 2'd0;
+    end else if (pending_write && stored_row_end) begin
+      stored_row_count <= stored_row_count + 2'd1;
+    end
+  end
+
+  mvr_clock_gate u_stored_column_gate (
+    .clk         (clk),
+    .enable      (pending_write || !enable),
+    .test_enable (scan_mode),
+    .gated_clk   (stored_column_clk)
+  );
+
+  always_ff @(posedge stored_column_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stored_column <= 8'd0;
-    end else if (pending_write) begin
-      if (stored_column == frame_width - 8'd1) begin
-        stored_column <= 8'd0;
-        stored_row_count <= stored_row_count + 2'd1;
-      end else begin
-        stored_column <= stored_column + 8'd1;
-      end
+    end else if (!enable || stored_row_end) begin
+      stored_column <= 8'd0;
+    end else begin
+      stored_column <= stored_column + 8'd1;
     end
   end
 
@@ -351,6 +420,7 @@ module mvr_candidate_fetch (
   logic [12:0]  next_west;
   logic [12:0]  next_east;
   logic         context_load;
+  logic         context_clk;
   logic         north_sram;
 
   assign fetch_top = fetch_row == 7'd0;
@@ -426,20 +496,49 @@ module mvr_candidate_fetch (
       default: begin
       end
     endcase
-    if (fetch_state == FETCH_LOAD_FIRST) begin
-      next_north <= sram_capture[north_sram];
-      if (fetch_left) begin
-        next_block <= sram_capture[!north_sram];
-      end
-    end
-    if (fetch_state == FETCH_LOAD_SECOND) begin
-      next_south <= sram_capture[north_sram];
-      next_east <= sram_capture[!north_sram];
-    end
-    if (context_load) begin
-      next_block <= next_east;
-      next_west <= next_block;
-    end
+  end
+
+  // next-block registers
+  logic next_north_clk;
+  logic next_block_clk;
+  logic next_south_east_clk;
+
+  mvr_clock_gate u_next_north_gate (
+    .clk         (clk),
+    .enable      (fetch_state == FETCH_LOAD_FIRST),
+    .test_enable (scan_mode),
+    .gated_clk   (next_north_clk)
+  );
+
+  always_ff @(posedge next_north_clk) begin
+    next_north <= sram_capture[north_sram];
+  end
+
+  mvr_clock_gate u_next_block_gate (
+    .clk         (clk),
+    .enable      ((fetch_state == FETCH_LOAD_FIRST && fetch_left) || context_load),
+    .test_enable (scan_mode),
+    .gated_clk   (next_block_clk)
+  );
+
+  always_ff @(posedge next_block_clk) begin
+    next_block <= context_load ? next_east : sram_capture[!north_sram];
+  end
+
+  mvr_clock_gate u_next_south_east_gate (
+    .clk         (clk),
+    .enable      (fetch_state == FETCH_LOAD_SECOND),
+    .test_enable (scan_mode),
+    .gated_clk   (next_south_east_clk)
+  );
+
+  always_ff @(posedge next_south_east_clk) begin
+    next_south <= sram_capture[north_sram];
+    next_east <= sram_capture[!north_sram];
+  end
+
+  always_ff @(posedge context_clk) begin
+    next_west <= next_block;
   end
 
   // block start
@@ -460,22 +559,10 @@ module mvr_candidate_fetch (
       strips_ahead <= 9'd0;
       running <= 1'b0;
       slot_counter <= 7'd0;
-      fetch_row <= 7'd0;
-      fetch_column <= 8'd0;
-      fetch_row_count <= 2'd0;
-      current_row_count <= 2'd0;
-      next_slot <= 4'd0;
-      next_buffer <= 1'b0;
     end else if (!enable) begin
       strips_ahead <= 9'd0;
       running <= 1'b0;
       slot_counter <= 7'd0;
-      fetch_row <= 7'd0;
-      fetch_column <= 8'd0;
-      fetch_row_count <= 2'd0;
-      current_row_count <= 2'd0;
-      next_slot <= 4'd0;
-      next_buffer <= 1'b0;
     end else begin
       strips_ahead <= strips_ahead + 9'(strip_done) - (context_load && fetch_right ? 9'(frame_width) + 9'd3 : 9'd0);
       if (start) begin
@@ -488,18 +575,56 @@ module mvr_candidate_fetch (
           slot_counter <= slot_counter + 7'd1;
         end
       end
-      if (context_load) begin
-        current_row_count <= fetch_row_count;
-        next_slot <= ring_slot(next_slot, 3'sd1);
-        next_buffer <= !next_buffer;
-        if (fetch_right) begin
-          fetch_column <= 8'd0;
-          fetch_row <= fetch_bottom ? 7'd0 : fetch_row + 7'd1;
-          fetch_row_count <= fetch_row_count + 2'd1;
-        end else begin
-          fetch_column <= fetch_column + 8'd1;
-        end
-      end
+    end
+  end
+
+  // block position, stepped at every block start
+  logic fetch_position_clk;
+  logic fetch_row_clk;
+
+  mvr_clock_gate u_fetch_position_gate (
+    .clk         (clk),
+    .enable      (context_load || !enable),
+    .test_enable (scan_mode),
+    .gated_clk   (fetch_position_clk)
+  );
+
+  always_ff @(posedge fetch_position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_column <= 8'd0;
+      current_row_count <= 2'd0;
+      next_slot <= 4'd0;
+      next_buffer <= 1'b0;
+    end else if (!enable) begin
+      fetch_column <= 8'd0;
+      current_row_count <= 2'd0;
+      next_slot <= 4'd0;
+      next_buffer <= 1'b0;
+    end else begin
+      fetch_column <= fetch_right ? 8'd0 : fetch_column + 8'd1;
+      current_row_count <= fetch_row_count;
+      next_slot <= ring_slot(next_slot, 3'sd1);
+      next_buffer <= !next_buffer;
+    end
+  end
+
+  mvr_clock_gate u_fetch_row_gate (
+    .clk         (clk),
+    .enable      ((context_load && fetch_right) || !enable),
+    .test_enable (scan_mode),
+    .gated_clk   (fetch_row_clk)
+  );
+
+  always_ff @(posedge fetch_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_row <= 7'd0;
+      fetch_row_count <= 2'd0;
+    end else if (!enable) begin
+      fetch_row <= 7'd0;
+      fetch_row_count <= 2'd0;
+    end else begin
+      fetch_row <= fetch_bottom ? 7'd0 : fetch_row + 7'd1;
+      fetch_row_count <= fetch_row_count + 2'd1;
     end
   end
 
@@ -527,42 +652,44 @@ module mvr_candidate_fetch (
   assign context_next[VECTOR_W] = fetch_left ? next_block : next_west;
   assign context_next[VECTOR_E] = fetch_right ? next_block : next_east;
 
+  // One gate clocks the whole context, W of the next block included.
+  mvr_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_load),
+    .test_enable (scan_mode),
+    .gated_clk   (context_clk)
+  );
+
   // displacements: previous frame -floor(v / 2), next frame ceil(v / 2)
   for (genvar v = 0; v < 5; v++) begin : displacement
     logic signed [6:0] x;
     logic signed [5:0] y;
     assign x = signed'(context_next[v][6:0]);
     assign y = signed'(context_next[v][12:7]);
-    always_ff @(posedge clk) begin
-      if (context_load) begin
-        block_previous_column_displacement[v] <= -6'(x >>> 1);
-        block_next_column_displacement[v] <= 6'((x + 7'sd1) >>> 1);
-        block_previous_row_displacement[v] <= -5'(y >>> 1);
-        block_next_row_displacement[v] <= 5'((y + 6'sd1) >>> 1);
-      end
+    always_ff @(posedge context_clk) begin
+      block_previous_column_displacement[v] <= -6'(x >>> 1);
+      block_next_column_displacement[v] <= 6'((x + 7'sd1) >>> 1);
+      block_previous_row_displacement[v] <= -5'(y >>> 1);
+      block_next_row_displacement[v] <= 5'((y + 6'sd1) >>> 1);
     end
   end
 
   // ring slots of the strips c - 3 .. c + 3
   for (genvar k = 0; k < 7; k++) begin : ring
-    always_ff @(posedge clk) begin
-      if (context_load) begin
-        slot_table[k] <= ring_slot(next_slot, 3'(k - 3));
-      end
+    always_ff @(posedge context_clk) begin
+      slot_table[k] <= ring_slot(next_slot, 3'(k - 3));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (context_load) begin
-      block_context <= context_next;
-      tile_low_top <= fetch_column >= 8'd4 ? 4'b1100 : 4'd0 - 4'(fetch_column[1:0]);
-      tile_high_top <= columns_left >= 8'd4 ? 4'd3 : 4'(columns_left[1:0]) - 4'd1;
-      current_buffer <= next_buffer;
-      if (fetch_right) begin
-        release_count <= frame_width >= 8'd4 ? 3'd4 : 3'(frame_width);
-      end else begin
-        release_count <= fetch_column >= 8'd3 ? 3'd1 : 3'd0;
-      end
+  always_ff @(posedge context_clk) begin
+    block_context <= context_next;
+    tile_low_top <= fetch_column >= 8'd4 ? 4'b1100 : 4'd0 - 4'(fetch_column[1:0]);
+    tile_high_top <= columns_left >= 8'd4 ? 4'd3 : 4'(columns_left[1:0]) - 4'd1;
+    current_buffer <= next_buffer;
+    if (fetch_right) begin
+      release_count <= frame_width >= 8'd4 ? 3'd4 : 3'(frame_width);
+    end else begin
+      release_count <= fetch_column >= 8'd3 ? 3'd1 : 3'd0;
     end
   end
 
@@ -1118,10 +1245,21 @@ module mvr_candidate_fetch (
     candidate_column_select[1] <= {candidate_column_select[0][2:1], control_corner[0] ? parent_column_select : candidate_column_select[0][0]};
     candidate_vector[1] <= control_corner[0] ? parent_vector : candidate_vector[0];
     pixel_vector <= chosen_vector;
-    if (control_valid[1] && control_corner[1] && control_corner_index[1] == 2'd0) begin
-      pixel_block_vector <= block_context[VECTOR_B];
-      pixel_buffer <= current_buffer;
-    end
+  end
+
+  // block vector and buffer for the verification, taken with corner (0, 0)
+  logic pixel_block_clk;
+
+  mvr_clock_gate u_pixel_block_gate (
+    .clk         (clk),
+    .enable      (control_valid[1] && control_corner[1] && control_corner_index[1] == 2'd0),
+    .test_enable (scan_mode),
+    .gated_clk   (pixel_block_clk)
+  );
+
+  always_ff @(posedge pixel_block_clk) begin
+    pixel_block_vector <= block_context[VECTOR_B];
+    pixel_buffer <= current_buffer;
   end
 
   assign lane_slot_active = control_valid[2];

@@ -386,6 +386,7 @@ module tillite_mvr (
     .clk                                 (clk),
     .rst_n                               (core_rst_n),
     .enable                              (enable),
+    .scan_mode                           (scan_mode),
     .frame_width                         (frame_width),
     .frame_height                        (frame_height),
     .bvec_valid                          (bvec_valid),
