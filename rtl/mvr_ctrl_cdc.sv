@@ -8,6 +8,7 @@ module mvr_ctrl_cdc (
   input  logic        rst_n,
   input  logic        aclk,
   input  logic        aclk_rst_n,
+  input  logic        scan_mode,
   input  logic        request,
   output logic        acknowledge_aclk,
   output logic [31:0] held_rdata,
@@ -89,10 +90,17 @@ module mvr_ctrl_cdc (
   assign access_wstrb = request_wstrb;
 
   // Read data has no reset. The slave uses it only while acknowledge is high.
-  always_ff @(posedge clk) begin
-    if (access) begin
-      held_rdata <= access_rdata;
-    end
+  logic held_rdata_clk;
+
+  mvr_clock_gate u_held_rdata_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_mode),
+    .gated_clk   (held_rdata_clk)
+  );
+
+  always_ff @(posedge held_rdata_clk) begin
+    held_rdata <= access_rdata;
   end
 
 endmodule

@@ -134,6 +134,7 @@ module tillite_mvr (
     .rst_n            (core_rst_n),
     .aclk             (aclk),
     .aclk_rst_n       (ctrl_rst_n),
+    .scan_mode        (scan_mode),
     .request          (request),
     .acknowledge_aclk (acknowledge),
     .held_rdata       (acknowledge_rdata),
