@@ -127,7 +127,6 @@ module mvr_window_loader (
       frame_parity <= 1'b0;
       next_frame <= 1'b0;
       line <= 6'd0;
-      strip <= 8'd0;
       padding <= 1'b0;
       row <= 7'd0;
       slot <= 4'd0;
@@ -139,7 +138,6 @@ module mvr_window_loader (
       frame_parity <= 1'b0;
       next_frame <= 1'b0;
       line <= 6'd0;
-      strip <= 8'd0;
       padding <= 1'b0;
       row <= 7'd0;
       slot <= 4'd0;
@@ -160,7 +158,6 @@ module mvr_window_loader (
           if (!padding) begin
             slot <= slot == 4'(SLOTS - 1) ? 4'd0 : slot + 4'd1;
           end
-          strip <= strip_next;
           if (strip_last) begin
             if (row_last) begin
               row <= 7'd0;
@@ -176,6 +173,26 @@ module mvr_window_loader (
           line <= line + 6'd1;
         end
       end
+    end
+  end
+
+  // strip count
+  logic strip_clk;
+
+  mvr_clock_gate u_strip_gate (
+    .clk         (clk),
+    .enable      (strip_end || !enable),
+    .test_enable (scan_mode),
+    .gated_clk   (strip_clk)
+  );
+
+  always_ff @(posedge strip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strip <= 8'd0;
+    end else if (!enable) begin
+      strip <= 8'd0;
+    end else begin
+      strip <= strip_next;
     end
   end
 
