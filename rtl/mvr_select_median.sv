@@ -8,6 +8,7 @@ module mvr_select_median (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 enable,
+  input  logic                 scan_mode,
   input  logic [4:0][15:0][9:0] sub_block_sum,
   input  logic [4:0][3:0][11:0] quadrant_sum,
   input  logic [4:0][12:0]     block_vector,
@@ -94,12 +95,21 @@ module mvr_select_median (
     assign quadrant_vector[q] = pick_vector(quadrant_winner[q], ONE_HOT_B, 5'b1 << VERTICAL, 5'b1 << HORIZONTAL);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic quadrant_winner_clk;
+
+  mvr_clock_gate u_quadrant_winner_gate (
+    .clk         (clk),
+    .enable      (quadrant_compare || !enable),
+    .test_enable (scan_mode),
+    .gated_clk   (quadrant_winner_clk)
+  );
+
+  always_ff @(posedge quadrant_winner_clk or negedge rst_n) begin
     if (!rst_n) begin
       quadrant_winner <= '0;
     end else if (!enable) begin
       quadrant_winner <= '0;
-    end else if (quadrant_compare) begin
+    end else begin
       quadrant_winner <= quadrant_choice;
     end
   end
@@ -160,32 +170,53 @@ module mvr_select_median (
 
   // The parent sum of sub-block (0, 0) is registered a cycle ahead, so its compare reads
   // three flops and nothing else on the one-cycle path.
-  always_ff @(posedge clk) begin
-    if (sub_block_prepare) begin
-      first_parent_sum <= first_parent_next;
-    end
+  logic first_parent_sum_clk;
+
+  mvr_clock_gate u_first_parent_sum_gate (
+    .clk         (clk),
+    .enable      (sub_block_prepare),
+    .test_enable (scan_mode),
+    .gated_clk   (first_parent_sum_clk)
+  );
+
+  always_ff @(posedge first_parent_sum_clk) begin
+    first_parent_sum <= first_parent_next;
   end
 
   logic [15:0][4:0] sub_block_vector;
   logic [1:0]       corner_step;
   logic [2:0]       corner_later;
+  logic             sub_block_winner_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvr_clock_gate u_sub_block_winner_gate (
+    .clk         (clk),
+    .enable      (sub_block_compare || !enable),
+    .test_enable (scan_mode),
+    .gated_clk   (sub_block_winner_clk)
+  );
+
+  always_ff @(posedge sub_block_winner_clk or negedge rst_n) begin
     if (!rst_n) begin
       sub_block_vector <= '0;
       corner_winner <= '0;
-      corner_step <= 2'd0;
-      corner_later <= 3'd0;
     end else if (!enable) begin
       sub_block_vector <= '0;
       corner_winner <= '0;
+    end else begin
+      sub_block_vector <= sub_block_choice_vector;
+      corner_winner <= {sub_block_choice[15], sub_block_choice[12], sub_block_choice[3], sub_block_choice[0]};
+    end
+  end
+
+  // corners (0, 7), (7, 0) and (7, 7) from registered winners
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corner_step <= 2'd0;
+      corner_later <= 3'd0;
+    end else if (!enable) begin
       corner_step <= 2'd0;
       corner_later <= 3'd0;
     end else begin
-      if (sub_block_compare) begin
-        sub_block_vector <= sub_block_choice_vector;
-        corner_winner <= {sub_block_choice[15], sub_block_choice[12], sub_block_choice[3], sub_block_choice[0]};
-      end
       case (corner_step)
         2'd0: begin
           corner_later <= sub_block_compare ? sub_block_choice[3] : 3'd0;

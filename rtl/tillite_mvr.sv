@@ -497,6 +497,7 @@ module tillite_mvr (
     .clk                                 (clk),
     .rst_n                               (core_rst_n),
     .enable                              (enable),
+    .scan_mode                           (scan_mode),
     .sub_block_sum                       (sub_block_sum),
     .quadrant_sum                        (quadrant_sum),
     .block_vector                        (block_vector),
