@@ -21,6 +21,16 @@ verilator --binary --timing --timescale 1ns/1ps -j "$threads" --Mdir "$work/obj"
 "$work/obj/bench" +test=workload +period_ns=8.51 > "$work/run.log" 2>&1
 grep -q "^BENCH PASS" "$work/run.log" || { tail -5 "$work/run.log"; echo "WRITE ACTIVITY FAIL: bench"; exit 1; }
 
-# The clk counters count every core cycle of the run.
-awk '/^ACTIVITY/ { printf "%-28s %6d flops  written in %6.2f%% of %d cycles\n", $2, $3, 100 * $4 / $5, $5; n++ }
-     END { if (n == 0) { print "WRITE ACTIVITY FAIL: no counters"; exit 1 } }' "$work/run.log" | tee "$work/activity.txt"
+# The clk counters count every core cycle of the run. Groups go to activity.txt and the
+# clock gates, by instance, to gates.txt.
+awk '/^ACTIVITY/ && $2 != "gate" { printf "%-28s %6d flops  written in %6.2f%% of %d cycles\n", $2, $3, 100 * $4 / $5, $5 }' \
+  "$work/run.log" > "$work/activity.txt"
+awk '/^ACTIVITY gate/ { sub(/^tillite_mvr_tb\.dut\./, "", $6); sub(/\.u_gate_activity$/, "", $6)
+                        printf "%-60s open in %6.2f%% of %d cycles\n", $6, 100 * $4 / $5, $5 }' \
+  "$work/run.log" > "$work/gates.txt"
+if [ ! -s "$work/activity.txt" ] || [ ! -s "$work/gates.txt" ]; then
+  echo "WRITE ACTIVITY FAIL: no counters"
+  exit 1
+fi
+cat "$work/activity.txt"
+echo "$(wc -l < "$work/gates.txt") clock gates in $work/gates.txt"

@@ -18,7 +18,7 @@ module write_activity #(
   end
 
   final begin
-    $display("ACTIVITY %s %0d %0d %0d", GROUP, FLOPS, writes, cycles);
+    $display("ACTIVITY %s %0d %0d %0d %m", GROUP, FLOPS, writes, cycles);
   end
 
 endmodule
@@ -57,3 +57,6 @@ bind mvr_lane_array write_activity #(.GROUP("u_lanes.window_row_copy"), .FLOPS(4
 bind mvr_window_loader write_activity #(.GROUP("u_loader.datapath_clk"), .FLOPS(272)) u_datapath_activity (.clk(clk), .write(port_taken || beat_taken || write_first));
 
 bind mvr_window_bank write_activity #(.GROUP("u_win.read_data"), .FLOPS(32)) u_read_activity (.clk(clk), .write(read_en_q));
+
+// Every clock gate, open while its enable or its test enable is high
+bind mvr_clock_gate write_activity #(.GROUP("gate")) u_gate_activity (.clk(clk), .write(enable | test_enable));
