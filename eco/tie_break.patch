@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-22 00:52:29.910392766 +0000
-+++ b/design.json	2026-12-22 00:52:29.919568309 +0000
+--- a/design.json	2026-12-22 21:02:48.000000000 +0000
++++ b/design.json	2026-12-22 21:06:22.530427901 +0000
 @@ -63,7 +63,8 @@
        "+test=core_reset +where=parity",
        "+test=control_reset +aclk_phase_ns=5.3",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/rtl/mvr_regfile.sv b/rtl/mvr_regfile.sv
---- a/rtl/mvr_regfile.sv	2026-12-22 00:52:29.901085947 +0000
-+++ b/rtl/mvr_regfile.sv	2026-12-22 00:52:29.919966497 +0000
+--- a/rtl/mvr_regfile.sv	2026-12-22 21:02:48.000000000 +0000
++++ b/rtl/mvr_regfile.sv	2026-12-22 21:06:22.530743893 +0000
 @@ -32,6 +32,7 @@
  
    logic        sat;
@@ -49,8 +49,8 @@ diff -ruN a/rtl/mvr_regfile.sv b/rtl/mvr_regfile.sv
    // read mux
    always_comb begin
 diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
---- a/rtl/mvr_select_median.sv	2026-12-22 00:52:29.902707168 +0000
-+++ b/rtl/mvr_select_median.sv	2026-12-22 05:32:52.140889917 +0000
+--- a/rtl/mvr_select_median.sv	2026-12-22 21:02:48.000000000 +0000
++++ b/rtl/mvr_select_median.sv	2026-12-22 21:06:59.870871973 +0000
 @@ -1,6 +1,7 @@
  // Level select and pixel medians.
  // The quadrant compare picks Q for each quadrant from the level-1 sums, and two cycles
@@ -60,15 +60,15 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
  // a one-hot straight to the window banks, where it chooses among the corner addresses
  // that the fetch registered a cycle earlier. The median unit turns the three sources of
  // a pixel into its median vector and the displacements of the read that the fetch issues.
-@@ -8,6 +9,7 @@
-   input  logic                 clk,
+@@ -9,6 +10,7 @@
    input  logic                 rst_n,
    input  logic                 enable,
+   input  logic                 scan_mode,
 +  input  logic [3:0]           tie_margin,
    input  logic [4:0][15:0][9:0] sub_block_sum,
    input  logic [4:0][3:0][11:0] quadrant_sum,
    input  logic [4:0][12:0]     block_vector,
-@@ -47,17 +49,75 @@
+@@ -48,17 +50,75 @@
    localparam logic [4:0] ONE_HOT_W = 5'b01000;
    localparam logic [4:0] ONE_HOT_E = 5'b10000;
  
@@ -147,7 +147,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
    function automatic logic [4:0] pick_vector(input logic [2:0] winner, input logic [4:0] parent, input logic [4:0] vertical, input logic [4:0] horizontal);
      pick_vector = ({5{winner[0]}} & parent) | ({5{winner[1]}} & vertical) | ({5{winner[2]}} & horizontal);
    endfunction
-@@ -87,13 +147,59 @@
+@@ -88,13 +148,60 @@
    wire [3:0][2:0] quadrant_choice;
    wire [3:0][4:0] quadrant_vector;
  
@@ -197,6 +197,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
 +  // The block keeps the margin of its quadrant compare for its sub-block compares.
 +  logic [3:0] block_margin;
 +
++  // The revision adds no clock gate because the ECO keeps the base's clock tree.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      block_margin <= 4'd0;
@@ -205,10 +206,10 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
 +    end
 +  end
 +
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       quadrant_winner <= '0;
-@@ -109,6 +215,8 @@
+   logic quadrant_winner_clk;
+ 
+   mvr_clock_gate u_quadrant_winner_gate (
+@@ -119,6 +226,8 @@
    // region that is a quadrant contributes the sum of its winner, picked with the one-hot
    // quadrant winner so that no code is decoded on the way to the compare.
    logic [9:0]      first_parent_sum;
@@ -217,7 +218,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
    wire [15:0][2:0] sub_block_choice;
    wire [15:0][4:0] sub_block_choice_vector;
    wire [9:0]       first_parent_next;
-@@ -120,6 +228,7 @@
+@@ -130,6 +239,7 @@
        localparam int ABOVE_BELOW = sy == 1 ? 2 + sx / 2 : sx / 2;
        localparam int BESIDE = sx == 1 ? 2 * (sy / 2) + 1 : 2 * (sy / 2);
        wire [3:0][9:0] winner_sum;
@@ -225,7 +226,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
        logic [9:0]     parent_sum;
        logic [9:0]     vertical_sum;
        logic [9:0]     horizontal_sum;
-@@ -146,6 +255,14 @@
+@@ -156,6 +266,14 @@
          assign horizontal_vector = quadrant_vector[BESIDE];
          assign horizontal_sum = winner_sum[BESIDE];
        end
@@ -240,7 +241,7 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
        if (K == 0) begin : first
          assign first_parent_next = winner_sum[PARENT];
          assign parent_sum = first_parent_sum;
-@@ -153,16 +270,19 @@
+@@ -163,13 +281,14 @@
          assign parent_sum = winner_sum[PARENT];
        end
  
@@ -253,19 +254,30 @@ diff -ruN a/rtl/mvr_select_median.sv b/rtl/mvr_select_median.sv
  
    // The parent sum of sub-block (0, 0) is registered a cycle ahead, so its compare reads
 -  // three flops and nothing else on the one-cycle path.
-+  // flops and nothing else on the one-cycle path. The nearer-neighbour bits of all sixteen
-+  // sub-blocks are registered in the same cycle, which keeps the distances off the compares.
-   always_ff @(posedge clk) begin
-     if (sub_block_prepare) begin
-       first_parent_sum <= first_parent_next;
-+      sub_block_nearer <= sub_block_nearer_next;
-     end
++  // flops and nothing else on the one-cycle path.
+   logic first_parent_sum_clk;
+ 
+   mvr_clock_gate u_first_parent_sum_gate (
+@@ -183,6 +302,15 @@
+     first_parent_sum <= first_parent_next;
    end
  
++  // The nearer-neighbour bits of all sixteen sub-blocks are registered in the same cycle as
++  // that sum, which keeps the distances off the compares.
++  // The revision adds no clock gate because the ECO keeps the base's clock tree.
++  always_ff @(posedge clk) begin
++    if (sub_block_prepare) begin
++      sub_block_nearer <= sub_block_nearer_next;
++    end
++  end
++
+   logic [15:0][4:0] sub_block_vector;
+   logic [1:0]       corner_step;
+   logic [2:0]       corner_later;
 diff -ruN a/rtl/tillite_mvr.sv b/rtl/tillite_mvr.sv
---- a/rtl/tillite_mvr.sv	2026-12-22 00:52:29.907674565 +0000
-+++ b/rtl/tillite_mvr.sv	2026-12-22 00:52:29.920731476 +0000
-@@ -153,6 +153,7 @@
+--- a/rtl/tillite_mvr.sv	2026-12-22 21:02:48.000000000 +0000
++++ b/rtl/tillite_mvr.sv	2026-12-22 21:06:34.656336443 +0000
+@@ -154,6 +154,7 @@
    logic       enable;
    logic [7:0] frame_width;
    logic [7:0] frame_height;
@@ -273,7 +285,7 @@ diff -ruN a/rtl/tillite_mvr.sv b/rtl/tillite_mvr.sv
    logic       sat_set;
    logic       vector_order_error;
    logic       luma_order_error;
-@@ -171,7 +172,7 @@
+@@ -172,7 +173,7 @@
      .enable       (enable),
      .frame_width  (frame_width),
      .frame_height (frame_height),
@@ -282,17 +294,17 @@ diff -ruN a/rtl/tillite_mvr.sv b/rtl/tillite_mvr.sv
      .sat_set      (sat_set),
      .order_set    (vector_order_error | luma_order_error),
      .block_sent   (block_sent),
-@@ -495,6 +496,7 @@
-     .clk                                 (clk),
+@@ -498,6 +499,7 @@
      .rst_n                               (core_rst_n),
      .enable                              (enable),
+     .scan_mode                           (scan_mode),
 +    .tie_margin                          (tie_margin),
      .sub_block_sum                       (sub_block_sum),
      .quadrant_sum                        (quadrant_sum),
      .block_vector                        (block_vector),
 diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
---- a/tb/tillite_mvr_tb.sv	2026-12-22 00:52:29.907874727 +0000
-+++ b/tb/tillite_mvr_tb.sv	2026-12-22 00:52:29.921251153 +0000
+--- a/tb/tillite_mvr_tb.sv	2026-12-22 21:02:48.000000000 +0000
++++ b/tb/tillite_mvr_tb.sv	2026-12-22 21:06:22.532037520 +0000
 @@ -243,11 +243,14 @@
      $display("case %s: %0d x %0d blocks, %0d frames", name, info.width, info.height, info.frames);
    endtask
