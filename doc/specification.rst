@@ -372,13 +372,72 @@ ns instead of a false path. The phase-detect sampling crossing of the reference 
 ratio it needs falling-edge flops and half-cycle paths, and register traffic does not
 need its throughput.
 
-Clock gates (sg13g2_slgcp_1 behind ``mvr_clock_gate``) stop the lane array while no
-read is in flight and the loader while no beat arrives. The lane gate is open in every
-level-1 slot, in every pixel slot and the two cycles before it, and for three cycles after
-each slot, so it closes in the select gap and between blocks. The loader's gate covers its
-line, tile, address and write-data registers and opens for a beat taken at the port, a
-beat leaving the port register or a pending second tile write; its control flops stay on
-the free clock.
+Clock gating
+~~~~~~~~~~~~
+
+A register that holds its value for most of a block is clocked through a gate
+(sg13g2_slgcp_1 behind ``mvr_clock_gate``) instead of a hold mux. The gate's enable is
+exactly the condition under which the register was written before, so every register
+holds the same value in every cycle, and under the gated clock the register loads
+unconditionally. A synchronous clear on ``ENABLE`` low is part of the enable. Every gate's
+test enable is ``scan_mode``, so scan holds all gates open.
+
+A group is the set of flops written under one condition. It gets a gate when it has at
+least eight flops and the gate removes at least 40% of the clock edges that the flops take
+today. A flop clocked in every cycle costs about 9 uW at the typical corner (4 uW at its
+clock pin and 5 uW of clock network), and a gate about 3 uW, so a smaller group saves
+under 0.07 mW and still adds an enable path and a sink to the tree. The study behind these
+figures is the run record G0.
+
+Each gate clocks one group and is placed beside it, so a group that is really many small
+local groups gets one gate each. The output buffer has a gate for each of its 128 entries,
+next to the entry's 14 flops. Gates hang off the free clock, never off another gate's
+output, so that the tree below each gate is the only extra depth.
+
+===========================  =====  ================================================  ======
+gates (unit)                 flops  enable                                            open
+===========================  =====  ================================================  ======
+output buffer entries,       1,792  ``store_valid`` and ``store_index`` is the entry  0.45%
+128 (``u_verify``)
+differences of B, one per      800  ``store_block`` and the step's row and column     0.89%
+step region, 16 (``u_lanes``)
+candidate stores, one per      784  ``store_now`` and the candidate's code            0.89%
+code, 5 (``u_lanes``)
+block context (``u_fetch``)    228  ``context_load``                                  0.89%
+running sums (``u_lanes``)     208  ``stage3_active`` and ``stage3_level1``           35.8%
+window rows, 3x3 window,       357  ``window_capture``, ``slot_active`` and           57.3%
+row copies, 3 (``u_lanes``)         ``pixel_phase``, ``window_load``
+once-a-block groups of         165  vector input, vector store capture, next-block    0.04 to
+``u_fetch``, 12                     reads, fetch position and row, pixel's block      1.09%
+                                    vector
+staging and east registers     114  ``fill``, ``stage_moves``                         14.3%
+(``u_verify``)
+check, compare, store          112  ``pixel_valid``, ``check_valid``,                 57.3%
+(``u_verify``)                      ``compare_valid``
+select winners and first       114  ``sub_block_compare``, ``quadrant_compare``       0.89 to
+parent sum, 3 (``u_select``)        (each with ``ENABLE`` low), ``sub_block_prepare``  0.93%
+input data (``u_fetch``)        16  ``bvec_ready``                                    45.3%
+read data (``u_cdc``)           32  ``access``                                        0.00%
+strip count (``u_loader``)       8  ``strip_end`` or ``ENABLE`` low                   0.95%
+lane pipeline (``u_lanes``)    322  a read slot or its next three cycles (the coarse  96.7%
+                                    gate of 1.0)
+loader datapath                272  a beat at the port or in the input register, or   74.1%
+(``u_loader``)                      a pending second tile write (gate of 1.0)
+===========================  =====  ================================================  ======
+
+"Open" is the share of the workload's cycles with the enable high
+(``tests/power/write_activity.sh``). The lane array's pipeline registers that stay on
+the coarse gate are written in 93% of its cycles, and the window banks' read capture and
+the fetch's address pipeline are plain registers loaded in every cycle, so none of them
+has a gate of its own. Nor do the register file's fields, which are under eight flops
+each.
+
+A gate's latch takes its enable at the gate's own clock edge, which the tree below the
+gate puts ahead of its flops' edge (about 0.3 to 0.5 ns at the slow corner). The enable
+therefore has that much less time than a path to the flops. Every enable comes from
+registers through a few gates, and the flow reports the worst setup and hold over all
+enable pins after placement and at every later stage. The ``fill`` and ``stage_moves``
+enables start at the ``pvec_ready`` port.
 
 Resets
 ------
@@ -485,6 +544,11 @@ Changes since the freeze:
   follows the beat counter. Reason: run R2's sign-off setup report at the slow corner,
   whose last failing endpoint (-0.079 ns) was the read from the beat counter across the
   buffer's 1,792 flops. Behaviour is unchanged cycle for cycle.
+- Release 1.1: clock gates on the register groups that hold (see `Clock gating`_), in
+  place of their hold muxes. Reason: release 1.0's power on the workload (run G0), of
+  which the clock network and the flops' own clocking were 69%, and the target of at least
+  15% less power for both revisions. Behaviour is unchanged cycle for cycle: the testbench
+  of 1.0 passes unchanged.
 
 Tie-break revision
 ------------------
