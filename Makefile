@@ -135,7 +135,7 @@ SOURCE_FILES = python3 -c "import json, sys; print(' '.join(json.load(open(sys.a
 
 $(eval $(call stamp,eco_source,eco/tie_break.patch design.json $(RTL) $(wildcard tb/*.sv)))
 $(eval $(call stamp,eco_patch,eco/netlist_patch.py))
-$(eval $(call stamp,eco_netlist,eco/eco_netlist.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,eco_netlist,eco/eco_netlist.tcl flow/scan.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,eco_mend,flow/extract.tcl eco/eco_mend.tcl flow/report.tcl $(SDC) $(COMMON)))
 
 .PHONY: eco-source eco-synth eco-netlist eco-repair eco-mend eco-final

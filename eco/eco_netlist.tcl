@@ -1,10 +1,11 @@
 # Tie-break ECO, step 1: the revised logic into the base's routed database
 # The patch comes from eco/netlist_patch.py. The base's old cones are swept once nothing
 # reads them, and new cells are placed globally and legalised into free sites while every
-# base cell stays where it is. New flops join the nearest clock leaf with room and the
-# nearest scan chain of their unit.
+# base cell stays where it is. New flops join the nearest clock leaf with room, and are
+# shared out over the scan chains of their clock.
 source flow/stage.tcl
 source flow/report.tcl
+source flow/scan.tcl
 read_views
 read_db $::env(ECO_BASE)
 source $::env(ECO_PATCH)
@@ -246,12 +247,10 @@ foreach inst [$block getInsts] {
 }
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 
-# Clock leaves and scan
+# Clock leaves
 # A new flop takes the leaf net of the nearest base flop whose leaf has fewer than eight
 # loads and comes from the same clock root as the leaves of the flop's own unit (the
-# ungated clock, not a clock gate's output), and that flop's scan enable. The new flops
-# are stitched into the chain just ahead of the base flop of their unit nearest their
-# middle, in order of distance from it.
+# ungated clock, not a clock gate's output), and that flop's scan enable.
 proc leaf_loads {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -269,7 +268,7 @@ proc unit {inst} {
 # The net that a clock net's buffers and inverters lead back to: a port's net, or the
 # output of the first other cell, such as a clock gate
 array set root_of {}
-proc clock_root {net} {
+proc clock_source {net} {
   set start [$net getName]
   if {[info exists ::root_of($start)]} {
     return $::root_of($start)
@@ -301,7 +300,7 @@ foreach inst [$block getInsts] {
 }
 array set unit_roots {}
 foreach inst $base_flops {
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set root [clock_source [[$inst findITerm CLK] getNet]]
   set key "[unit $inst] $root"
   set unit_roots($key) [expr {[info exists unit_roots($key)] ? $unit_roots($key) + 1 : 1}]
 }
@@ -322,7 +321,7 @@ foreach flop $new_flops {
   set best ""
   foreach other $base_flops {
     set clock_net [[$other findITerm CLK] getNet]
-    if {[leaf_loads $clock_net] >= 8 || [clock_root $clock_net] ne $root} {
+    if {[leaf_loads $clock_net] >= 8 || [clock_source $clock_net] ne $root} {
       continue
     }
     lassign [$other getLocation] ox oy
@@ -340,49 +339,143 @@ foreach flop $new_flops {
   utl::info FLW 66 "[$flop getName] on [[[$best findITerm CLK] getNet] getName] beside [$best getName]"
 }
 
-set units {}
-foreach flop $new_flops {
-  dict lappend units [unit $flop] $flop
-}
-dict for {name flops} $units {
-  set xs {}
-  set ys {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set next ""
-  foreach other $base_flops {
-    lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $middle_x) + abs($oy - $middle_y)}]
-    if {[unit $other] eq $name && [[$other findITerm SCD] getNet] ne "NULL"
-        && ($next eq "" || $distance < $next_distance)} {
-      set next $other
-      set next_distance $distance
+# Scan chains
+# The tester's shift time follows the longest chain, so the new flops are shared out over
+# the chains of their clock and no chain grows past an even share of that clock's flops.
+# Pairs of a new flop and a chain are taken nearest first, by the distance to the chain's
+# nearest base flop, and the new flop goes in just ahead of that flop. A flop whose SCD
+# is on its own D net (a synchroniser's second stage) takes no new flop ahead of it, so
+# that the first stage still feeds it alone.
+proc scan_next {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $inst
+      }
+      # Hold repair leaves buffers and delay cells on some scan paths.
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
     }
   }
-  if {$next eq ""} {
-    utl::error FLW 68 "$name has no scan flop in the base."
+  return ""
+}
+
+proc chain_flops {index} {
+  set flops {}
+  set flop [scan_next [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]]
+  while {$flop ne ""} {
+    if {[info exists seen($flop)]} {
+      utl::error FLW 69 "Scan chain $index loops back to [$flop getName]."
+    }
+    set seen($flop) 1
+    lappend flops $flop
+    set flop [scan_next [[$flop findITerm Q] getNet]]
   }
-  lassign [$next getLocation] nx ny
-  set order {}
+  return $flops
+}
+
+proc chain_lengths {} {
+  set lengths {}
+  for {set index 0} {[[ord::get_db_block] findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    lappend lengths [llength [chain_flops $index]]
+  }
+  return $lengths
+}
+
+set chains {}
+set chained 0
+set lengths_before {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set flops [chain_flops $index]
+  lappend chains $index
+  lappend lengths_before [llength $flops]
+  incr chained [llength $flops]
+  set chain_length($index) [llength $flops]
+  set chain_clock($index) [clock_root [[lindex $flops 0] findITerm CLK]]
+  set places {}
+  foreach flop $flops {
+    if {[[$flop findITerm SCD] getNet] ne [[$flop findITerm D] getNet]} {
+      lappend places $flop {*}[$flop getLocation]
+    }
+  }
+  set chain_places($index) $places
+}
+if {$chained != [llength $base_flops]} {
+  utl::error FLW 69 "The base's chains hold $chained of its [llength $base_flops] scan flops."
+}
+
+set by_clock [dict create]
+foreach flop $new_flops {
+  dict lappend by_clock [clock_root [$flop findITerm CLK]] $flop
+}
+set ahead [dict create]
+dict for {clock flops} $by_clock {
+  set own {}
+  set total [llength $flops]
+  foreach index $chains {
+    if {$chain_clock($index) eq $clock} {
+      lappend own $index
+      incr total $chain_length($index)
+    }
+  }
+  if {[llength $own] == 0} {
+    utl::error FLW 68 "No scan chain runs on $clock."
+  }
+  set share [expr {($total + [llength $own] - 1) / [llength $own]}]
+
+  set pairs {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
-    lappend order [list [expr {abs($nx - $x) + abs($ny - $y)}] $flop]
+    foreach index $own {
+      set nearest ""
+      foreach {other ox oy} $chain_places($index) {
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $other
+          set nearest_distance $distance
+        }
+      }
+      lappend pairs [list $nearest_distance $flop $index $nearest]
+    }
   }
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance flop index next
+    if {[info exists chain_of($flop)] || $chain_length($index) >= $share} {
+      continue
+    }
+    set chain_of($flop) $index
+    incr chain_length($index)
+    dict lappend ahead $next [list $distance $flop]
+  }
+}
+
+# Farthest first, so that each run of new flops closes on the base flop it joins
+dict for {next entries} $ahead {
   set chain_in [[$next findITerm SCD] getNet]
   lappend changed_nets [$chain_in getName]
-  foreach entry [lsort -real -decreasing -index 0 $order] {
+  foreach entry [lsort -integer -decreasing -index 0 $entries] {
     set flop [lindex $entry 1]
     [$flop findITerm SCD] connect $chain_in
     set chain_in [[$flop findITerm Q] getNet]
   }
   [$next findITerm SCD] disconnect
   [$next findITerm SCD] connect $chain_in
-  utl::info FLW 67 "[llength $flops] new flops of $name stitched ahead of [$next getName]."
+}
+
+set lengths_after [chain_lengths]
+if {[tcl::mathop::+ {*}$lengths_after] != $chained + [llength $new_flops]} {
+  utl::error FLW 69 "The chains hold [tcl::mathop::+ {*}$lengths_after] scan flops after stitching,\
+    not $chained and [llength $new_flops] new ones."
+}
+foreach index $chains before $lengths_before after $lengths_after {
+  utl::info FLW 67 "Scan chain $index on $chain_clock($index): $before flops, [expr {$after - $before}] new, $after in all."
 }
 
 # Legal places
@@ -419,6 +512,8 @@ puts $summary "flops added [llength $new_flops]"
 puts $summary "base cells swept [llength $removed]"
 puts $summary "endpoints moved [llength $eco_endpoints]"
 puts $summary "nets to route again [dict size $nets]"
+puts $summary "scan chain lengths before [join $lengths_before { }]"
+puts $summary "scan chain lengths after [join $lengths_after { }]"
 close $summary
 set swept [open $reports/eco_1_swept.txt w]
 puts $swept [join $removed "\n"]
