@@ -23,13 +23,14 @@ reason = "the tie-break's margin register, its copy for the block, the registere
 figure = "cells_moved"
 max = 150
 
-# The patched synthesis holds 21,490 cells, ABC's buffers included, in the cones of the
-# 183 endpoints that the tie-break changes, and 94 new flops (build/tillite_mvr_eco/logs/
-# patch.log). The ECO puts in the cones without ABC's buffers and lets repair buffer them,
-# so it may add no more cells than synthesis itself put there.
+# The patch copies the cones of the 183 changed endpoints without ABC's buffers, 9,833
+# logic cells (build/tillite_mvr_eco/logs/patch.log: "endpoints 183, cone cells 21490,
+# without buffers 9833"), and adds 94 flops. Ties, repair buffers, hold delay cells and
+# diodes added 1,195 more in runs V13, R6 and R7 (11,122 in all). The goal is the patch's
+# 9,927 cells plus twice those 1,195 for repair, which an ECO whose logic doubled would exceed.
 [[goal]]
 figure = "cells_added"
-max = 21584
+max = 12317
 
 # Power on the sustained workload at margin 6 inside the tie-break run
 [power]
