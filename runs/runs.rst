@@ -237,6 +237,15 @@ placement parasitics. Area is standard-cell area without macros.
      - base 0; revision not printed by its incremental global route
      - 0 router violations; ``SIGNOFF PASS`` on both, ``--release``
      - base 922,889; revision 993,375
+   * - V14
+     - release 1.0 base, commit a5c735b (new flops shared out over the ``clk`` chains)
+     - ECO netlist step; scan shift on its netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL

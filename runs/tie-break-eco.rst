@@ -1,4 +1,4 @@
-Tie-break ECO on the routed base: runs V1 to V13
+Tie-break ECO on the routed base: runs V1 to V14
 ================================================
 
 The tie-break revision is made on the base's final database by three steps:
@@ -7,7 +7,8 @@ The tie-break revision is made on the base's final database by three steps:
 ``eco/eco_mend.tcl`` repairs setup on the extracted result and mends hold and antennas. The final stage is
 the base's. V1 to V4 ran on R3c's database, V5 inside R4's ``make signoff``, V6 on R4's
 base with ``make eco-final`` at commit 7443c8d, V7 to V9 on R4's base at commit c9d5c75
-and later, and V10 inside R5's ``make signoff``.
+and later, V10 inside R5's ``make signoff``, and V14, the ECO netlist step alone, on the
+release 1.0 base.
 
 Size of the change
 ------------------
@@ -42,6 +43,46 @@ against the margin from its bits instead of by a compare with the margin and its
 negative (94 flops in all). The specification's section on the revision's logic gives the
 argument for the registered distances; the revision's bench (its eleven runs and the
 tie-break run) passes on each implementation.
+
+Cell count of the patched synthesis
+-----------------------------------
+
+The patched synthesis has 103,889 cells against the base's 56,816, although the rule
+adds only 5,887 logic cells. We synthesised both again at commit 5ed58bb (``make synth
+THREADS=4``, then ``make eco-synth THREADS=4``) and got the same counts
+(``reports/.../synth_stat.txt``, SRAMs left out):
+
+=====================================  ========  ========
+cells after synthesis                  base      revision
+=====================================  ========  ========
+all                                    56,816    103,889
+ABC's buffers                          13,752    54,920
+delay cells and ties                   6         24
+logic, flops included                  43,058    48,945
+ABC's wire-load model                  ``50k``   ``100k``
+=====================================  ========  ========
+
+No setting differs between the two. Both logs show the same ABC command with
+``abc_area.script``, the same clock period (8,510 ps) and the same driving cell and load,
+and the extra buffers sit in every unit, not only in the changed cones. The area script
+buffers with ``buffer -c``, which loads each net with the Liberty's wire-load model, and
+the slow Liberty picks that model by area. ABC maps 309,677 um2 of logic for the base,
+inside the ``50k`` model's range (190,512 to 317,520 um2), and 362,999 um2 for the
+revision, which selects ``100k``. A net with one load then carries 44 fF of wire instead
+of 14 fF, so the gain-based buffering put 54,931 buffers into the revision and 13,745
+into the base. Run by hand on the same inputs (kept with ``abc -nocleanup``), ``buffer``
+without ``-c`` put in 2,603 and 2,431.
+
+The buffers never reach a layout: the base's floorplan removes them
+(``REMOVE_ABC_BUFFERS``) and ``eco/netlist_patch.py`` leaves them out of the cones, so
+the Makefile and ``flow/config.mk`` stay as they are. The larger model also upsizes some
+of the revision's gates (663 ``sg13g2_nand2_2`` against 230), and the patch copies them as
+they are. Note that the base's logic is within 2.5% of the model's boundary, so a small
+growth of the base RTL would change its count in the same way. The revision's cells are
+therefore counted without ABC's buffers, and its ``cells_added`` goal, which was the
+cones' 21,490 cells with buffers, is now the patch's 9,833 logic cells and 94 flops plus
+twice the 1,195 cells that ties, repair, hold mending and diodes added in V13, R6 and R7
+(11,122 in all): at most 12,317.
 
 Runs
 ----
@@ -476,3 +517,44 @@ numbers) are taken out, and ``eco/netlist_patch.py`` on it wrote a patch script 
 checksum (e7e23fbb...), so the ECO steps, which read only that script and the base
 database, start from R6's inputs. The revision has not been built or signed off from this
 commit.
+
+V14: the new flops over every chain of their clock
+--------------------------------------------------
+
+Up to R7 the ECO netlist step stitched each unit's new flops into one chain, ahead of the
+unit's base flop nearest their middle, so the select unit's 90 made chain 5 1,074 flops
+long, and the tester's shift time follows the longest chain. From commit a5c735b the step
+traces every chain from its ``scan_in`` port along SCD and Q, through the 452 buffers and
+delay cells that hold repair left on the base's scan paths, and gives the chains of each
+clock an even share of that clock's flops: (6,887 + 94) / 7 rounded up, 998 on ``clk``.
+Pairs of a new flop and a chain are then taken nearest first, by the distance to the
+chain's nearest base flop, until each chain has its share, and the new flop goes in just
+ahead of that base flop, never ahead of a synchroniser's second stage. The ``aclk``
+chain takes no new flop.
+
+V14 is ``make eco-netlist THREADS=4`` at commit a5c735b on the release 1.0 base, which had
+been rebuilt in another folder and was copied with its stamps. That folder's repair stamp
+was rewritten by another make run while it was copied, so the base's final database and
+netlist were held as made (``-o``). The patch script has R6's checksum (e7e23fbb...), and
+the step added 9,927 cells and swept 4,422, as in R7. For the row of R7's stitching, the
+step of commit 5ed58bb ran on the same base in a scratch folder; its lengths are R7's.
+
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+chain                  0      1      2      3      4      5      6      7      total
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+base                   984    984    984    984    984    984    983    79     6,966
+stitching by unit      984    984    984    984    984    1,074  987    79     7,060
+V14                    993    998    998    998    998    998    998    79     7,060
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+``tests/scan/scan_shift.sh`` on V14's ``eco_1_netlist.odb`` flushed 600 bits through
+every chain::
+
+    SCAN SHIFT PASS: 8 chains, 7060 flops
+
+The scan wires into and out of the 94 new flops add up to 34,158 um (Manhattan, between
+cell origins) against 56,987 um with the stitching by unit, since each new flop now
+joins a chain near it instead of a run through the whole select unit. The repair, mend
+and final steps and the sign-off were not run with this stitching, so its shift-mode
+hold and routing are unchecked, and the integration notes still give R7's lengths.
+

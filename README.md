@@ -39,8 +39,9 @@ four-state simulation of the RTL, the netlist and the layout of each revision, c
 insertion and skew, and the margins. `make handoff` then wrote both revisions' views in
 the same folder. CI (`.ci/run` in a fresh clone of 45ca654 with an empty HOME) passed in
 12 minutes 9 seconds, and at commit cd4295d, which adds these documents, in 13 minutes
-18 seconds. The record is [runs/r7-release.rst](runs/r7-release.rst); later
-commits change documents and run records only.
+18 seconds. The record is [runs/r7-release.rst](runs/r7-release.rst). Later commits
+change documents and run records, the revision's scan stitching and its `cells_added`
+goal (run V14), so the revision that R7 built is not the one that the tree now builds.
 
 R7's databases repeat the earlier runs: the base's routed and final databases have the
 checksums of R4, R5 and R6, and the revision's netlist patch is R6's. The RTL is frozen
@@ -58,9 +59,9 @@ buffer's one-hot read select, commit 721d7ab); the tie-break revision is
 | cycles per block | at most 128 (103 planned) | 110 (103 missed, see Open) | 110 |
 | latency, last west beat to first east beat | at most 150 cycles | 68 | 68 |
 | lanes | 16 to 24 | 16 | 16 |
-| size | about 32,000 cells (estimate) | 56,816 cells after synthesis, 43,058 logic cells; plan corrected | 103,889 cells after synthesis; 61,849 placed |
+| size | about 32,000 cells (estimate) | 56,816 cells after synthesis, 43,058 logic cells; plan corrected | 103,889 cells after synthesis, 48,945 logic cells; 61,849 placed |
 | the rule's logic | about 80 gates and four flops (estimate) | n/a | 9,833 logic cells in the changed cones, 94 flops (counted on the patched synthesis in run V13; R7's netlist patch is the same file); see Open |
-| ECO goals | at most 21,584 cells added and 150 moved | n/a | 11,122 added, 12 moved, 18 resized, 4,422 removed, 20,476 nets routed again; `goals` 6 of 6 |
+| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,122 added, 12 moved, 18 resized, 4,422 removed, 20,476 nets routed again; `goals` 6 of 6 |
 | ports, pins, outline, clock tree against the base | unchanged but for the new flops | n/a | `frozen` 6 of 6; the ten SRAMs at their base places |
 | die area | 3,214,900 to 3,215,100 um2 | 2523.84 x 1273.86 um, 3,215,019 um2 | the same outline |
 | utilisation, 2:1 outline | 52% after global placement of the frozen RTL | 51.98% at the freeze (R2); 56.98% after routing, with the macros | 59.23% after routing, with the macros |
@@ -98,9 +99,11 @@ Open, and left as they are:
   estimated about 80 gates and four flops: the rule applies at every compare of both
   levels, and the distances and nearer bits are registered to meet timing
   ([runs/tie-break-eco.rst](runs/tie-break-eco.rst)).
-- The revision's 90 new flops of the select unit all join one scan chain, which is then
-  1,074 flops long against 984 for the others; the tester's shift time follows the
-  longest chain.
+- In R7's layout the revision's 90 new flops of the select unit all join one scan chain,
+  which is then 1,074 flops long against 984 for the others, and the tester's shift time
+  follows the longest chain. The ECO netlist step now shares the 94 new flops out over
+  the seven `clk` chains, which then hold 993 to 998 flops (run V14); the revision has
+  not been routed or signed off with this stitching.
 - The block carries no metal or active fill and its GDS was not checked against the
   kit's density rules; fill and density are left to the chip (see the integration notes).
 - Sign-off judges the static drop at the typical corner. At the slow corner
