@@ -453,6 +453,22 @@ eleven runs:
 - Bit 4 of the ready-beat count of output buffer 1 stuck at 0. The bit is 1 only at a
   full count of 16, which nothing increments further before the next block reloads it.
 
+Release 1.1 moves about 4,700 flops behind clock gates of their own and removes their hold muxes, so
+the draw changes. On the gated RTL (commit 0744980) it caught 27 of 30 general mutants
+and 18 of 20 in control logic, above the bars. Two of the survivors are the old ones in
+``u_fetch.stage2_read`` and ``u_lanes.masked``, and the ready-beat bit is the third,
+as above. Two are new:
+
+- The test enable of one differences-of-B gate stuck at 0 (``mvr_clock_gate``). It shows
+  only while ``scan_mode`` is high, which no run of the functional testbench drives. The
+  scan shift simulation of every netlist (``tests/scan``) needs every gate open and would
+  lose the chains through that gate's flops.
+- ``ENABLE`` low stuck at 0 in the enable of the vector store's column gate
+  (``pending_write || !enable``). It differs only when ``ENABLE`` is cleared while a row of
+  vectors is partly stored, and no run does that. 1.0's synchronous clear had the same gap.
+  This is a listed miss: a run that clears ``ENABLE`` in the middle of a vector row and
+  then sends a new frame would catch it.
+
 Tie-break revision
 ------------------
 

@@ -249,8 +249,9 @@ global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 
 # Clock leaves
 # A new flop takes the leaf net of the nearest base flop whose leaf has fewer than eight
-# loads and comes from the same clock root as the leaves of the flop's own unit (the
-# ungated clock, not a clock gate's output), and that flop's scan enable.
+# loads and leads back to the clock that the patched synthesis gave the flop (the free
+# clock or one gate's output), and that flop's scan enable. The revision adds no gate, so
+# each such clock is already in the base's tree.
 proc leaf_loads {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -298,26 +299,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-array set unit_roots {}
-foreach inst $base_flops {
-  set root [clock_source [[$inst findITerm CLK] getNet]]
-  set key "[unit $inst] $root"
-  set unit_roots($key) [expr {[info exists unit_roots($key)] ? $unit_roots($key) + 1 : 1}]
-}
-proc unit_root {name} {
-  set best ""
-  set most 0
-  foreach key [array names ::unit_roots "$name *"] {
-    if {$::unit_roots($key) > $most} {
-      set most $::unit_roots($key)
-      set best [lindex $key 1]
-    }
-  }
-  return $best
+# The clock that synthesis gave each new register: the free clock or a gate's output
+array set register_clock {}
+foreach register $eco_registers {
+  lassign $register name clock
+  set register_clock($name) $clock
 }
 foreach flop $new_flops {
   lassign [$flop getLocation] x y
-  set root [unit_root [unit $flop]]
+  set root $register_clock([$flop getName])
   set best ""
   foreach other $base_flops {
     set clock_net [[$other findITerm CLK] getNet]
@@ -332,7 +322,7 @@ foreach flop $new_flops {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 65 "No clock leaf of clk has room for [$flop getName]."
+    utl::error FLW 65 "No clock leaf of $root has room for [$flop getName]."
   }
   [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
   [$flop findITerm SCE] connect [[$best findITerm SCE] getNet]

@@ -289,7 +289,7 @@ def main():
         out.write(f"# {len(new_registers)} new registers, {len(endpoints)} endpoints, "
                   f"{len(kept)} cone cells without buffers ({len(cone)} with), "
                   f"{base_logic} cells without buffers in the base's cones of the same endpoints\n")
-        out.write(f"set eco_registers {tcl([[db_name(name)] for name in sorted(new_registers)])}\n")
+        out.write(f"set eco_registers {tcl([[db_name(name), revised.cells[name][1]['CLK']] for name in sorted(new_registers)])}\n")
         out.write(f"set eco_cells {tcl(new_cells)}\n")
         out.write(f"set eco_connections {tcl(connections)}\n")
         out.write(f"set eco_endpoints {tcl(changed)}\n")
