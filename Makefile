@@ -224,6 +224,7 @@ CHECK_SOURCES = $(ECO_SOURCE)/design.json
 SIGNOFF_NAME = tillite_mvr_eco
 FLOORPLAN_CHECK = macro-check
 ONE_CYCLE_MARGIN = 0
+LEAF_ROOM =
 else
 CONFIG = signoff/tillite_mvr.toml
 CHECKS = build/checks
@@ -233,6 +234,7 @@ CHECK_SOURCES = design.json
 SIGNOFF_NAME = tillite_mvr
 FLOORPLAN_CHECK = check-floorplan
 ONE_CYCLE_MARGIN = 1.5
+LEAF_ROOM = 94
 endif
 SIGNOFF_DIR = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/$(SIGNOFF_NAME),build/signoff/$(SIGNOFF_NAME))
 
@@ -256,7 +258,8 @@ xcheck:
 
 clock-check:
 	@mkdir -p $(CHECKS)
-	DATABASE=$(CHECK_DATABASE) TARGETS_WORK=$(CHECKS)/targets $(OPENROAD) tests/targets/clock_targets.tcl \
+	DATABASE=$(CHECK_DATABASE) TARGETS_WORK=$(CHECKS)/targets $(if $(LEAF_ROOM),LEAF_ROOM=$(LEAF_ROOM)) \
+	  $(OPENROAD) tests/targets/clock_targets.tcl \
 	  2>&1 | tee $(CHECKS)/clock_targets.log
 
 # Room for the tie-break revision, on the sign-off run's parasitics, a corner a session

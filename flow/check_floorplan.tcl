@@ -22,8 +22,10 @@ result [expr {$::env(MIN_ROUTING_LAYER) in $signal_layers && $::env(MAX_ROUTING_
 result [expr {$::env(SUPPLY_PIN_LAYER) eq "TopMetal1"}] "supply pins on $::env(SUPPLY_PIN_LAYER)"
 
 # Outline and utilisation
-# Utilisation is every placed cell and macro over the core. The outline is rounded to
-# whole sites and rows, and placement adds no cell, so it lands within 0.5 points.
+# Utilisation is every placed cell and macro over the core. The outline was sized at the
+# RTL freeze for 52%, rounded to whole sites and rows, and is fixed since. Release 1.1's
+# clock gates replaced hold muxes, so the same outline now holds less, and utilisation
+# may fall below 52% but not rise above it.
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
@@ -34,7 +36,7 @@ result [expr {[um [$die dx]] == 2523.84 && [um [$die dy]] == 1273.86}] \
   [format "die %.2f x %.2f um, the 2523.84 x 1273.86 um fixed at the RTL freeze" [um [$die dx]] [um [$die dy]]]
 lassign [instance_areas] cell_area macro_area
 set utilisation [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result [expr {abs($utilisation - 52) <= 0.5}] [format "utilisation %.2f%%, 52%% within 0.5 points" $utilisation]
+result [expr {$utilisation <= 52.5}] [format "utilisation %.2f%%, at most 52%% and 0.5 points of rounding" $utilisation]
 
 # Macros
 set macros {}

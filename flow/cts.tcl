@@ -155,6 +155,81 @@ foreach iterm $sram_clocks {
     utl::error FLW 32 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] was left off the clock tree."
   }
 }
+# Gated branches
+# The tree builder takes the gates' clock pins as sinks of their own and balances them
+# without the trees below them. In run G1 the flops behind the small gates of the fetch
+# and select units were clocked up to 0.47 ns ahead of the free flops, and the spread at
+# the slow corner was 0.76 ns. Each gate whose flops are on average more than the
+# tolerance ahead of the free flops gets a buffer in front of its clock pin, and this is
+# repeated until no gate is.
+proc clock_gate_of {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc delay_early_gates {tolerance rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set free {}
+    set gated {}
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [dict get $corners slow]]
+      set gate [clock_gate_of [[sta::sta_to_db_pin $pin] getNet]]
+      if {$gate eq ""} {
+        lappend free $arrival
+      } else {
+        dict lappend gated [$gate getName] $arrival
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set early 0
+    dict for {name arrivals} $gated {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$mean > $target - $tolerance} {
+        continue
+      }
+      set gate [$block findInst $name]
+      lassign [$gate getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_gate_$added -net_name clknet_gate_$added
+      incr added
+      incr early
+    }
+    utl::info FLW 35 [format "Gated branches, round %d: free flops at %.3f ns, %d gates delayed." \
+      $round $target $early]
+    if {!$early} {
+      break
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_gate_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  utl::info FLW 36 "Put $added buffers in front of early clock gates."
+}
+delay_early_gates 0.1 6
+
 detailed_placement
 
 # Port budgets follow the tree

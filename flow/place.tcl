@@ -85,19 +85,25 @@ foreach inst [$block getInsts] {
   }
 }
 set select_registers {}
+set launching {}
 set bank_registers {}
 foreach register [all_registers -cells] {
   if {[string match u_select.* [get_full_name $register]]} {
     lappend select_registers $register
-  } elseif {[string match u_win_* [get_full_name $register]] && ![string match *.u_macro [get_full_name $register]]} {
-    lappend bank_registers $register
+  }
+  if {[string match u_win_* [get_full_name $register]]} {
+    if {![string match *.u_macro [get_full_name $register]]} {
+      lappend bank_registers $register
+    }
+  } else {
+    lappend launching $register
   }
 }
 set reports $::env(BUILD)/reports
 set fields {-fields {slew capacitance fanout} -digits 3 -scenes slow}
 report_checks -through $window_read {*}$fields > $reports/4_place_window_read.txt
 report_checks -through $vector_read {*}$fields > $reports/4_place_vector_read.txt
-report_checks -from $select_registers -to $window_address {*}$fields > $reports/4_place_one_cycle.txt
+report_checks -from $launching -to $window_address {*}$fields > $reports/4_place_one_cycle.txt
 report_checks -from $select_registers -to $bank_registers {*}$fields > $reports/4_place_median_address.txt
 report_checks -group_path_count 20 -format end -scenes slow > $reports/4_place_worst.txt
 

@@ -67,8 +67,10 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 
 # The base keeps 1.5 ns on the one-cycle path for the tie-break's compare, which the
-# tie-break ECO itself then spends.
-hold_one_cycle_margin [expr {[dict size $repair_nets] ? 0.0 : 1.5}]
+# tie-break ECO itself then spends. Repair works to 1.6 ns, because release 1.0 ended
+# 5 ps short of 1.5 ns on the path from the lane array's stored sums, which the margin
+# check counts since release 1.1.
+hold_one_cycle_margin [expr {[dict size $repair_nets] ? 0.0 : 1.6}]
 
 # A net whose driver or loads change is timed on its placement estimate from then on,
 # not on its extracted wire. Pin swaps on the output buffer's read tree claimed 0.4 ns

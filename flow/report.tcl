@@ -304,13 +304,17 @@ proc report_paths {stage} {
     lappend vector_read {*}[get_pins [$macro getName]/A_DOUT*]
   }
   set select_registers {}
+  set launching {}
   set bank_registers {}
   foreach register [all_registers -cells] {
     set name [get_full_name $register]
     if {[string match u_select.* $name]} {
       lappend select_registers $register
-    } elseif {[string match u_win_*.corner_addr_q* $name]} {
+    }
+    if {[string match u_win_*.corner_addr_q* $name]} {
       lappend bank_registers $register
+    } elseif {![string match u_win_* $name]} {
+      lappend launching $register
     }
   }
 
@@ -320,7 +324,7 @@ proc report_paths {stage} {
   report_checks -through $window_read -path_delay min -scenes fast {*}$fields >> $reports/${stage}_window_read.txt
   report_checks -through $vector_read -scenes slow {*}$fields > $reports/${stage}_vector_read.txt
   report_checks -through $vector_read -path_delay min -scenes fast {*}$fields >> $reports/${stage}_vector_read.txt
-  report_checks -from $select_registers -to $window_address -scenes slow {*}$fields > $reports/${stage}_one_cycle.txt
+  report_checks -from $launching -to $window_address -scenes slow {*}$fields > $reports/${stage}_one_cycle.txt
   report_checks -from $select_registers -to $bank_registers -scenes slow {*}$fields > $reports/${stage}_median_address.txt
   report_checks -group_path_count 20 -format end -scenes slow > $reports/${stage}_worst_setup.txt
   report_checks -group_path_count 20 -format end -path_delay min -scenes fast > $reports/${stage}_worst_hold.txt
@@ -331,7 +335,7 @@ proc report_paths {stage} {
   foreach {name from through to} [list \
       "window read" {} $window_read {} \
       "vector read" {} $vector_read {} \
-      "one-cycle" $select_registers {} $window_address \
+      "one-cycle" $launching {} $window_address \
       "window address" {} {} $window_address \
       "median and address" $select_registers {} $bank_registers] {
     set arguments [list -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]

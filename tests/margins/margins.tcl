@@ -37,16 +37,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 result [expr {[llength $read_address] == 64}] "[llength $read_address] window read address pins, 64 expected"
 
-# One-cycle path: the level select's registers into the read address
-# The base must leave 1.5 ns for the tie-break's compare; the revision must meet timing.
+# One-cycle path: every register outside the window banks into the read address
+# The sub-block compare reads the lane array's stored sums as well as the level select's
+# registers, and with clock gates the two are clocked apart, so every launching register
+# counts. The base must leave 1.5 ns for the tie-break's compare; the revision must meet
+# timing.
 set one_cycle_margin 1.5
 if {[info exists ::env(ONE_CYCLE_MARGIN)]} {
   set one_cycle_margin $::env(ONE_CYCLE_MARGIN)
 }
-set select_registers [get_cells -quiet u_select.*]
-set path [find_timing_paths -path_delay max -from $select_registers -to $read_address]
+set launching {}
+foreach register [all_registers -cells] {
+  if {![string match u_win_* [get_full_name $register]]} {
+    lappend launching $register
+  }
+}
+set path [find_timing_paths -path_delay max -from $launching -to $read_address]
 if {[llength $path] == 0} {
-  result 0 "$corner: no path from the level select to a window read address"
+  result 0 "$corner: no path from a register outside the window banks to a window read address"
 } else {
   set slack [get_property $path slack]
   result [expr {$slack >= $one_cycle_margin}] [format "%s: one-cycle path setup slack %.3f ns, at least %.1f, %s to %s" $corner $slack $one_cycle_margin \

@@ -108,9 +108,27 @@ foreach clock {clk aclk} {
 }
 
 # Clock leaves near the level select
-# The tie-break revision adds four flops beside the level select and joins them to
-# existing leaves, so the leaves within 50 um of it must have room for four more loads
-# under the kit's fanout limit of 8.
+# The tie-break revision adds 94 flops beside the level select, all on the free clock, and
+# joins them to existing leaves, so the free-clock leaves within 50 um of it must have
+# room for 94 more loads under the kit's fanout limit of 8 (LEAF_ROOM, set for the base).
+# A leaf behind a clock gate does not count.
+proc behind_gate {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 set select_box ""
 foreach inst [$block getInsts] {
   if {[string match u_select.* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -151,7 +169,7 @@ if {$select_box eq ""} {
         incr registers
       }
     }
-    if {$registers == 0} {
+    if {$registers == 0 || [behind_gate $net]} {
       continue
     }
     set box [[$driver getInst] getBBox]
@@ -162,8 +180,13 @@ if {$select_box eq ""} {
       incr room [expr {max(0, 8 - $loads)}]
     }
   }
-  result [expr {$room >= 4}] [format "%d clock leaves within 50 um of the level select (%.0f x %.0f um) have room for %d more loads, at least 4" \
+  set text [format "%d free clock leaves within 50 um of the level select (%.0f x %.0f um) have room for %d more loads" \
     $leaves [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]] $room]
+  if {[info exists ::env(LEAF_ROOM)]} {
+    result [expr {$room >= $::env(LEAF_ROOM)}] "$text, at least $::env(LEAF_ROOM)"
+  } else {
+    puts "note: $text; no bar, since this database already holds the revision's flops"
+  }
 }
 
 finish_checks
