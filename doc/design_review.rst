@@ -195,3 +195,81 @@ findings held:
        last needed beats follow the rise use the value that a later read returns.
      - run ``tie_break``, part ``control_reset`` (a control reset swept across a ``CTRL``
        write in mid-frame)
+
+Clock gating (release 1.1)
+--------------------------
+
+The specification's section on clock gating, with the RTL and the first trial layout of
+the gated design (run G1 up to global route), was reviewed in the same way by a reviewer
+who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The tree builder balances the 179 gates' clock pins as sinks of their own, without
+       the trees below them. In G1 the flops behind the small gates of ``u_fetch`` and
+       ``u_select`` were clocked at 2.97 to 3.19 ns and the output buffer's entries at up
+       to 3.73 ns at slow, a spread of 0.87 ns after global route against the project's
+       bound of 10% of the period (0.851 ns), with 1,704 hold buffers at the tree stage.
+     - high
+     - After the tree, each gate whose flops are more than 0.1 ns ahead of the free flops
+       gets buffers in front of its clock pin (``flow/cts.tcl``). In a tree-stage trial
+       the spread fell to 0.589 ns.
+     - clock targets on each final database; run G2
+   * - G2
+     - ``u_fetch.input_data``, the west vector port's register, sat behind a gate clocked
+       0.53 ns ahead of the mean, over sign-off's bound for port registers.
+     - medium
+     - The same balancing put it 0.05 ns from the mean in the trial.
+     - sign-off's ``clocks`` check
+   * - G3
+     - The margin check and the one-cycle report started only at the level select's
+       registers. The sub-block compare also reads the lane array's stored sums, now on
+       gates of their own, and that path had 1.753 ns where the select's had 2.689 ns.
+       Release 1.0 ended 5 ps short of 1.5 ns on it.
+     - medium
+     - The check and the reports start at every register outside the window banks, and
+       repair works to 1.6 ns.
+     - margins of the base on each corner
+   * - G4
+     - The plan gave a gate's clock lead over its flops as 0.3 to 0.5 ns. It measured 0.48
+       to 1.09 ns at the tree stage of G1, and the gate needs 0.34 to 0.5 ns of setup.
+     - low
+     - The specification gives the measured figures. Every enable met setup with 0.48 ns
+       or more in G1.
+     - the flow's clock gate report at every stage
+   * - G5
+     - The ECO gave a new flop the clock that clocks most of its unit's flops. In
+       ``u_select`` the free clock led the sub-block winners' gate by 84 to 76 flops, so a
+       few more kept winners would have put the distance registers behind that gate.
+     - low
+     - The patched synthesis names each new register's clock, and the ECO joins it to a
+       leaf of exactly that clock. Only free-clock leaves count as room in the clock
+       targets.
+     - the revision's equivalence and bench on its netlist; clock targets
+   * - G6
+     - The plan said that the register file's fields are under eight flops each. The frame
+       width and height (8 flops each) and the block count (32) pass the gating rule.
+     - low
+     - They stay ungated, because the tie-break patch edits the register file, and the
+       specification gives that reason and their saving (about 0.4 mW).
+     - none
+   * - G7
+     - The study record G0 had no figures for the revision.
+     - low
+     - The revision's release 1.0 database was rebuilt and its power measured.
+     - run record G0
+   * - G8
+     - With every gate's test enable on ``scan_mode``, scan capture holds the gates open
+       and cannot observe a fault in their enable logic, which in 1.0 drove hold muxes.
+     - low
+     - None: the statement of work sets no fault coverage, and a gate open in test is the
+       plan's rule. The specification states it.
+     - none

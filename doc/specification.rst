@@ -429,15 +429,27 @@ loader datapath                272  a beat at the port or in the input register,
 (``tests/power/write_activity.sh``). The lane array's pipeline registers that stay on
 the coarse gate are written in 93% of its cycles, and the window banks' read capture and
 the fetch's address pipeline are plain registers loaded in every cycle, so none of them
-has a gate of its own. Nor do the register file's fields, which are under eight flops
-each.
+has a gate of its own. The register file's frame width, frame height and block count (8,
+8 and 32 flops) would pass the rule and save about 0.4 mW together, but they stay as they
+are, because the tie-break revision's patch edits the register file.
 
 A gate's latch takes its enable at the gate's own clock edge, which the tree below the
-gate puts ahead of its flops' edge (about 0.3 to 0.5 ns at the slow corner). The enable
-therefore has that much less time than a path to the flops. Every enable comes from
-registers through a few gates, and the flow reports the worst setup and hold over all
-enable pins after placement and at every later stage. The ``fill`` and ``stage_moves``
-enables start at the ``pvec_ready`` port.
+gate puts ahead of its flops' edge. In the first trial layout that lead was 0.48 to 1.09
+ns at the slow corner, and the gate needs 0.34 to 0.5 ns of setup on its enable, so an
+enable has up to 1.6 ns less than a path to a flop. Every enable comes from registers
+through a few gates, and the flow reports the worst setup and hold over all enable pins
+after placement and at every later stage. The ``fill`` and ``stage_moves`` enables start
+at the ``pvec_ready`` port.
+
+The tree builder balances the gates' clock pins as sinks of their own, without the trees
+below them, so the flops behind a gate with a small tree come out early. After the tree
+is built, each gate whose flops are on average more than 0.1 ns ahead of the free flops
+gets buffers in front of its clock pin until none is. The clock insertion delay is
+therefore about 0.7 ns longer than in release 1.0, and the skew larger (see the
+integration notes for the figures of the release).
+
+Scan capture runs with every gate open, so it cannot observe a fault in a gate's enable
+logic. The statement of work sets no fault coverage, and we accept this.
 
 Resets
 ------
