@@ -142,6 +142,25 @@ for unit in sorted(by_unit, key=lambda u: -sum(by_unit[u].values())):
 print("%-22s" % "all" + "".join("%15.2f" % (1e3 * by_group[g]) for g in groups)
       + "%10.2f" % (1e3 * sum(by_group.values())))
 
+# Registers behind a clock gate, counted through the buffers of the tree
+def behind_gate(name):
+    net = pins[name].get("CLK")
+    while net in driver:
+        cell = driver[net]
+        if re.match(r"sg13g2_(s?lgcp)", masters[cell]):
+            return True
+        if not re.match(r"sg13g2_(buf|inv)", masters[cell]):
+            return False
+        net = pins[cell].get("A")
+    return False
+
+
+registers = [name for name in masters if is_sequential(name) and "CLK" in pins[name]]
+gated = sum(1 for name in registers if behind_gate(name))
+gates = sum(1 for master in masters.values() if re.match(r"sg13g2_s?lgcp", master))
+print("\n%d clock gates; %d of %d registers (%.1f%%) behind a gate"
+      % (gates, gated, len(registers), 100.0 * gated / len(registers)))
+
 if args.flops:
     with open(args.flops, "w") as out:
         for name, unit, clock, watts in flop_rows:
