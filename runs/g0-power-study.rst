@@ -13,9 +13,10 @@ How the figures were made
 Both revisions were rebuilt from commit 5ed58bb, whose sources and scripts are those of
 45ca654 (``make final`` and ``make eco-final``, 8 and 4 threads). Sign-off's power check
 ran alone on each final database (``signoff run signoff/tillite_mvr.toml --only power``
-and the same for ``tillite_mvr_eco.toml``), which simulates the workload on the final
-netlist and reads the extracted parasitics. It printed 103.24 mW for the base, R7's
-figure to the hundredth. ``tests/power/power_by_unit.py`` sorts the check's
+and the same for ``tillite_mvr_eco.toml`` and the two slow-corner configurations), which
+simulates the workload on the final netlist and reads the extracted parasitics. It
+printed 103.24 mW for the base and 104.42 mW for the revision, R7's figures to the
+hundredth. ``tests/power/power_by_unit.py`` sorts the check's
 ``power/instances.tsv`` into sign-off's four groups and into units (a cell without a unit
 in its name goes to the unit of the registers it drives); its group totals equal the
 check's own figures. ``tests/power/write_activity.sh`` runs the testbench's workload
@@ -24,17 +25,23 @@ check's own figures. ``tests/power/write_activity.sh`` runs the testbench's work
 Power by group
 --------------
 
-========================  ===============  ==================================
-group                     base (mW)        tie-break revision (mW)
-========================  ===============  ==================================
-clock network             38.30            REVISION_CLOCK
-sequential cells          32.46            REVISION_SEQUENTIAL
-combinational cells        9.86            REVISION_COMBINATIONAL
-SRAMs                     22.61            REVISION_MACRO
-total                     103.24           REVISION_TOTAL
-========================  ===============  ==================================
+=====================  ========  ========  ============  ============
+group (mW)             base,     base,     revision,     revision,
+                       typical   slow      typical       slow
+=====================  ========  ========  ============  ============
+clock network          38.30     30.40     38.83         30.86
+sequential cells       32.46     26.53     33.08         27.02
+combinational cells     9.86      8.31      9.92          8.38
+SRAMs                  22.61     19.01     22.59         18.99
+total                  103.24    84.25     104.42        85.25
+=====================  ========  ========  ============  ============
 
-The clock network and the flops are 70.8 mW, 69% of the base. The SRAMs' 22.6 mW follow
+The typical corner is sign-off's (1.2 V, 25 C), the slow one that of the statement of work
+(1.08 V, 125 C, ``signoff/tillite_mvr_slow_ir.toml`` and its revision's twin). The
+revision's workload is its sustained workload at margin 6. Both totals equal R7's.
+
+The clock network and the flops are 70.8 mW, 69% of the base, and 71.9 mW of the
+revision. The SRAMs' 22.6 mW follow
 the reads of the schedule and cannot be gated from the logic, and the combinational cells
 are under a tenth.
 
@@ -54,7 +61,10 @@ control port         0.74   0.63       0.00           0       1.37
 rest of the top      1.95   0.04       2.37           0       4.36
 ==================  =====  ==========  =============  =====  =====
 
-The control port is ``u_axil``, ``u_cdc`` and ``u_regfile``. The top's clock share is the
+The revision differs from the base mostly in ``u_select`` (3.59 mW against 2.16), whose
+94 new flops and rule logic it holds; ``u_fetch`` reads 0.6 mW less there, because the
+cells that the ECO put in its place are counted with the select unit's. The control port
+is ``u_axil``, ``u_cdc`` and ``u_regfile``. The top's clock share is the
 root of the tree and the tree builder's dummy loads, and its combinational share is
 mostly the port buffers.
 

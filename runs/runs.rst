@@ -246,6 +246,34 @@ placement parasitics. Area is standard-cell area without macros.
      - n/a
      - n/a
      - n/a
+   * - G0
+     - release 1.0 rebuilt from commit 5ed58bb; sign-off's power check alone
+     - power study, typical and slow corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - base 922,889 (as R7)
+   * - G1
+     - commit 7a3ada0 (177 new clock gates), eight threads
+     - routed; stopped at the repair stage
+     - -0.198 after the tree; +0.057 at global route
+     - -0.236 after the tree; 0 at global route
+     - -0.107 at slow after the tree; -0.123 at slow at global route
+     - 0
+     - not run
+     - 692,509 placed, before repair
+   * - G1a to G1c
+     - G1's placement; ``-balance_levels``, ``-no_insertion_delay``, buffers in front of
+       early gates
+     - clock trees and their repair
+     - -0.198, -0.008, -0.198
+     - -0.236, -0.008, -0.236
+     - -0.107, -0.565, +0.112 at slow
+     - n/a
+     - n/a
+     - n/a
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -269,4 +297,4 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registe
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
 ``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
-``tie-break-eco.rst``, ``b1-bench.rst``.
+``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``.
