@@ -62,8 +62,9 @@ rest of the top      1.95   0.04       2.37           0       4.36
 ==================  =====  ==========  =============  =====  =====
 
 The revision differs from the base mostly in ``u_select`` (3.59 mW against 2.16), whose
-94 new flops and rule logic it holds; ``u_fetch`` reads 0.6 mW less there, because the
-cells that the ECO put in its place are counted with the select unit's. The control port
+94 new flops and rule logic it holds. ``u_fetch``'s clock share reads 0.6 mW less,
+because leaf buffers that now also clock the revision's new flops count with the unit
+that most of their registers belong to. The control port
 is ``u_axil``, ``u_cdc`` and ``u_regfile``. The top's clock share is the
 root of the tree and the tree builder's dummy loads, and its combinational share is
 mostly the port buffers.
