@@ -108,14 +108,39 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 8
 
+# The clock gate that a clock net leads back to through the tree's buffers, if any
+proc clock_gate_of {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # SRAM clock leaves
 # Each SRAM gets a twin of the leaf buffer that clocks most of its capture registers, fed
-# from that buffer's input, so both see the same insertion delay.
+# from that buffer's input, so both see the same insertion delay. Where the capture
+# registers sit behind a clock gate (the vector SRAMs' since release 1.1), the twin is
+# made of the buffer that clocks the gate, because an SRAM must never take a gated clock.
 set sram_leaf 0
 foreach macro [concat [macros_of $window_sram] [macros_of $vector_sram]] {
   set counts {}
   foreach register [capture_registers $macro] {
     set net [[[$block findInst $register] findITerm CLK] getNet]
+    set gate [clock_gate_of $net]
+    if {$gate ne ""} {
+      set net [[$gate findITerm CLK] getNet]
+    }
     dict incr counts [$net getName]
   }
   set leaf ""
@@ -162,24 +187,6 @@ foreach iterm $sram_clocks {
 # the slow corner was 0.76 ns. Each gate whose flops are on average more than the
 # tolerance ahead of the free flops gets a buffer in front of its clock pin, and this is
 # repeated until no gate is.
-proc clock_gate_of {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp_* $master]} {
-      return $inst
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
 proc delay_early_gates {tolerance rounds} {
   set block [ord::get_db_block]
   set added 0

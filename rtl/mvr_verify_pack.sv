@@ -260,35 +260,48 @@ module mvr_verify_pack (
     end
   end
 
-  // staging register
-  logic stage_clk;
+  // staging and east port registers
+  // The east pins of pixels 0 and 1 lie north of the east banks and those of pixels 2 and
+  // 3 south of them, about 400 um apart, so each half of both registers has gates of its
+  // own beside it. The last-beat flags go with the northern half, beside pvec_valid.
+  logic [1:0] stage_clk;
+  logic [1:0] output_clk;
 
-  mvr_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (fill),
-    .test_enable (scan_mode),
-    .gated_clk   (stage_clk)
-  );
+  for (genvar h = 0; h < 2; h++) begin : east_half
+    logic [27:0] stage_half;
+    logic [27:0] output_half;
 
-  always_ff @(posedge stage_clk) begin
-    stage_last <= read_beat == 4'd15;
-    for (int k = 0; k < 4; k++) begin
-      stage_data[14 * k +: 14] <= read_word[k];
+    mvr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (fill),
+      .test_enable (scan_mode),
+      .gated_clk   (stage_clk[h])
+    );
+
+    mvr_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (stage_moves),
+      .test_enable (scan_mode),
+      .gated_clk   (output_clk[h])
+    );
+
+    always_ff @(posedge stage_clk[h]) begin
+      stage_half <= {read_word[2 * h + 1], read_word[2 * h]};
     end
+
+    always_ff @(posedge output_clk[h]) begin
+      output_half <= stage_half;
+    end
+
+    assign stage_data[28 * h +: 28] = stage_half;
+    assign pvec_data[28 * h +: 28] = output_half;
   end
 
-  // east port register
-  logic output_clk;
+  always_ff @(posedge stage_clk[0]) begin
+    stage_last <= read_beat == 4'd15;
+  end
 
-  mvr_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (stage_moves),
-    .test_enable (scan_mode),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    pvec_data <= stage_data;
+  always_ff @(posedge output_clk[0]) begin
     output_last <= stage_last;
   end
 
