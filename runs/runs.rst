@@ -274,6 +274,15 @@ placement parasitics. Area is standard-cell area without macros.
      - n/a
      - n/a
      - n/a
+   * - R8
+     - ``make signoff`` at 7217cb1, empty build folder; ``--release --record`` refused
+     - base routed and partly signed off; revision stopped at its repair step
+     - base +0.150 (flow estimate)
+     - 0
+     - base +0.034 at fast (flow estimate)
+     - base 0; revision 3 GCells over (GRT-0116)
+     - 0 router violations; ``equiv``, ``gatesim`` and ``clocks`` fail
+     - 692,509 placed
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -297,4 +306,4 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registe
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
 ``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
-``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``.
+``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``.
