@@ -5,7 +5,8 @@ converter. For every 8x8 block it takes the motion estimator's block vector and 
 neighbours' vectors, tries them on the previous and next frames at the quadrant, 2x2 and
 pixel levels, and sends one vector and one pass flag per pixel to the interpolator. It is
 one flat block, `tillite_mvr`, in IHP SG13G2 at 117.5 MHz, with eight two-port window
-SRAMs, two single-port vector SRAMs and about 55,000 standard cells after synthesis.
+SRAMs, two single-port vector SRAMs and about 55,000 standard cells after synthesis in
+release 1.0 (about 43,000 with the clock gates of the coming release 1.1).
 
 It comes in two revisions on one floorplan. The **base** tapes out without the tie-break
 rule. The **tie-break revision** adds the rule (a candidate nearer the parent vector wins
@@ -23,7 +24,38 @@ and V13, whose databases R7 rebuilt). Previous-frame window SRAMs along the nort
 next-frame ones along the south edge, bank 3 of both frames at the east edge and the two
 vector SRAMs at the west edge.*
 
-## Status: release 1.0
+## Releases
+
+| release | commit | run | result |
+|---|---|---|---|
+| 1.0 | 45ca654 | R7 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
+| 1.1 (clock gating) | not made | R8, R9 | in progress, see below |
+
+## Status: release 1.1 in progress
+
+Release 1.1 puts clock gates on the register groups that hold their value, to take at
+least 15% off both revisions' power on their sign-off workloads (at most 87.7 mW for the
+base and 88.7 mW for the revision, goals in `signoff/tillite_mvr.toml` and
+`signoff/tillite_mvr_eco.toml`). Release 1.0's 103.2 and 104.4 mW were split by group and
+unit in run G0 ([runs/g0-power-study.rst](runs/g0-power-study.rst)): the clock network and
+the flops' clocking are 69% of it. The specification's section on clock gating gives the
+rule, the 177 new gates (179 in all) and their enables, and the design review's table
+G1 to G8 the faults found in it.
+
+R9_STATUS
+
+Closed for 1.1: the study (G0), the gated RTL with the 1.0 testbench passing unchanged,
+coverage (100% lines, 99.7% branches) and mutants (bars held, survivors listed in the
+verification plan), the four-state simulation of the RTL, the tie-break patch rebased
+onto the gated RTL, the revision's new flops spread over the seven `clk` chains (V14),
+its `cells_added` goal set from the rule's own logic (12,317), the cause of its large
+patched synthesis (ABC's buffering under a larger wire-load model, a count only), the
+tree stage's balancing of gated branches (G1c), and the one-cycle margin counted from
+every launching register. Open for 1.1: the record run and then the release run of both
+revisions, the hand-off views, the integration notes (they still give release 1.0's
+figures) and the power figures of the gated design, which no run has measured yet.
+
+## Release 1.0
 
 **Release 1.0 is commit 45ca654.** At that commit, run R7 (`make signoff THREADS=8
 SIGNOFF_FLAGS=--release` in a fresh clone, from an empty build folder, 1 hour 44
@@ -127,6 +159,7 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 | `make final` | the flow on to clock trees, routing, fill, one round of repair on the routed database's extraction (`REPAIR_ROUNDS`), the final database and GDS |
 | `make eco-final` | the tie-break revision on the base's final database: `eco/tie_break.patch` applied to a copy of the sources (`eco-source`), its synthesis (`eco-synth`), the ECO netlist (`eco-netlist`), repair and routing of the changed nets (`eco-repair`), setup repair on the extraction with hold and antenna mending (`eco-mend`), the final database and GDS under `build/tillite_mvr_eco` |
 | `make signoff` | `make final`, then the base's whole sign-off run and project checks beside `make eco-final`, then the same for the revision; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| release | `make signoff SIGNOFF_FLAGS=--record` in a clone, commit `runs/signoff.csv`, then `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty build folder: a release run compares its figures with the record, and the command refuses both flags in one run |
 | `make signoff-checks`, `make signoff-checks REVISION=eco` | the sign-off run and the project's checks on a database as it stands: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan or macro places, margins |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, an SDC per mode and the timing and drop reports of each revision, under `build/*/handoff` |
 | `make handoff-reports`, `make handoff-reports REVISION=eco` | after `make handoff`: the worst setup and hold path of each port group at every corner, with the hand-off SDC and with the project's own, and each clock's insertion delay at every corner |
@@ -134,6 +167,9 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 | `make pin-table` | after `make handoff`: regenerates `doc/pins.rst`, the pin order, from the base's LEF abstract |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database under `build/tillite_mvr` |
 | `python3 model/gen_cases.py` | regenerates the bench's cases under `tests/cases` from the reference model |
+| `tests/power/write_activity.sh` | the share of the workload's cycles in which each register group is written and each clock gate is open |
+| `python3 tests/power/power_by_unit.py INSTANCES NETLIST` | a sign-off power run (`power/instances.tsv`) by group and unit, with the count of gates and gated registers |
+| `DATABASE=... openroad -exit tests/targets/gate_places.tcl` | each clock gate's distance from the middle of the flops it clocks |
 
 `THREADS` sets the thread count of every stage (8 by default).
 
