@@ -42,7 +42,12 @@ the flops' clocking are 69% of it. The specification's section on clock gating g
 rule, the 177 new gates (179 in all) and their enables, and the design review's table
 G1 to G8 the faults found in it.
 
-R9_STATUS
+The first whole run of the gated design, R8 at commit 7217cb1, failed
+([runs/r8-gated-base.rst](runs/r8-gated-base.rst)): the vector SRAMs' clocks had been
+taken from a gated leaf (``equiv``, ``gatesim`` and the four-state simulation of the layout
+failed), one gate clocked the east port register on both sides of the east banks (clock
+slew 359 ps against 150), and the revision's repair step stopped on three overflowed
+GCells. Commits 9893aa0 and 14bd8a2 fix the three.
 
 Closed for 1.1: the study (G0), the gated RTL with the 1.0 testbench passing unchanged,
 coverage (100% lines, 99.7% branches) and mutants (bars held, survivors listed in the
