@@ -538,6 +538,11 @@ control
 The figures come from the run recorded in the run log as the first synthesis. Lanes are
 not added to reach the estimate, and no function is removed to meet it.
 
+Release 1.1's clock gates take the hold muxes out of about 4,700 registers. Its synthesis
+(run R9) gives 43,371 cells without the SRAMs, of which 34,236 are logic cells once ABC's
+buffers are left out, 6,951 flip-flops and 181 clock gates among them, against 56,816 and
+43,058 in release 1.0.
+
 RTL freeze
 ----------
 
