@@ -454,8 +454,9 @@ eleven runs:
   full count of 16, which nothing increments further before the next block reloads it.
 
 Release 1.1 moves about 4,700 flops behind clock gates of their own and removes their hold muxes, so
-the draw changes. On the gated RTL (commit 0744980) it caught 27 of 30 general mutants
-and 18 of 20 in control logic, above the bars. Two of the survivors are the old ones in
+the draw changes. On the gated RTL (commit 0744980, and again at 14bd8a2 with the east
+registers gated by halves) it caught 27 of 30 general mutants and 18 of 20 in control
+logic, above the bars. Two of the survivors are the old ones in
 ``u_fetch.stage2_read`` and ``u_lanes.masked``, and the ready-beat bit is the third,
 as above. Two are new:
 
