@@ -391,7 +391,9 @@ figures is the run record G0.
 
 Each gate clocks one group and is placed beside it, so a group that is really many small
 local groups gets one gate each. The output buffer has a gate for each of its 128 entries,
-next to the entry's 14 flops. Gates hang off the free clock, never off another gate's
+next to the entry's 14 flops, and the staging and east port registers one for each half,
+because the east pins of pixels 0 and 1 lie north of the east banks and those of pixels 2
+and 3 south of them. There are 181 gates, two of them from release 1.0. Gates hang off the free clock, never off another gate's
 output, so that the tree below each gate is the only extra depth.
 
 ===========================  =====  ================================================  ======
@@ -410,8 +412,8 @@ row copies, 3 (``u_lanes``)         ``pixel_phase``, ``window_load``
 once-a-block groups of         165  vector input, vector store capture, next-block    0.04 to
 ``u_fetch``, 12                     reads, fetch position and row, pixel's block      1.09%
                                     vector
-staging and east registers     114  ``fill``, ``stage_moves``                         14.3%
-(``u_verify``)
+staging and east registers,    114  ``fill``, ``stage_moves``                         14.3%
+one per half, 4 (``u_verify``)
 check, compare, store          112  ``pixel_valid``, ``check_valid``,                 57.3%
 (``u_verify``)                      ``compare_valid``
 select winners and first       114  ``sub_block_compare``, ``quadrant_compare``       0.89 to

@@ -39,7 +39,7 @@ base and 88.7 mW for the revision, goals in `signoff/tillite_mvr.toml` and
 `signoff/tillite_mvr_eco.toml`). Release 1.0's 103.2 and 104.4 mW were split by group and
 unit in run G0 ([runs/g0-power-study.rst](runs/g0-power-study.rst)): the clock network and
 the flops' clocking are 69% of it. The specification's section on clock gating gives the
-rule, the 177 new gates (179 in all) and their enables, and the design review's table
+rule, the 179 new gates (181 in all) and their enables, and the design review's table
 G1 to G8 the faults found in it.
 
 The first whole run of the gated design, R8 at commit 7217cb1, failed
