@@ -1,0 +1,119 @@
+R9: the gated base with R8's faults fixed
+==========================================
+
+R9 was ``make final THREADS=8`` at commit 14bd8a2 in a build folder of its own, from
+23:13 to 00:45, then ``make -k signoff-checks SIGNOFF_FLAGS=--record`` on the base beside
+``make eco-final`` for the revision, while the machine also ran CI in another clone. It
+was meant as the record run before release 1.1's release run, and it is not one: the base
+misses setup at the slow corner after its final extraction, and its gates were not placed
+beside their flops.
+
+The layout
+----------
+
+Both of R8's faults at the tree stage are gone. The vector SRAMs are clocked from free
+leaves (``u_fetch.u_vec_even.u_macro clocked beside clkbuf_leaf_3_clk, which clocks 13 of
+its capture registers``), and the staging and east port registers have a gate for each
+half. The balancing after the tree delayed 10 and then 5 gates (15 buffers).
+
+==========================================  ==================  ==================
+figure                                      release 1.0 (R7)    R9 base
+==========================================  ==================  ==================
+synthesis, cells without the SRAMs          56,816              43,371
+placed cell area, utilisation               761,435 um2, 51.8%  691,181 um2, 49.6%
+final cell area, utilisation                922,889 um2, 57.0%  893,149 um2, 56.0%
+clock gates                                 2                   181
+hold buffers at the tree stage              617                 1,412
+setup WNS at slow after the tree            +0.004              -0.164
+global-route overflow                       0                   0
+setup WNS at slow after repair (estimate)   n/a                 +0.414
+setup WNS at slow, final extraction         +0.275 (sign-off)   -1.416 (flow)
+hold WNS at fast, final extraction          +0.019 (sign-off)   +0.074 (flow)
+clock insertion at slow, final              2.225 to 2.494 ns   2.800 to 4.796 ns
+worst gate enable, setup at slow, final     n/a                 +1.404 ns
+one-cycle path at slow, final               +1.709 (select)     +1.621 (lane sums)
+==========================================  ==================  ==================
+
+The setup miss is two endpoints of the staging register. The worst::
+
+    u_verify.read_select[28]$_DFFE_PN0P_/CLK   3.416
+    ...
+    _53562_/Y (sg13g2_nand4_1)   0.199 pF   slew 3.521   delay 2.819   11.317
+    ...
+    u_verify.east_half[0].stage_half[24]$_DFF_P_/D                     12.343
+    slack (VIOLATED)                                                   -1.416
+
+The read multiplexer's last gate, a ``nand4_1``, drives 0.2 pF of wire to the northern
+staging half, because the staging registers now sit at the east pins with their gates
+while the output buffer's entries stay in the east third. The repair step sized that net
+on its placement estimate and the reroute made it long; the repair step read +0.414 ns
+before the reroute.
+
+The routed base is in ``r9-routed.png``, drawn from the final GDS as the earlier
+pictures are. The gates were not placed beside their flops. ``tests/targets/gate_places.tcl`` on the
+final database::
+
+    181 gates; distance to the middle of their flops: median 48.3 um, largest 423.2 um
+    (u_verify.entry\[91\].u_buffer_gate.u_cell, 14 flops)
+
+and eight of the output buffer's entry gates and the northern east-port gate are 367 to
+423 um from the middle of their flops. Global placement places a gate by its enable
+logic and its few flops alike, and the tree then hangs the flops off a gate far away. The
+clock insertion up to 4.8 ns and the spread of 2.0 ns at the final extraction come from
+those long gated branches. The fix that follows from it is a placement step that moves
+each gate to the middle of its flops before the tree is built, and a second repair round
+or a stronger driver rule on the output buffer's read tree; neither was run.
+
+Sign-off of the base
+--------------------
+
+The base's sign-off run (``--record``, eight cores) passed ``equiv``, ``gatesim`` (every
+run on the synthesised and the final netlist, from three random starts and all ones),
+``rtl``, ``crossings``, ``routing``, ``antenna``, ``macros``, ``grid``, ``placement``, the
+port budgets (``sdc``, ``constrained``, ``exceptions``), ``corners``, ``parasitics``,
+``bench``, ``coverage`` and ``power``, and failed three checks::
+
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -1.4163 ns (at least 0), u_verify.read_select[28]$_DFFE_PN0P_/Q
+            to u_verify.east_half[0].stage_half[24]$_DFF_P_/D; 2 of 14548 endpoints miss, by 1.501 ns in all
+    FAIL  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 22 pins over; worst wire22561/A 3.524 ns (at most 2.507)
+            fail slew/func/typ_1p20V_25C: 17 pins over; worst u_win_prev_3.u_sram.u_macro/A_ADDR[1] 1.268 ns (at most 0.476)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout18205/X 315.3 fF (at most 300)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 655.83 ps (at most 150), u_verify.entry[71].word[13]$_DFF_P_/CLK;
+            36 of 6951 pins over
+
+The clock slew is at the output buffer's entries whose gates lie far from them, and the
+signal slews are the read multiplexer's net above and the window SRAMs' write inputs,
+whose nets the repair step rerouted and did not extract again.
+
+Power
+-----
+
+Sign-off's power check on the base's workload, at the typical corner, split with
+``tests/power/power_by_unit.py`` (its totals are the check's groups):
+
+=====================  ===========  ===========  ========
+group (mW)             1.0 (G0)     R9 base      change
+=====================  ===========  ===========  ========
+clock network          38.30        22.79        -40.5%
+sequential cells       32.46        17.16        -47.1%
+combinational cells     9.86         9.68         -1.8%
+SRAMs                  22.61        22.62          0.0%
+total                  103.24       72.25        -30.0%
+=====================  ===========  ===========  ========
+
+By unit the output buffer's ``u_verify`` falls from 19.61 to 5.94 mW and the lane array
+from 29.38 to 15.66 mW; ``u_fetch`` falls from 14.39 to 12.24 mW. 5,275 of the 6,951
+registers (75.9%) are behind one of the 181 gates, against 2,758 of 6,966 in 1.0. The
+base's goal of at most 87.7 mW is met on this layout with 15.4 mW to spare, but this
+layout is not signed off, and the revision's power was not measured.
+
+What was not run
+----------------
+
+The base's ``drc``, ``lvs`` and ``ir`` checks and its project checks (scan shift,
+four-state simulation, clock targets, margins) had not finished, and the revision's ECO
+was in its repair step, when the work of this session had to land; the slow-corner power
+was not run.

@@ -44,10 +44,19 @@ G1 to G8 the faults found in it.
 
 The first whole run of the gated design, R8 at commit 7217cb1, failed
 ([runs/r8-gated-base.rst](runs/r8-gated-base.rst)): the vector SRAMs' clocks had been
-taken from a gated leaf (``equiv``, ``gatesim`` and the four-state simulation of the layout
+taken from a gated leaf (`equiv`, `gatesim` and the four-state simulation of the layout
 failed), one gate clocked the east port register on both sides of the east banks (clock
 slew 359 ps against 150), and the revision's repair step stopped on three overflowed
-GCells. Commits 9893aa0 and 14bd8a2 fix the three.
+GCells. Commits 9893aa0 and 14bd8a2 fix the three. The base of run R9, at commit 14bd8a2
+([runs/r9-gated-base.rst](runs/r9-gated-base.rst)), passes `equiv` again but misses setup
+by 1.416 ns at the slow corner on two staging-register endpoints and the slew limits at
+a few dozen pins, both listed in `signoff/pending`, and its gates were not placed beside
+their flops (up to 423 um away), which stretches the gated branches of the clock tree.
+Sign-off's power check on R9's base read **72.25 mW against release 1.0's 103.24 mW, 30%
+less** (clock network 22.79 against 38.30 mW, flops 17.16 against 32.46 mW), with the
+testbench passing on its final netlist (`gatesim`) and the netlist equal to the RTL
+(`equiv`); 5,275 of the 6,951 registers are behind one of the 181 gates. That layout is
+not signed off, and the revision has not yet been built on the gated base.
 
 Closed for 1.1: the study (G0), the gated RTL with the 1.0 testbench passing unchanged,
 coverage (100% lines, 99.7% branches) and mutants (bars held, survivors listed in the
@@ -57,8 +66,9 @@ its `cells_added` goal set from the rule's own logic (12,317), the cause of its 
 patched synthesis (ABC's buffering under a larger wire-load model, a count only), the
 tree stage's balancing of gated branches (G1c), and the one-cycle margin counted from
 every launching register. Open for 1.1: the record run and then the release run of both
-revisions, the hand-off views, the integration notes (they still give release 1.0's
-figures) and the power figures of the gated design, which no run has measured yet.
+revisions, the placement of each gate beside its flops, the base's setup and slew misses
+of R9, the revision on the gated base and its power, the hand-off views and the
+integration notes (they still give release 1.0's figures).
 
 ## Release 1.0
 
