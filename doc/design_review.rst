@@ -222,7 +222,7 @@ who had no part in it.
      - After the tree, each gate whose flops are more than 0.1 ns ahead of the free flops
        gets buffers in front of its clock pin (``flow/cts.tcl``). In a tree-stage trial
        the spread fell to 0.589 ns.
-     - clock targets on each final database; run G2
+     - clock targets on each final database; runs R8 and R9
    * - G2
      - ``u_fetch.input_data``, the west vector port's register, sat behind a gate clocked
        0.53 ns ahead of the mean, over sign-off's bound for port registers.

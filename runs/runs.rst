@@ -283,6 +283,16 @@ placement parasitics. Area is standard-cell area without macros.
      - base 0; revision 3 GCells over (GRT-0116)
      - 0 router violations; ``equiv``, ``gatesim`` and ``clocks`` fail
      - 692,509 placed
+   * - R9
+     - ``make final`` at 14bd8a2, then the base's sign-off with ``--record`` beside the
+       revision's ECO
+     - base routed and signed off in part; revision in its repair step at landing
+     - base -1.416 (sign-off)
+     - base -1.501 (sign-off)
+     - base +0.074 at fast (flow)
+     - base 0
+     - 0 router violations; ``slack``, ``electrical`` and ``clocks`` fail; power 72.25 mW
+     - 893,149 after routing
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -306,4 +316,4 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registe
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
 ``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
-``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``.
+``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``, ``r9-gated-base.rst``.
