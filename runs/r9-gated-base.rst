@@ -110,10 +110,30 @@ registers (75.9%) are behind one of the 181 gates, against 2,758 of 6,966 in 1.0
 base's goal of at most 87.7 mW is met on this layout with 15.4 mW to spare, but this
 layout is not signed off, and the revision's power was not measured.
 
+The revision
+------------
+
+The tie-break ECO on R9's base (``make eco-final THREADS=6``) put in the patch
+(``endpoints 183, cone cells 12684, without buffers 9740``, 94 new registers, all on
+``clk``) and stopped in its repair step::
+
+    [INFO FLW-0050] Repair: 1147 cells new, resized or moved; 13553 nets to reroute.
+    [ERROR GRT-0116] Global routing finished with congestion.
+    [ERROR FLW-0051] Global route of the repair left overflow: GRT-0116
+
+This time 80 GCells were over by one track, all within x = 900 to 1,200 um and
+y = 700 to 900 um, around the level select where the ECO's 9,834 cells go, with a capacity
+of 0 to 3 tracks left in many of them: more than the ten that commit 9893aa0 leaves to the
+detailed router. In release 1.0 the same ECO fitted beside the level select. The gated
+base puts more of the lane array's and the select unit's gates and their clock trees into
+that area, and the ECO's own placement step holds every base cell where it is, so the new
+cells pack into what is left. Spreading them, for example by padding them in the ECO's
+legalisation or by freeing room around the level select in the base's placement, is the
+next step; it was not tried.
+
 What was not run
 ----------------
 
 The base's ``drc``, ``lvs`` and ``ir`` checks and its project checks (scan shift,
-four-state simulation, clock targets, margins) had not finished, and the revision's ECO
-was in its repair step, when the work of this session had to land; the slow-corner power
-was not run.
+four-state simulation, clock targets, margins) had not finished when the work of this
+session had to land, and the slow-corner power was not run.
