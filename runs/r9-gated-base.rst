@@ -124,10 +124,10 @@ The tie-break ECO on R9's base (``make eco-final THREADS=6``) put in the patch
 This time 80 GCells were over by one track, all within x = 900 to 1,200 um and
 y = 700 to 900 um, around the level select where the ECO's 9,834 cells go, with a capacity
 of 0 to 3 tracks left in many of them: more than the ten that commit 9893aa0 leaves to the
-detailed router. In release 1.0 the same ECO fitted beside the level select. The gated
-base puts more of the lane array's and the select unit's gates and their clock trees into
-that area, and the ECO's own placement step holds every base cell where it is, so the new
-cells pack into what is left. Spreading them, for example by padding them in the ECO's
+detailed router. In release 1.0 the same ECO fitted beside the level select. Why it
+does not fit on the gated base was not traced; the ECO's placement step holds every base
+cell where it is, so the new cells can only pack into the space that the base leaves
+there. Spreading them, for example by padding them in the ECO's
 legalisation or by freeing room around the level select in the base's placement, is the
 next step; it was not tried.
 
