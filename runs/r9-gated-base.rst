@@ -71,7 +71,9 @@ The base's sign-off run (``--record``, eight cores) passed ``equiv``, ``gatesim`
 run on the synthesised and the final netlist, from three random starts and all ones),
 ``rtl``, ``crossings``, ``routing``, ``antenna``, ``macros``, ``grid``, ``placement``, the
 port budgets (``sdc``, ``constrained``, ``exceptions``), ``corners``, ``parasitics``,
-``bench``, ``coverage`` and ``power``, and failed three checks::
+``bench``, ``coverage``, ``mutants``, ``lvs`` (11 of 11), ``ir`` (worst drop VDD 1.21 mV,
+0.10%, and VSS 1.27 mV, 0.11%, at the chip's feed points) and ``power``, and failed three
+checks::
 
     FAIL  slack        38 of 39 items passed
             fail setup/func/slow_1p08V_125C: -1.4163 ns (at least 0), u_verify.read_select[28]$_DFFE_PN0P_/Q
@@ -134,6 +136,6 @@ next step; it was not tried.
 What was not run
 ----------------
 
-The base's ``drc``, ``lvs`` and ``ir`` checks and its project checks (scan shift,
-four-state simulation, clock targets, margins) had not finished when the work of this
-session had to land, and the slow-corner power was not run.
+The base's ``drc`` check and its project checks (scan shift, four-state simulation, clock
+targets, margins) had not finished when the work of this session had to land, and the
+slow-corner power was not run.
