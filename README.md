@@ -198,6 +198,6 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 | `model/` | reference model and case generator |
 | `flow/` | ORFS synthesis settings, SDC per mode, the Tcl stages and checks |
 | `eco/` | the tie-break revision: RTL and bench patch, netlist patch generator, ECO steps |
-| `tests/` | the project's own checks: floorplan and scan targets, scan shift, four-state simulation, clock targets, margins |
+| `tests/` | the project's own checks: floorplan and scan targets, scan shift, four-state simulation, clock targets, margins; and the power study's scripts (write activity, power by unit, gate places) |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the chip's feed points |
 | `runs/` | run table, run records and pictures |
