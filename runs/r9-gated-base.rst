@@ -133,9 +133,26 @@ there. Spreading them, for example by padding them in the ECO's
 legalisation or by freeing room around the level select in the base's placement, is the
 next step; it was not tried.
 
-What was not run
-----------------
+The verdict and the project's checks
+-------------------------------------
 
-The base's ``drc`` check and its project checks (scan shift, four-state simulation, clock
-targets, margins) had not finished when the work of this session had to land, and the
-slow-corner power was not run.
+The sign-off run ended::
+
+    SIGNOFF FAIL tillite_mvr (not signed off): 26 passed; failed: slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+with ``drc`` (3 of 3) and ``goals`` (5 of 5, the power goal among them) passing. Of the
+project's checks, the floorplan and scan targets passed (56 of 56), the scan shift
+simulation passed (``SCAN SHIFT PASS: 8 chains, 6951 flops``), the four-state simulation
+passed on the RTL, the synthesised netlist and the layout (5,165, 5,164 and 5,164 checks;
+R8's layout had failed it), and the margins passed at every corner (one-cycle path 1.621
+ns at slow from the lane array's stored sums, at least 1.5; hold at the window address
+pins +0.532 ns at slow). The clock targets failed on skew::
+
+    FAIL: clk at slow: 6890 sinks (18 SRAM clock pins), insertion 2.491 to 4.571 ns, mean 3.148 ns,
+    skew 2.080 ns, at most 0.851 ns
+    FAIL: clk at fast: 6890 sinks (18 SRAM clock pins), insertion 1.174 to 2.321 ns, mean 1.445 ns,
+    skew 1.148 ns, at most 0.851 ns
+
+The figures were not recorded in ``runs/signoff.csv``, because this layout is not the one
+to release. The slow-corner power was not run.

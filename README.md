@@ -49,9 +49,13 @@ failed), one gate clocked the east port register on both sides of the east banks
 slew 359 ps against 150), and the revision's repair step stopped on three overflowed
 GCells. Commits 9893aa0 and 14bd8a2 fix the three. The base of run R9, at commit 14bd8a2
 ([runs/r9-gated-base.rst](runs/r9-gated-base.rst)), passes `equiv` again but misses setup
-by 1.416 ns at the slow corner on two staging-register endpoints and the slew limits at
-a few dozen pins, both listed in `signoff/pending`, and its gates were not placed beside
-their flops (up to 423 um away), which stretches the gated branches of the clock tree.
+by 1.416 ns at the slow corner on two staging-register endpoints, the slew limits at a
+few dozen pins and the clock slew at 36 flops, and its gates were not placed beside their
+flops (up to 423 um away), which stretches the gated branches of the clock tree to a skew
+of 2.08 ns at slow against the project's bound of 0.851 ns. Sign-off ended `SIGNOFF FAIL
+tillite_mvr: 26 passed; failed: slack, clocks, electrical`, with `drc`, `lvs`, `ir` and
+`goals` passing; the four misses stand in `signoff/pending`. The scan shift, the
+four-state simulation of RTL, netlist and layout, and the margins passed.
 Sign-off's power check on R9's base read **72.25 mW against release 1.0's 103.24 mW, 30%
 less** (clock network 22.79 against 38.30 mW, flops 17.16 against 32.46 mW), with the
 testbench passing on its final netlist (`gatesim`) and the netlist equal to the RTL
