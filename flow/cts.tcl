@@ -108,25 +108,6 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 8
 
-# The clock gate that a clock net leads back to through the tree's buffers, if any
-proc clock_gate_of {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp_* $master]} {
-      return $inst
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
 # SRAM clock leaves
 # Each SRAM gets a twin of the leaf buffer that clocks most of its capture registers, fed
 # from that buffer's input, so both see the same insertion delay. Where the capture

@@ -153,3 +153,22 @@ proc instance_areas {} {
   }
   return [list $cells $macros]
 }
+
+# The clock gate that a clock net leads back to through the tree's buffers, if any
+proc clock_gate_of {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}

@@ -112,23 +112,6 @@ foreach clock {clk aclk} {
 # joins them to existing leaves, so the free-clock leaves within 50 um of it must have
 # room for 94 more loads under the kit's fanout limit of 8 (LEAF_ROOM, set for the base).
 # A leaf behind a clock gate does not count.
-proc behind_gate {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match sg13g2_*lgcp_* $master]} {
-      return 1
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
 set select_box ""
 foreach inst [$block getInsts] {
   if {[string match u_select.* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -169,7 +152,7 @@ if {$select_box eq ""} {
         incr registers
       }
     }
-    if {$registers == 0 || [behind_gate $net]} {
+    if {$registers == 0 || [clock_gate_of $net] ne ""} {
       continue
     }
     set box [[$driver getInst] getBBox]
