@@ -389,12 +389,21 @@ clock pin and 5 uW of clock network), and a gate about 3 uW, so a smaller group 
 under 0.07 mW and still adds an enable path and a sink to the tree. The study behind these
 figures is the run record G0.
 
-Each gate clocks one group and is placed beside it, so a group that is really many small
-local groups gets one gate each. The output buffer has a gate for each of its 128 entries,
-next to the entry's 14 flops, and the staging and east port registers one for each half,
-because the east pins of pixels 0 and 1 lie north of the east banks and those of pixels 2
-and 3 south of them. There are 181 gates, two of them from release 1.0. Gates hang off the free clock, never off another gate's
-output, so that the tree below each gate is the only extra depth.
+Each gate clocks one group, so a group that is really many small local groups gets one
+gate each. The output buffer has a gate for each of its 128 entries, and the staging and
+east port registers one for each half, because the east pins of pixels 0 and 1 lie north
+of the east banks and those of pixels 2 and 3 south of them. The RTL has 181 gates, two
+of them from release 1.0. Gates hang off the free clock, never off another gate's output,
+so that the tree below each gate is the only extra depth.
+
+The placer puts a group's flops where their data lead, not next to each other. The 14
+flops of an output buffer entry, for example, sit with the read multiplexers of their
+bits, up to 560 um apart. After global placement the flow therefore cuts each group into
+clusters whose bounding box is at most 150 um in half-perimeter and gives every cluster
+its own copy of the gate, with the same clock, enable and test enable, at the cluster's
+middle. A copy that clocks at most eight flops drives them directly, and a larger one gets
+a tree of its own. The copies are logically the same gate, so the netlist still matches
+the RTL, and the enable of a group fans out to all of its copies.
 
 ===========================  =====  ================================================  ======
 gates (unit)                 flops  enable                                            open

@@ -51,6 +51,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Small gated nets
+# A gate that clocks at most eight flops drives them itself. Given a tree of their own,
+# such nets each got a root buffer (sg13g2_buf_16 behind a gate of drive 1), and the free
+# tree 573 delay buffers to balance them, one of which found no legal site.
+set skipped 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[llength [$gated getITerms]] <= 9} {
+      cts::set_skip_clock_nets $gated
+      incr skipped
+    }
+  }
+}
+utl::info FLW 39 "$skipped clock gates drive their flops without a tree."
+
 # Clock trees
 # Leaves and the root obey the kit's fanout limit of 8.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \

@@ -15,8 +15,10 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 
 # Ties
 # Each tie cell drives at most TIE_MAX_FANOUT pins. Pins are grouped in name order, so that
-# the bits of one register or the pins of one macro share a tie. Tied ports keep the
-# first tie to themselves.
+# the bits of one register or the pins of one macro share a tie. A macro's pins share a
+# tie with no other instance: in run R9 one tie served the BIST address of a north-west
+# SRAM and the B port of an east one, and its wire broke the SRAMs' slew limit of 0.38 ns
+# at the fast corner. Tied ports keep the first tie to themselves.
 set db [ord::get_db]
 set tie_count 0
 foreach {tie_name tie_pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
@@ -36,13 +38,29 @@ foreach {tie_name tie_pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
       }
     }
     set loads [lsort -dictionary -index 0 $loads]
-    set start [expr {[llength [$net getBTerms]] ? 0 : $::env(TIE_MAX_FANOUT)}]
-    for {set first $start} {$first < [llength $loads]} {incr first $::env(TIE_MAX_FANOUT)} {
+    set groups {}
+    set group {}
+    set group_macro ""
+    foreach load $loads {
+      set inst [[lindex $load 1] getInst]
+      set macro [expr {[[$inst getMaster] isBlock] ? [$inst getName] : ""}]
+      if {[llength $group] == $::env(TIE_MAX_FANOUT) || ([llength $group] && $macro ne $group_macro)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+      set group_macro $macro
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    set start [expr {[llength [$net getBTerms]] ? 0 : 1}]
+    foreach group [lrange $groups $start end] {
       incr tie_count
       set shared [odb::dbInst_create $block $tie_master "tie_$tie_count"]
       set shared_net [odb::dbNet_create $block "tie_${tie_count}_net"]
       [$shared findITerm $tie_pin] connect $shared_net
-      foreach load [lrange $loads $first [expr {$first + $::env(TIE_MAX_FANOUT) - 1}]] {
+      foreach load $group {
         set iterm [lindex $load 1]
         $iterm disconnect
         $iterm connect $shared_net

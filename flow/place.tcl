@@ -12,6 +12,98 @@ read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
+# Clock gate copies
+# The placer puts a gate's flops by their data, not by their gate: the 14 bits of an
+# output buffer entry lie with the read multiplexers of their bits, up to 560 um apart,
+# and in run R9 it left gates up to 1,091 um from the middle of their flops, whose gated
+# branches then reached 4.8 ns of insertion at the slow corner against 2.5 ns for the
+# free clock. Each gate's flops are cut into groups whose bounding box is at most
+# 150 um in half-perimeter, halving a group at the median of its longer side,
+# and every group after the first gets a copy of the gate (the same clock, enable and
+# test enable) at the group's middle; the gate itself moves to the middle of the first.
+proc bounding_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc halve_until_within {points span} {
+  if {[llength $points] == 1 || [bounding_span $points] <= $span} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_until_within [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [halve_until_within [lrange $sorted $half end] $span]]
+}
+
+proc copy_clock_gates {span_um} {
+  set block [ord::get_db_block]
+  set span [ord::microns_to_dbu $span_um]
+  set gates 0
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set gated [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      }
+    }
+    if {![llength $points]} {
+      utl::error FLW 37 "Clock gate [$gate getName] clocks nothing."
+    }
+    set index 0
+    foreach group [halve_until_within $points $span] {
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+        set net [odb::dbNet_create $block "[$gated getName]_copy_$index"]
+        $net setSigType [$gated getSigType]
+        foreach iterm [$gate getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "GCLK"} {
+            [$copy findITerm $pin] connect $net
+          } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            [$copy findITerm $pin] connect [$iterm getNet]
+          }
+        }
+        foreach point $group {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      set sx 0
+      set sy 0
+      foreach point $group {
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+      }
+      set n [llength $group]
+      $copy setLocation [expr {$sx / $n - [[$copy getMaster] getWidth] / 2}] \
+        [expr {$sy / $n - [[$copy getMaster] getHeight] / 2}]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  utl::info FLW 38 "Clock gates: $gates in the netlist, $copies copies added for flops more than $span_um um apart."
+}
+copy_clock_gates 150
+
 # Scan chains
 stitch_scan_chains [list clk $::env(SCAN_CHAINS_CLK) aclk $::env(SCAN_CHAINS_ACLK)] 50
 check_constraints
