@@ -235,9 +235,7 @@ while {[llength $unplaced]} {
   set unplaced $waiting
 }
 
-# Global placement of the new cells, with every base cell locked
-# The middles above only seed it: a cone placed at its neighbours' middles stretches its
-# inner cells over the span of its ends.
+# Base cells locked
 set locked {}
 foreach inst [$block getInsts] {
   if {[info exists base_place([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -245,6 +243,37 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Pin-dense tiles closed to new cells
+# The placer counts locked cells at the target density, so new cells take about half of
+# the room left in every bin, however many pins the base has there. On R9's gated base
+# they filled the lane array's logic beside the level select to 27 signal pins per
+# 100 um2, and global route left 80 GCells overflowed. Tiles of 20 um whose base cells
+# have more than 15 signal pins per 100 um2 are blocked until the new cells are legal.
+set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+array set tile_pins {}
+foreach inst $locked {
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box xMax]) / 2 / $tile}],[expr {([$box yMin] + [$box yMax]) / 2 / $tile}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      incr tile_pins($key)
+    }
+  }
+}
+set blockages {}
+foreach key [array names tile_pins] {
+  if {$tile_pins($key) > 60} {
+    lassign [split $key ,] i j
+    lappend blockages [odb::dbBlockage_create $block [expr {$i * $tile}] [expr {$j * $tile}] \
+      [expr {($i + 1) * $tile}] [expr {($j + 1) * $tile}]]
+  }
+}
+utl::info FLW 72 "[llength $blockages] pin-dense tiles closed to new cells."
+
+# Global placement of the new cells
+# The middles above only seed it: a cone placed at its neighbours' middles stretches its
+# inner cells over the span of its ends.
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 
 # Clock leaves
@@ -470,6 +499,9 @@ foreach index $chains before $lengths_before after $lengths_after {
 
 # Legal places
 detailed_placement -max_displacement {500 100}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
