@@ -452,12 +452,16 @@ through a few gates, and the flow reports the worst setup and hold over all enab
 after placement and at every later stage. The ``fill`` and ``stage_moves`` enables start
 at the ``pvec_ready`` port.
 
-The tree builder balances the gates' clock pins as sinks of their own, without the trees
-below them, so the flops behind a gate with a small tree come out early. After the tree
-is built, each gate whose flops are on average more than 0.1 ns ahead of the free flops
-gets buffers in front of its clock pin until none is. The clock insertion delay is
-therefore about 0.7 ns longer than in release 1.0, and the skew larger (see the
-integration notes for the figures of the release).
+The tree is built without insertion delays, so the gates are leaves beside the flops and
+the free tree needs no delay buffers to balance a tree of gates against a tree of flops
+(that balancing cost 698 ``sg13g2_buf_16`` and 14.5 mW in run R10). A copy that clocks two
+to eight flops drives them through one ``sg13g2_buf_4`` beside it, because a gate of drive
+1 left up to 278 ps of clock slew at the typical corner where 150 are allowed. Gated flops
+therefore take their edge a gate and a buffer after the free flops. After the tree is
+built, each gate whose flops are on average more than 0.1 ns ahead of the free flops gets
+buffers in front of its clock pin until none is, and so does each vector SRAM that is
+ahead of its capture registers, since those sit behind a gate and the SRAM takes the
+gate's own clock. The integration notes give the insertion delay and skew of the release.
 
 Scan capture runs with every gate open, so it cannot observe a fault in a gate's enable
 logic. The statement of work sets no fault coverage, and we accept this.

@@ -52,25 +52,52 @@ foreach inst [$block getInsts] {
 }
 
 # Small gated nets
-# A gate that clocks at most eight flops drives them itself. Given a tree of their own,
-# such nets each got a root buffer (sg13g2_buf_16 behind a gate of drive 1), and the free
-# tree 573 delay buffers to balance them, one of which found no legal site.
+# A gate that clocks at most eight flops gets no tree from the tree builder. Given one,
+# each such net got an sg13g2_buf_16 root buffer behind a gate of drive 1, and the free
+# tree 573 delay buffers to balance them, one of which found no legal site. Driven by the
+# gate alone, four to eight flops saw up to 278 ps of clock slew at the typical corner in
+# run R10 (at most 150), so a gate with more than one flop drives them through one
+# sg13g2_buf_4 beside it.
 set skipped 0
+set buffered 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {[llength [$gated getITerms]] <= 9} {
-      cts::set_skip_clock_nets $gated
-      incr skipped
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
+  if {[llength $loads] > 8} {
+    continue
+  }
+  cts::set_skip_clock_nets $gated
+  incr skipped
+  if {[llength $loads] > 1} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_gated_$buffered -net_name clknet_gated_$buffered
+    set leaf [$load getNet]
+    $leaf setSigType CLOCK
+    cts::set_skip_clock_nets $leaf
+    incr buffered
+  }
 }
-utl::info FLW 39 "$skipped clock gates drive their flops without a tree."
+utl::info FLW 39 "$skipped clock gates drive their flops without a tree, $buffered of them through a buffer."
 
 # Clock trees
-# Leaves and the root obey the kit's fanout limit of 8.
+# Leaves and the root obey the kit's fanout limit of 8. The tree builder takes clock gates
+# for macros with an insertion delay, gives them a tree of their own and balances it
+# against the registers' tree with delay buffers: 698 sg13g2_buf_16 in run R10, 14.5 mW
+# of its 93.1 mW. Without insertion delays the gates are leaves beside the flops, and the
+# gated branches are balanced below.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -distance_between_buffers 100 -repair_clock_nets \
+  -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock nets over the fanout limit
@@ -233,6 +260,68 @@ proc delay_early_gates {tolerance rounds} {
   utl::info FLW 36 "Put $added buffers in front of early clock gates."
 }
 delay_early_gates 0.1 6
+
+# Vector SRAM clocks
+# A vector SRAM's twin hangs off the clock of its capture registers' gate, which arrives
+# a gate and a buffer ahead of those registers (0.46 ns at the slow corner in run R10,
+# the end of its skew). Each SRAM whose clock is more than the tolerance ahead of its
+# capture registers gets a buffer in front of its clock pins, until none is.
+proc delay_early_srams {tolerance rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    ::clock_arrival::measure clk
+    set arrival_of {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+      if {[dict exists $corners slow]} {
+        dict set arrival_of [get_full_name $pin] [dict get $corners slow]
+      }
+    }
+    set early 0
+    foreach macro [concat [macros_of $::window_sram] [macros_of $::vector_sram]] {
+      set arrivals {}
+      foreach register [capture_registers $macro] {
+        set pin [get_full_name [get_pins $register/CLK]]
+        if {[dict exists $arrival_of $pin]} {
+          lappend arrivals [dict get $arrival_of $pin]
+        }
+      }
+      set clock_pins {}
+      foreach iterm [$macro getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          lappend clock_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      set own [get_full_name [lindex $clock_pins 0]]
+      if {![llength $arrivals] || ![dict exists $arrival_of $own]} {
+        utl::error FLW 47 "No clock arrival at $own or at the capture registers of [$macro getName]."
+      }
+      set lead [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $arrival_of $own]}]
+      if {[sta::time_sta_ui $lead] <= $tolerance} {
+        continue
+      }
+      set driver [[[[$macro findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getNet] getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_sram_delay_$added -net_name clknet_sram_delay_$added
+      incr added
+      incr early
+    }
+    utl::info FLW 45 "SRAM clocks, round $round: $early delayed."
+    if {!$early} {
+      break
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_sram_delay_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  utl::info FLW 46 "Put $added buffers in front of early SRAM clocks."
+}
+delay_early_srams 0.1 8
 
 detailed_placement
 
