@@ -274,6 +274,10 @@ set antenna_round 0
 set violations [check_antennas -report_file $reports/${end}_antennas_0.txt]
 while {$violations && $antenna_round < 3} {
   incr antenna_round
+  # Only this round's diodes move. The router leaves a net alone once it has wires, and on
+  # R10's base the second round's legalisation moved two diodes of the first round off
+  # their new wires, which sign-off then found open.
+  set new_cells [dict create]
   set nets [place_diodes $reports/${end}_antennas_[expr {$antenna_round - 1}].txt]
   legalize $new_cells
   incr rerouted [route_changed $end $nets]
