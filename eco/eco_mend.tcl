@@ -150,6 +150,13 @@ foreach net [$block getNets] {
   }
 }
 set_max_transition 1.5 [current_design]
+
+# Registers keep their masters, so that legalisation never moves them. On R10's base the
+# repair upsized u_select.quadrant_winner[10], legalisation put it 106 um away, and the
+# longer wire of its gated clock, which has no tree, made the other five flops on that
+# clock launch 0.1 ns late, past the margin. Flop masters are barred rather than the
+# registers held, because repair_design cannot buffer the loads of a dont_touch cell.
+set_dont_use {sg13g2_*df*}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
 
