@@ -156,9 +156,11 @@ set_max_transition 1.5 [current_design]
 # longer wire of its gated clock, which has no tree, made the other five flops on that
 # clock launch 0.1 ns late, past the margin. Flop masters are barred rather than the
 # registers held, because repair_design cannot buffer the loads of a dont_touch cell.
-set_dont_use {sg13g2_*df*}
+# The margin covers the routed wires of the ECO's own gates, which on R10's base cost a
+# path into u_select.sub_block_vector 0.34 ns over its estimate.
+set_dont_use {sg13g2_*df* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_pin_swap -verbose
 
 # Chains of the resizer's rebuffer cells
 # In run V10 the repair above put 16 sg13g2_buf_1 in a row, behind one more from the
@@ -170,7 +172,7 @@ set chain_cells [rebuffer_chain_cells]
 utl::info FLW 79 "Setup: [llength $chain_cells] cells of rebuffer chains removed."
 if {[llength $chain_cells]} {
   remove_buffers {*}$chain_cells
-  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -skip_buffering \
+  repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_pin_swap -skip_buffering \
     -skip_gate_cloning -verbose
 }
 report_slack ${end}_setup
