@@ -293,6 +293,27 @@ placement parasitics. Area is standard-cell area without macros.
      - base 0
      - 0 router violations; ``slack``, ``electrical`` and ``clocks`` fail; power 72.25 mW
      - 893,149 after routing
+   * - R10
+     - ``make final`` at a2b4db3 (gate copies beside their flops), then ``make signoff``
+       with ``--record`` and the ECO placement of 4e104d9
+     - both revisions routed and signed off
+     - base +0.418 (sign-off)
+     - base 0
+     - base +0.065 (sign-off)
+     - 0
+     - 0 router violations; base fails ``goals`` (93.08 mW) and clock slew; revision fails
+       two diode opens, setup by 0.043 ns and one SRAM pin's slew
+     - 908,920 after routing
+   * - R11
+     - base tree stage of a0738c3 on R10's placement, revision of c4ef3ae, ``make
+       signoff-checks`` with ``--record`` on each
+     - both revisions routed and signed off
+     - base +0.359 (sign-off)
+     - base 0
+     - base +0.067 (sign-off)
+     - 0
+     - base ``SIGNOFF PASS``, 77.33 mW, every project check passing
+     - 883,422 after routing
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -316,4 +337,5 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registe
 ``p4-b2-c1-ci.rst``, ``r1-first-routed.rst``, ``e1-e4-routed-repair.rst``,
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
 ``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
-``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``, ``r9-gated-base.rst``.
+``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``, ``r9-gated-base.rst``, ``r10-gate-copies.rst``,
+``r11-record.rst``.

@@ -1,19 +1,19 @@
 name,figure,value
 tillite_mvr,bench_block_cycles,110
 tillite_mvr,bench_latency_cycles,68
-tillite_mvr,cell_area_um2,922889
+tillite_mvr,cell_area_um2,883422
 tillite_mvr,core_area_um2,3.13015e+06
 tillite_mvr,die_area_um2,3.21502e+06
-tillite_mvr,excepted_endpoints,1118
+tillite_mvr,excepted_endpoints,1128
 tillite_mvr,exceptions,10
-tillite_mvr,hold_slack_ns,0.019195
+tillite_mvr,hold_slack_ns,0.067325
 tillite_mvr,max_delays_ns,8.5
 tillite_mvr,period_ns,8.51
-tillite_mvr,power_mw,103.236
-tillite_mvr,setup_slack_ns,0.275363
-tillite_mvr,synth_cells,56816
-tillite_mvr,timed_endpoints,29759
-tillite_mvr,wire_length_um,3.94438e+06
+tillite_mvr,power_mw,77.3308
+tillite_mvr,setup_slack_ns,0.358597
+tillite_mvr,synth_cells,43371
+tillite_mvr,timed_endpoints,32070
+tillite_mvr,wire_length_um,3.61127e+06
 tillite_mvr_eco,bench_block_cycles,110
 tillite_mvr_eco,bench_latency_cycles,68
 tillite_mvr_eco,bench_sustained_end_ns,1.28154e+06

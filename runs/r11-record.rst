@@ -1,0 +1,77 @@
+R11: the record run of release 1.1
+===================================
+
+R11 built the base with ``make final THREADS=8`` from R10's placement (the place stage is
+unchanged since commit a2b4db3), with the tree stage of commit a0738c3, from 03:47 to
+04:47, and ran ``make signoff-checks SIGNOFF_FLAGS=--record`` on it. The revision was then
+built on that base with the ECO steps of commit c4ef3ae (``make eco-final THREADS=8``) and
+signed off the same way. Every stage input equals the committed files, so a fresh build
+repeats the run, and its figures are in ``runs/signoff.csv``.
+
+The tree
+--------
+
+R10's tree builder took the 1,185 gates for macros with an insertion delay and balanced a
+tree of gates against a tree of flops with 698 delay buffers. R11 builds one tree with
+``-no_insertion_delay``, so that each gate is a leaf beside its flops, drives the flops
+of each small gate through an ``sg13g2_buf_4`` (859 buffers), and delays each vector
+SRAM's clock by three ``sg13g2_buf_2`` until it is within 0.1 ns of its capture
+registers, which sit behind a gate.
+
+=========================================  ===================  ===================
+figure                                     R10                  R11
+=========================================  ===================  ===================
+delay buffers of the tree builder          698                  0
+``clk`` insertion at slow, sign-off        2.046 to 3.087 ns    1.851 to 2.506 ns
+``clk`` skew at slow / fast                1.041 / 0.416 ns     0.655 / 0.276 ns
+clock slew at typical, worst               278 ps (1,139 over)  79 ps (0 over)
+vector SRAM clock against its captures     -0.46 ns             -0.07 ns (tree stage)
+setup WNS at slow / typical / fast         +0.418 ns at slow    +0.359 / +2.058 / +2.915
+hold WNS at slow / typical / fast          +0.065 ns            +0.253 / +0.161 / +0.067
+power on the workload, typical             93.08 mW             77.33 mW
+=========================================  ===================  ===================
+
+Release 1.0's tree had an insertion of 2.225 to 2.494 ns and a skew of 0.269 ns at slow.
+R11's insertion is shorter, and its skew is larger by the gate and buffer that a gated
+flop's edge passes after the leaf: the gated flops are the late end of the spread and the
+free flops the early end.
+
+Power
+-----
+
+=====================  ===========  ===========  ========
+group (mW)             1.0 (G0)     R11 base     change
+=====================  ===========  ===========  ========
+clock network          38.30        28.46        -25.7%
+sequential cells       32.46        17.16        -47.1%
+combinational cells     9.86         9.09         -7.8%
+SRAMs                  22.61        22.62          0.0%
+total                  103.24       77.33        -25.1%
+=====================  ===========  ===========  ========
+
+The clock network is 11.40 mW of leaf buffers (472), 12.46 mW of inner buffers (863),
+2.56 mW of gates and their copies (1,185), 0.53 mW of the gates' ``sg13g2_buf_4`` (859)
+and 0.29 mW at the SRAM clocks. R9's 181 gates with their own trees read 72.25 mW, but
+their branches reached 4.8 ns of insertion and missed the slew limits. R10's 93.08 mW
+less its 14.47 mW of delay buffers is 78.6 mW, close to R11's figure. By unit, the lane array reads
+19.47 mW, the fetch unit 10.96 mW and the output buffer's ``u_verify`` 8.55 mW.
+
+The base's verdict
+------------------
+
+::
+
+    SIGNOFF PASS tillite_mvr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the static drop at the chip's feed points at VDD 1.33 mV (0.11%) and VSS 1.16 mV
+(0.10%), 0 router violations, 0 antenna nets, ``drc`` 3 of 3, ``lvs`` 11 of 11, mutants 27
+of 30 and 18 of 20, coverage 100% of lines and 99.7% of branches. 47,108 cells
+(883,422 um2) fill 55.72% of the core with the SRAMs. The project's checks passed: floorplan
+and scan targets 56 of 56, the scan shift through eight chains of 6,951 flops, the
+four-state simulation of the RTL, netlist and layout (5,165, 5,164 and 5,164 checks), the
+clock targets (free-clock leaves with room for the revision's flops) and the margins::
+
+    pass: slow: one-cycle path setup slack 1.515 ns, at least 1.5,
+    u_select.first_parent_sum[0]$_DFF_P_/Q to u_win_prev_0.u_sram.u_macro/B_ADDR[1]
+
+The one-cycle path keeps 15 ps over its bound of 1.5 ns.

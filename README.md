@@ -29,7 +29,7 @@ vector SRAMs at the west edge.*
 | release | commit | run | result |
 |---|---|---|---|
 | 1.0 | 45ca654 | R7 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
-| 1.1 (clock gating) | not made | R8, R9 | in progress, see below |
+| 1.1 (clock gating) | not made | R8 to R11 | in progress, see below |
 
 ## Status: release 1.1 in progress
 
@@ -39,40 +39,28 @@ base and 88.7 mW for the revision, goals in `signoff/tillite_mvr.toml` and
 `signoff/tillite_mvr_eco.toml`). Release 1.0's 103.2 and 104.4 mW were split by group and
 unit in run G0 ([runs/g0-power-study.rst](runs/g0-power-study.rst)): the clock network and
 the flops' clocking are 69% of it. The specification's section on clock gating gives the
-rule, the 179 new gates (181 in all) and their enables, and the design review's table
-G1 to G8 the faults found in it.
+rule, the 181 gates of the RTL and their enables, and the design review's table G1 to G8
+the faults found in it.
 
-The first whole run of the gated design, R8 at commit 7217cb1, failed
-([runs/r8-gated-base.rst](runs/r8-gated-base.rst)): the vector SRAMs' clocks had been
-taken from a gated leaf (`equiv`, `gatesim` and the four-state simulation of the layout
-failed), one gate clocked the east port register on both sides of the east banks (clock
-slew 359 ps against 150), and the revision's repair step stopped on three overflowed
-GCells. Commits 9893aa0 and 14bd8a2 fix the three. The base of run R9, at commit 14bd8a2
-([runs/r9-gated-base.rst](runs/r9-gated-base.rst)), passes `equiv` again but misses setup
-by 1.416 ns at the slow corner on two staging-register endpoints, the slew limits at a
-few dozen pins and the clock slew at 36 flops, and its gates were not placed beside their
-flops (up to 423 um away), which stretches the gated branches of the clock tree to a skew
-of 2.08 ns at slow against the project's bound of 0.851 ns. Sign-off ended `SIGNOFF FAIL
-tillite_mvr: 26 passed; failed: slack, clocks, electrical`, with `drc`, `lvs`, `ir` and
-`goals` passing; the four misses stand in `signoff/pending`. The scan shift, the
-four-state simulation of RTL, netlist and layout, and the margins passed.
-Sign-off's power check on R9's base read **72.25 mW against release 1.0's 103.24 mW, 30%
-less** (clock network 22.79 against 38.30 mW, flops 17.16 against 32.46 mW), with the
-testbench passing on its final netlist (`gatesim`) and the netlist equal to the RTL
-(`equiv`); 5,275 of the 6,951 registers are behind one of the 181 gates. That layout is
-not signed off, and the revision has not yet been built on the gated base.
+The gated RTL went through three layouts. R9 ([runs/r9-gated-base.rst](runs/r9-gated-base.rst))
+read 72.25 mW but left its gates up to 1,091 um from their flops, whose branches then
+missed setup, slew and skew. R10 ([runs/r10-gate-copies.rst](runs/r10-gate-copies.rst))
+gives every cluster of a gate's flops its own copy of the gate (1,185 in the layout) and
+met timing, but the tree builder balanced the gates against the flops with 698 delay
+buffers and the power rose to 93.08 mW. R11 ([runs/r11-record.rst](runs/r11-record.rst)),
+the record run, builds one tree without insertion delays.
 
-Closed for 1.1: the study (G0), the gated RTL with the 1.0 testbench passing unchanged,
-coverage (100% lines, 99.7% branches) and mutants (bars held, survivors listed in the
-verification plan), the four-state simulation of the RTL, the tie-break patch rebased
-onto the gated RTL, the revision's new flops spread over the seven `clk` chains (V14),
-its `cells_added` goal set from the rule's own logic (12,317), the cause of its large
-patched synthesis (ABC's buffering under a larger wire-load model, a count only), the
-tree stage's balancing of gated branches (G1c), and the one-cycle margin counted from
-every launching register. Open for 1.1: the record run and then the release run of both
-revisions, the placement of each gate beside its flops, the base's setup and slew misses
-of R9, the revision on the gated base and its power, the hand-off views and the
-integration notes (they still give release 1.0's figures).
+**R11's base (commit a0738c3's flow) ends `SIGNOFF PASS tillite_mvr: 29 passed` and reads
+77.33 mW against release 1.0's 103.24 mW, 25.1% less** (clock network 28.46 against
+38.30 mW, flops 17.16 against 32.46 mW), with setup +0.359 ns and hold +0.067 ns at
+their worst corners, `clk` insertion 1.851 to 2.506 ns and skew 0.655 ns at slow, and
+every project check passing (scan shift, four-state simulation of RTL, netlist and
+layout, floorplan targets, clock targets, margins with the one-cycle path at 1.515 ns).
+Its figures are in `runs/signoff.csv`.
+
+Open for 1.1: the revision's record on R11's base, then the release run of both revisions
+in a fresh clone, the hand-off views and reports from it and the integration notes, which
+still give release 1.0's figures.
 
 ## Release 1.0
 
