@@ -29,6 +29,7 @@ vector SRAM clock against its captures     -0.46 ns             -0.07 ns (tree s
 setup WNS at slow / typical / fast         +0.418 ns at slow    +0.359 / +2.058 / +2.915
 hold WNS at slow / typical / fast          +0.065 ns            +0.253 / +0.161 / +0.067
 power on the workload, typical             93.08 mW             77.33 mW
+worst gate enable, setup slow / hold fast  n/a                  +1.048 / +0.107 ns
 =========================================  ===================  ===================
 
 Release 1.0's tree had an insertion of 2.225 to 2.494 ns and a skew of 0.269 ns at slow.
@@ -75,3 +76,7 @@ clock targets (free-clock leaves with room for the revision's flops) and the mar
     u_select.first_parent_sum[0]$_DFF_P_/Q to u_win_prev_0.u_sram.u_macro/B_ADDR[1]
 
 The one-cycle path keeps 15 ps over its bound of 1.5 ns.
+
+At the slow corner (``signoff run signoff/tillite_mvr_slow_ir.toml --only power,ir``, as
+``make slow-ir`` runs it) the base draws 63.74 mW against release 1.0's 84.25 mW, and
+its drop at the chip's feed points is VDD 1.20 mV (0.11%) and VSS 1.05 mV (0.10%).
