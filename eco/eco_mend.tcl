@@ -159,28 +159,6 @@ set_max_transition 1.5 [current_design]
 # The margin covers the routed wires of the ECO's own gates, which on R10's base cost a
 # path into u_select.sub_block_vector 0.34 ns over its estimate.
 set_dont_use {sg13g2_*df* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
-
-# SRAM A ports held
-# The loader's and the fetch unit's nets into the SRAMs' A ports are the base's, which
-# the revision leaves alone and whose routing meets the SRAM pins' slew limit. On R10's
-# and R11's bases this repair put a repeater beside the driver of a 980 um A_DIN net,
-# and the net, routed again, broke the limit (0.5997 and 0.6232 ns at slow, at most
-# 0.5952). Those nets are held until the setup repair is done.
-set held_nets {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set net [$iterm getNet]
-    if {[string match A_* $pin] && $pin ne "A_CLK" && [$iterm isInputSignal]
-        && $net ne "NULL" && ![$net isSpecial]} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_pin_swap -verbose
 
@@ -196,9 +174,6 @@ if {[llength $chain_cells]} {
   remove_buffers {*}$chain_cells
   repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_pin_swap -skip_buffering \
     -skip_gate_cloning -verbose
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
 }
 report_slack ${end}_setup
 set new_cells [dict create]
