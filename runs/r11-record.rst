@@ -3,10 +3,10 @@ R11: the record run of release 1.1
 
 R11 built the base with ``make final THREADS=8`` from R10's placement (the place stage is
 unchanged since commit a2b4db3), with the tree stage of commit a0738c3, from 03:47 to
-04:47, and ran ``make signoff-checks SIGNOFF_FLAGS=--record`` on it. The revision was then
-built on that base with the ECO steps of commit c4ef3ae (``make eco-final THREADS=8``) and
-signed off the same way. Every stage input equals the committed files, so a fresh build
-repeats the run, and its figures are in ``runs/signoff.csv``.
+04:47, and ran ``make signoff-checks SIGNOFF_FLAGS=--record`` on it. Every base stage
+input equals the committed files, so a fresh build repeats the base, and its figures are
+in ``runs/signoff.csv``. The revision was then built on that base three times and did not
+pass (see below).
 
 The tree
 --------
@@ -80,3 +80,48 @@ The one-cycle path keeps 15 ps over its bound of 1.5 ns.
 At the slow corner (``signoff run signoff/tillite_mvr_slow_ir.toml --only power,ir``, as
 ``make slow-ir`` runs it) the base draws 63.74 mW against release 1.0's 84.25 mW, and
 its drop at the chip's feed points is VDD 1.20 mV (0.11%) and VSS 1.05 mV (0.10%).
+
+The revision
+------------
+
+The revision was built on R11's base three times, each with ``make eco-final THREADS=8``
+and then sign-off with ``--record``, stopped once its result was clear. The netlist step
+closed 673 pin-dense tiles to the new cells (commit 4e104d9), put in 9,834 cells and 94
+flops, swept 4,401 base cells and shared the new flops out over the seven ``clk`` chains
+(990 and six of 996 flops, against 982 and 983 before). Its repair step's global route had
+no overflow, and the mend step, with the two fixes of commits 3ebf6a2 and 89a2af3 (later
+diode rounds legalise only their own diodes, flops keep their masters), left 0 router
+violations and 0 antenna nets. In each attempt ``slack`` (39 of 39), ``frozen`` (6 of 6),
+``clocks``, ``routing``, ``parasitics``, ``equiv``, ``gatesim``, ``bench`` and
+``coverage`` passed, and ``electrical`` failed on the window SRAMs' write pins:
+
+==========================================  =================================================
+mend step                                   ``electrical`` at the slow corner
+==========================================  =================================================
+commit c4ef3ae (setup margin 0.45 ns)       1 pin over, u_win_next_2 A_DIN[18] 0.6232 ns
+commit 3d19f90 (A-port nets held)           1 pin over, u_win_next_2 A_DIN[21] 0.6112 ns
+repeaters every 300 um on A-port nets       9 pins over, u_win_next_3 A_ADDR[1] 0.705 ns
+(not committed)
+==========================================  =================================================
+
+The limit is 0.5952 ns. Both nets of the first two attempts have the same driver (an
+``sg13g2_buf_8`` about 700 um from the south bank) and the same loads as in the base,
+where sign-off's extraction reads them at 0.426 and 0.278 ns. The revision therefore
+routes them again, and longer, although their pins do not change. Which step does so was
+not traced; the candidates are the repair step's whole global route and the mend's first
+route, which takes every net whose wire a new session's router refuses. Holding the nets through the mend's
+setup repair changed nothing, so commit b36956c takes the hold out again, and the third
+attempt's repeaters (241 nets, 341 buffers) made it worse. The next step is to keep the
+base's wiring of the nets that the revision does not change, or to check the rerouted
+nets' slew at the SRAM pins and repair them on the mend's extraction. The revision's
+figures were not recorded. The third attempt's power check read 78.70 mW on the
+revision's workload (goal at most 88.7 mW); that layout is not the committed one, and the
+revision's drop, DRC and LVS on this base were not read.
+
+The release run
+---------------
+
+A release run (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of
+f94737c with an empty build folder) was started at 05:48 and stopped in the base's
+routing at 06:14, once the revision's miss above showed that it could not pass. Release
+1.1 has not been made.

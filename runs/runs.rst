@@ -305,14 +305,15 @@ placement parasitics. Area is standard-cell area without macros.
        two diode opens, setup by 0.043 ns and one SRAM pin's slew
      - 908,920 after routing
    * - R11
-     - base tree stage of a0738c3 on R10's placement, revision of c4ef3ae, ``make
-       signoff-checks`` with ``--record`` on each
-     - both revisions routed and signed off
+     - base tree stage of a0738c3 on R10's placement, revision of c4ef3ae and two later
+       mend steps, ``make signoff-checks`` with ``--record``
+     - both revisions routed and signed off; the base recorded
      - base +0.359 (sign-off)
      - base 0
      - base +0.067 (sign-off)
      - 0
-     - base ``SIGNOFF PASS``, 77.33 mW, every project check passing
+     - base ``SIGNOFF PASS``, 77.33 mW, every project check passing; revision fails
+       ``electrical`` at one to nine SRAM write pins
      - 883,422 after routing
    * - B2, C1
      - commit b522bf7

@@ -50,17 +50,27 @@ met timing, but the tree builder balanced the gates against the flops with 698 d
 buffers and the power rose to 93.08 mW. R11 ([runs/r11-record.rst](runs/r11-record.rst)),
 the record run, builds one tree without insertion delays.
 
-**R11's base (commit a0738c3's flow) ends `SIGNOFF PASS tillite_mvr: 29 passed` and reads
-77.33 mW against release 1.0's 103.24 mW, 25.1% less** (clock network 28.46 against
-38.30 mW, flops 17.16 against 32.46 mW), with setup +0.359 ns and hold +0.067 ns at
-their worst corners, `clk` insertion 1.851 to 2.506 ns and skew 0.655 ns at slow, and
-every project check passing (scan shift, four-state simulation of RTL, netlist and
-layout, floorplan targets, clock targets, margins with the one-cycle path at 1.515 ns).
-Its figures are in `runs/signoff.csv`.
+**R11's base (the flow of commit a0738c3) ends `SIGNOFF PASS tillite_mvr: 29 passed` and
+reads 77.33 mW against release 1.0's 103.24 mW, 25.1% less** (clock network 28.46
+against 38.30 mW, flops 17.16 against 32.46 mW; 63.74 mW against 84.25 at the slow
+corner), with setup +0.359 ns and hold +0.067 ns at their worst corners, `clk` insertion
+1.851 to 2.506 ns and skew 0.655 ns at slow (1.0: 2.225 to 2.494 and 0.269), static drop
+VDD 1.33 mV and VSS 1.16 mV, and every project check passing (scan shift, four-state
+simulation of RTL, netlist and layout, floorplan targets, clock targets, margins with the
+one-cycle path at 1.515 ns). Its figures are in `runs/signoff.csv`.
 
-Open for 1.1: the revision's record on R11's base, then the release run of both revisions
-in a fresh clone, the hand-off views and reports from it and the integration notes, which
-still give release 1.0's figures.
+The tie-break revision built on R11's base passes `slack`, `frozen`, `clocks`, `routing`
+and `equiv` but fails `electrical`: its routing takes some of the base's long write nets
+into the window SRAMs again, and with the committed mend step one SRAM write pin ends over
+its slew limit (u_win_next_2's A_DIN[18] at 0.6232 ns at slow, at most 0.5952). Two
+further mend attempts did not cure it; R11's record gives them. Its figures are not
+recorded.
+
+Open for 1.1: the revision's SRAM write-pin slews on the new base, its record, then the
+release run of both revisions in a fresh clone, the hand-off views and reports from it,
+and the integration notes, which still give release 1.0's figures. The figures above
+come from run R11 (base at commit f94737c's files); the release run that was started
+from f94737c was stopped once the revision's miss was known.
 
 ## Release 1.0
 
