@@ -32,6 +32,11 @@ power on the workload, typical             93.08 mW             77.33 mW
 worst gate enable, setup slow / hold fast  n/a                  +1.048 / +0.107 ns
 =========================================  ===================  ===================
 
+A trial beside it moved each of the 181 gates to the middle of its flops without copies
+and kept the tree builder's insertion delays. At global route it read setup +0.209 ns,
+a ``clk`` spread of 0.484 ns at slow and 122 delay buffers, and it was stopped there to
+free the machine for R11, so its power and final skew are not known.
+
 Release 1.0's tree had an insertion of 2.225 to 2.494 ns and a skew of 0.269 ns at slow.
 R11's insertion is shorter, and its skew is larger by the gate and buffer that a gated
 flop's edge passes after the leaf: the gated flops are the late end of the spread and the
