@@ -156,10 +156,11 @@ set_max_transition 1.5 [current_design]
 # longer wire of its gated clock, which has no tree, made the other five flops on that
 # clock launch 0.1 ns late, past the margin. Flop masters are barred rather than the
 # registers held, because repair_design cannot buffer the loads of a dont_touch cell.
-# The margin covers the routed wires of the ECO's own gates, which on R10's base cost a
-# path into u_select.sub_block_vector 0.34 ns over its estimate.
 set_dont_use {sg13g2_*df* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
 repair_design -slew_margin 20 -cap_margin 20
+
+# The setup margin covers the routed wires of the ECO's own gates, which on R10's base
+# cost a path into u_select.sub_block_vector 0.34 ns over its estimate.
 repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_pin_swap -verbose
 
 # Chains of the resizer's rebuffer cells
