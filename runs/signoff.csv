@@ -18,16 +18,16 @@ tillite_mvr_eco,bench_block_cycles,110
 tillite_mvr_eco,bench_latency_cycles,68
 tillite_mvr_eco,bench_sustained_end_ns,1.28154e+06
 tillite_mvr_eco,bench_sustained_start_ns,1.05367e+06
-tillite_mvr_eco,cell_area_um2,993375
+tillite_mvr_eco,cell_area_um2,951718
 tillite_mvr_eco,core_area_um2,3.13015e+06
 tillite_mvr_eco,die_area_um2,3.21502e+06
-tillite_mvr_eco,excepted_endpoints,1152
+tillite_mvr_eco,excepted_endpoints,1162
 tillite_mvr_eco,exceptions,10
-tillite_mvr_eco,hold_slack_ns,0.070733
+tillite_mvr_eco,hold_slack_ns,0.038335
 tillite_mvr_eco,max_delays_ns,8.5
 tillite_mvr_eco,period_ns,8.51
-tillite_mvr_eco,power_mw,104.418
-tillite_mvr_eco,setup_slack_ns,0.118319
-tillite_mvr_eco,synth_cells,103889
-tillite_mvr_eco,timed_endpoints,30152
-tillite_mvr_eco,wire_length_um,4.33492e+06
+tillite_mvr_eco,power_mw,78.4291
+tillite_mvr_eco,setup_slack_ns,0.245778
+tillite_mvr_eco,synth_cells,50801
+tillite_mvr_eco,timed_endpoints,32463
+tillite_mvr_eco,wire_length_um,4.01788e+06
