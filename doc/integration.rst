@@ -46,33 +46,33 @@ gives 561 VSS and 528 VDD feed points, listed in ``signoff/feed_points.toml``. T
 straps are an assumption behind the figures below, not a rule for the chip. A chip grid
 with another pitch or direction over the block changes the block's own drop, and the
 chip should then rerun the static analysis with its own feed points (the sign-off
-configuration takes them as a list). Feeding the TopMetal1 pins along their whole
-length instead of every 75.6 um lowers the base's drop by only 0.02 mV.
+configuration takes them as a list). On release 1.0's layout (run R3c), feeding the
+TopMetal1 pins along their whole length instead of every 75.6 um lowered the base's drop
+by only 0.02 mV.
 
-=========  =========================  =========================  =====================
-rail       base, chip feeds           tie-break, chip feeds      base, whole pins
-=========  =========================  =========================  =====================
-VDD        1.33 mV (0.11%)            1.32 mV (0.11%)            1.31 mV (0.11%)
-VSS        1.52 mV (0.13%)            1.28 mV (0.11%)            1.50 mV (0.12%)
-=========  =========================  =========================  =====================
+=========  =========================  =========================
+rail       base, chip feeds           tie-break, chip feeds
+=========  =========================  =========================
+VDD        1.33 mV (0.11%)            1.32 mV (0.11%)
+VSS        1.16 mV (0.10%)            1.21 mV (0.10%)
+=========  =========================  =========================
 
-The figures are sign-off's static analysis at the typical corner (1.2 V), on each
-revision's sign-off workload: 103.2 mW for the base, 104.4 mW for the tie-break
-revision on its sustained workload at margin 6. The chip-feed columns come from run R7 (R6 gave the same);
-the whole-pin column feeds every pin along its length, in run R3c, which has the base's
-layout. Both rails of the base peak over the east half of the lane array (VDD at
-x = 1764, y = 636 um, VSS at x = 1955, y = 828 um), not at an SRAM edge.
+The figures are sign-off's static analysis at the typical corner (1.2 V) in run R12, on
+each revision's sign-off workload: 77.3 mW for the base, 78.4 mW for the tie-break
+revision on its sustained workload at margin 6 (release 1.0: 103.2 and 104.4 mW). Both
+rails of the base peak in the middle of the core, between the SRAM rows (VDD at x = 756,
+y = 627 um, VSS at x = 1107, y = 760 um), not at an SRAM edge.
 
 The statement of work sets its targets at the slow corner, so the same analysis was also
-run there (``make slow-ir``, on run R7's databases; R6's gave the same), where the block draws less
-power at 1.08 V:
+run there (``make slow-ir``, on run R12's databases), where the block draws less power at
+1.08 V:
 
 =========  =========================  =========================
 rail       base, slow corner          tie-break, slow corner
 =========  =========================  =========================
-VDD        1.19 mV (0.11%)            1.18 mV (0.11%)
-VSS        1.38 mV (0.13%)            1.16 mV (0.11%)
-power      84.3 mW                    85.2 mW
+VDD        1.20 mV (0.11%)            1.20 mV (0.11%)
+VSS        1.05 mV (0.10%)            1.10 mV (0.10%)
+power      63.7 mW                    64.7 mW
 =========  =========================  =========================
 
 Against the limit of 3% per rail, the chip's own grid has about 34 mV of each rail left
@@ -108,28 +108,33 @@ Clocks
 and split so that no clock net has more than eight loads. The chip treats them as
 asynchronous. Insertion delay from the port to the registers and SRAM clock pins, on the
 sign-off run's extraction of each corner with that corner's views alone, as the Liberty
-models of ``make handoff`` are written (``make handoff-reports``, run R7):
+models of ``make handoff`` are written (``make handoff-reports``, run R12):
 
 ============  =========================  =========================  =========================
 clock         slow                       typical                    fast
 ============  =========================  =========================  =========================
-``clk``,      2.268 to 2.536 ns,         1.456 to 1.634 ns,         1.015 to 1.139 ns,
-base          mean 2.438                 mean 1.565                 mean 1.086
-``clk``,      2.299 to 2.581 ns,         1.473 to 1.665 ns,         1.023 to 1.161 ns,
-revision      mean 2.465                 mean 1.581                 mean 1.095
-``aclk``,     0.424 to 0.443 ns,         0.267 to 0.287 ns,         0.181 to 0.201 ns,
-base          mean 0.434                 mean 0.277                 mean 0.191
-``aclk``,     0.429 to 0.447 ns,         0.270 to 0.290 ns,         0.182 to 0.203 ns,
-revision      mean 0.438                 mean 0.280                 mean 0.192
+``clk``,      1.893 to 2.554 ns,         1.216 to 1.644 ns,         0.845 to 1.136 ns,
+base          mean 2.296                 mean 1.471                 mean 1.017
+``clk``,      1.933 to 2.605 ns,         1.253 to 1.684 ns,         0.875 to 1.166 ns,
+revision      mean 2.333                 mean 1.506                 mean 1.046
+``aclk``,     0.426 to 0.448 ns,         0.271 to 0.292 ns,         0.185 to 0.206 ns,
+base          mean 0.435                 mean 0.279                 mean 0.193
+``aclk``,     0.429 to 0.449 ns,         0.274 to 0.292 ns,         0.187 to 0.206 ns,
+revision      mean 0.437                 mean 0.280                 mean 0.193
 ============  =========================  =========================  =========================
 
-``clk`` reaches 6,905 sinks in the base (18 of them SRAM clock pins) and 6,999 in the
-revision, ``aclk`` 79 in both. The tie-break revision hangs its new flops on existing
-leaves and leaves the trees' cells as they are; with those added loads and the new
-wiring beside the tree, its latest ``clk`` arrival is 45 ps later at the slow corner. A chip that takes either
-revision balances to that revision's figures. The project's clock check, which extracts
-both corners at nominal RC, reads ``clk`` at 2.225 to 2.494 ns (slow) and 1.012 to 1.141
-ns (fast) in the base, lower at the slow corner than the sign-off extraction above.
+``clk`` reaches 6,890 sinks in the base (18 of them SRAM clock pins) and 6,984 in the
+revision, ``aclk`` 79 in both. Since release 1.1 about three quarters of the flops sit
+behind a clock gate, and a gated flop's edge passes the gate (and for small gates a
+buffer) after the tree's leaf. The gated flops are therefore the late end of the spread
+and the free flops the early end, and ``clk`` spreads over 0.66 ns at the slow corner,
+against 0.27 ns in release 1.0, while its latest arrival is earlier. The tie-break revision
+hangs its new flops on existing leaves and leaves the trees' cells as they are; with
+those added loads and the new wiring beside the tree, its latest ``clk`` arrival is 51 ps
+later at the slow corner. A chip that takes either revision balances to that revision's
+figures. The project's clock check, which extracts both corners at nominal RC, reads
+``clk`` at 1.851 to 2.506 ns (slow) and 0.847 to 1.122 ns (fast) in the base, lower at the
+slow corner than the sign-off extraction above.
 
 The port budgets are measured from the register nearest the mean arrival, so the chip
 balances its own launching and capturing registers to the mean insertion delay of the
@@ -166,18 +171,19 @@ north edge. Chains 0 to 6 are on ``clk``, chain 7 on ``aclk``:
 ============  =====  =====  =====  =====  =====  =====  =====  =====  =====
 revision      0      1      2      3      4      5      6      7      total
 ============  =====  =====  =====  =====  =====  =====  =====  =====  =====
-base          984    984    984    984    984    984    983    79     6,966
-tie-break     984    984    984    984    984    1,074  987    79     7,060
+base          982    982    982    983    982    982    979    79     6,951
+tie-break     990    996    996    996    996    996    996    79     7,045
 ============  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 ``scan_mode`` high bypasses the reset synchronisers and opens the clock gates, and
 ``scan_en`` high selects the chain input of every scan flop. The tester drives both clock
 pins at 25 MHz and holds both resets inactive while it shifts. In functional operation
 ``scan_mode`` and ``scan_en`` must be tied low. The tie-break revision adds 94 flops on
-``clk``: the four of ``CTRL.MARGIN`` in chain 6, and the select unit's 90 (the block's
-copy of the margin, the registered distances between the block vectors and the
-sub-blocks' nearer bits) in chain 5. The lengths are those that the project's scan
-shift check flushed through each netlist in run R7.
+``clk`` (the four of ``CTRL.MARGIN``, and the select unit's 90: the block's copy of the
+margin, the registered distances between the block vectors and the sub-blocks' nearer
+bits), shared out over the seven ``clk`` chains, each just ahead of the nearest base flop of a
+chain that has room, so that no chain grows past an even share of the clock's flops. The lengths are those that the project's scan shift check flushed through each
+netlist in run R12.
 
 SRAM test pins
 --------------
@@ -205,14 +211,14 @@ Antenna protection at the ports
 -------------------------------
 
 The block has no diode at its ports, and its LEF abstract carries no antenna areas. Of
-the base's 176 inputs, 148 drive one cell beside the pin: a buffer for 92 (86
-``sg13g2_buf_1``, three ``sg13g2_buf_2``, ``sg13g2_buf_4`` on ``pvec_ready`` and
+the base's 176 inputs in run R12, 148 drive one cell beside the pin: a buffer for 75 (70
+``sg13g2_buf_1``, two ``sg13g2_buf_2``, ``sg13g2_buf_4`` on ``pvec_ready`` and
 ``sg13g2_buf_16`` on ``clk`` and ``aclk``), and a hold delay cell
-(``sg13g2_dlygate4sd3_1``) for 56, most of ``luma_data`` and ``bvec_data`` and
-``s_axi_bready``. The other 28 connect to no gate: the AXI4-Lite protection bits, address
-bits 1:0, ``s_axi_wdata[15:8]`` and ``[31:24]`` and ``s_axi_wstrb[1]`` and ``[3]``, which
-no register reads. The tie-break revision has one ``sg13g2_buf_1`` fewer and one
-``sg13g2_dlygate4sd1_1`` more. Every output but two is driven by an ``sg13g2_buf_1``;
+(``sg13g2_dlygate4sd3_1``) for 73 (50 of ``luma_data``, 16 of ``bvec_data``, the six of
+``luma_tag`` and one ``scan_in``). The other 28 connect to no gate: the AXI4-Lite
+protection bits, address bits 1:0, ``s_axi_wdata[15:8]`` and ``[31:24]`` and
+``s_axi_wstrb[1]`` and ``[3]``, which no register reads. The tie-break revision has four
+``sg13g2_buf_1`` fewer, one ``sg13g2_buf_2`` more and three ``sg13g2_dlygate4sd1_1``. Every output but two is driven by an ``sg13g2_buf_1``;
 ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` share one ``sg13g2_tielo``. The chip's router
 must protect long nets into the block's inputs itself, with a diode at the pin or by
 layer hopping.
@@ -229,7 +235,7 @@ same figures to the west outputs and the east input. Every input is driven by an
 ``sg13g2_buf_4`` and every output loaded with 15 fF. The minimum delays are 0 ns, so the
 block meets hold against a chip path of no delay, with the hold slack below for the
 chip's clock skew against the mean insertion. In the shift mode the scan ports have 16
-ns of the 40 ns tester period on each side. The table gives the worst path of each group on the final databases of run R7 with the
+ns of the 40 ns tester period on each side. The table gives the worst path of each group on the final databases of run R12 with the
 sign-off run's extraction, setup at the slow corner and hold at the fast one
 (``make handoff-views`` then ``make handoff-reports``, for each revision; the report is
 ``build/*/handoff/reports/integration.rpt``). The slack is what the block leaves beyond
@@ -240,25 +246,24 @@ figures are those of the project's SDC.
 group            ports  setup, slow   hold, fast    worst setup path (base)
                         base / rev.   base / rev.
 ===============  =====  ============  ============  ===========================================
-west inputs      90     2.110 / 2.124 0.094 / 0.107 ``luma_valid`` to the loader's data clock gate
-west outputs     2      0.904 / 0.860 0.659 / 0.668 fetch's SRAM read flag to ``bvec_ready``
-east input       1      0.275 / 0.388 0.282 / 0.294 ``pvec_ready`` to the output buffer's read select
-east outputs     57     3.243 / 3.051 0.191 / 0.188 output registers to ``pvec_data``
-control inputs   71     6.711 / 6.707 0.119 / 0.115 ``s_axi_bready`` to ``s_axi_bvalid``'s register
-control outputs  41     5.336 / 5.339 0.163 / 0.163 the core reset flag to ``s_axi_wready``
+west inputs      90     1.858 / 1.826 0.067 / 0.098 ``luma_valid`` to a copy of the loader's data gate
+west outputs     2      0.436 / 0.804 0.455 / 0.338 fetch's SRAM read flag to ``bvec_ready``
+east input       1      0.359 / 0.483 0.303 / 0.308 ``pvec_ready`` to the output buffer's read select
+east outputs     57     3.081 / 3.040 0.170 / 0.187 output registers to ``pvec_data``
+control inputs   71     6.962 / 6.951 0.112 / 0.113 ``s_axi_wvalid`` to the slave's read-ready register
+control outputs  41     5.890 / 5.895 0.154 / 0.154 the core reset flag to ``s_axi_awready``
 ===============  =====  ============  ============  ===========================================
 
-The east stream binds first: in the base, ``pvec_ready`` reaches the enable of the output
-buffer's read-select register with 0.275 ns to spare at the slow corner; in the
-revision, whose ECO resized cells on that cone, the worst ``pvec_ready`` path ends at
-the east stage's data register with 0.388 ns. If the chip spends more of the east budget
-than 3.4 ns plus that slack, this path fails first. The west outputs come next (0.860 ns
-in the revision). Clocks, resets and scan ports (22) are not in the groups: the resets
+The east stream binds first: in the base, ``pvec_ready`` reaches the output buffer's
+read-select register with 0.359 ns to spare at the slow corner, and 0.483 ns in the
+revision. If the chip spends more of the east budget than 3.4 ns plus that slack, this
+path fails first. The west outputs come next, with 0.436 ns in the base (0.904 ns in
+release 1.0). Clocks, resets and scan ports (22) are not in the groups: the resets
 are timed to their synchronisers and the scan ports in the shift mode.
 
 The hand-off SDC of the ``func`` mode, which stands alone, gives the same slack as the
-project's own SDC to the picosecond at the slow corner and within 5 ps at the typical
-and fast corners (run R7, both revisions): it was written at the slow corner, and its
+project's own SDC to the picosecond at the slow corner and within 3 ps at the typical
+and fast corners (run R12, both revisions): it was written at the slow corner, and its
 port references keep the register nearest the slow corner's mean arrival, where the
 project's SDC picks that register again at each corner.
 

@@ -315,6 +315,28 @@ placement parasitics. Area is standard-cell area without macros.
      - base ``SIGNOFF PASS``, 77.33 mW, every project check passing; revision fails
        ``electrical`` at one to nine SRAM write pins
      - 883,422 after routing
+   * - V15
+     - R11's base, mend step of e28c069 (a buffer beside each SRAM input over 0.3 ns),
+       ``make signoff-checks REVISION=eco`` with ``--record``
+     - revision routed and signed off; recorded
+     - +0.246 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - ``SIGNOFF PASS``, 78.43 mW, every project check passing; worst SRAM port-A slew
+       0.368 ns
+     - 951,718 after routing
+   * - R12
+     - commit e28c069, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
+       clone
+     - release 1.1: both revisions to GDS and signed off
+     - base +0.359, revision +0.246 (sign-off)
+     - 0
+     - base +0.067, revision +0.038 (sign-off)
+     - 0
+     - ``SIGNOFF PASS`` on both with ``--release`` (30 and 31 passed), every project check
+       passing; 77.33 and 78.43 mW; 3 h 37 min
+     - 883,422 and 951,718 after routing
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -339,4 +361,4 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registe
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
 ``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
 ``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``, ``r9-gated-base.rst``, ``r10-gate-copies.rst``,
-``r11-record.rst``.
+``r11-record.rst``, ``r12-release.rst``.

@@ -5,8 +5,8 @@ converter. For every 8x8 block it takes the motion estimator's block vector and 
 neighbours' vectors, tries them on the previous and next frames at the quadrant, 2x2 and
 pixel levels, and sends one vector and one pass flag per pixel to the interpolator. It is
 one flat block, `tillite_mvr`, in IHP SG13G2 at 117.5 MHz, with eight two-port window
-SRAMs, two single-port vector SRAMs and about 55,000 standard cells after synthesis in
-release 1.0 (about 43,000 with the clock gates of the coming release 1.1).
+SRAMs, two single-port vector SRAMs and about 43,000 standard cells after synthesis in
+release 1.1, with its clock gates (about 57,000 in release 1.0).
 
 It comes in two revisions on one floorplan. The **base** tapes out without the tie-break
 rule. The **tie-break revision** adds the rule (a candidate nearer the parent vector wins
@@ -15,62 +15,98 @@ base's routed database: the same pins, outline, macros and clock tree, with new 
 the whitespace beside the level select. Software tells them apart by writing `CTRL` bits
 7:4 and reading them back: the base reads 0.
 
-| base, run R7 | tie-break revision, run R7 |
+| base, run R12 | tie-break revision, run R12 |
 |---|---|
-| ![Routed base](runs/r4-routed.png) | ![Routed tie-break revision](runs/v13-routed.png) |
+| ![Routed base](runs/r11-routed.png) | ![Routed tie-break revision](runs/r12-revision.png) |
 
-*The routed layouts of run R7, with filler cells (the pictures are byte for byte those of runs R4
-and V13, whose databases R7 rebuilt). Previous-frame window SRAMs along the north edge,
-next-frame ones along the south edge, bank 3 of both frames at the east edge and the two
-vector SRAMs at the west edge.*
+*The routed layouts of release 1.1 (run R12), with filler cells. The base's picture is
+that of run R11, which R12 repeated byte for byte with the same sign-off figures. Previous-frame window SRAMs
+along the north edge, next-frame ones along the south edge, bank 3 of both frames at the
+east edge and the two vector SRAMs at the west edge.*
 
 ## Releases
 
 | release | commit | run | result |
 |---|---|---|---|
 | 1.0 | 45ca654 | R7 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
-| 1.1 (clock gating) | not made | R8 to R11 | in progress, see below |
+| 1.1 (clock gating) | e28c069 | R12 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
 
-## Status: release 1.1 in progress
+## Release 1.1
 
-Release 1.1 puts clock gates on the register groups that hold their value, to take at
-least 15% off both revisions' power on their sign-off workloads (at most 87.7 mW for the
-base and 88.7 mW for the revision, goals in `signoff/tillite_mvr.toml` and
-`signoff/tillite_mvr_eco.toml`). Release 1.0's 103.2 and 104.4 mW were split by group and
-unit in run G0 ([runs/g0-power-study.rst](runs/g0-power-study.rst)): the clock network and
-the flops' clocking are 69% of it. The specification's section on clock gating gives the
-rule, the 181 gates of the RTL and their enables, and the design review's table G1 to G8
-the faults found in it.
+**Release 1.1 is commit e28c069.** It puts clock gates on the register groups that hold
+their value and takes 25% off both revisions' power on their sign-off workloads, against
+goals of at least 15% (at most 87.7 mW for the base and 88.7 mW for the revision, in
+`signoff/tillite_mvr.toml` and `signoff/tillite_mvr_eco.toml`). At that commit, run R12
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone, from an empty build
+folder, 3 hours 37 minutes) built the base to GDS, built the tie-break revision on it, and ended
 
-The gated RTL went through three layouts. R9 ([runs/r9-gated-base.rst](runs/r9-gated-base.rst))
-read 72.25 mW but left its gates up to 1,091 um from their flops, whose branches then
-missed setup, slew and skew. R10 ([runs/r10-gate-copies.rst](runs/r10-gate-copies.rst))
-gives every cluster of a gate's flops its own copy of the gate (1,185 in the layout) and
-met timing, but the tree builder balanced the gates against the flops with 698 delay
-buffers and the power rose to 93.08 mW. R11 ([runs/r11-record.rst](runs/r11-record.rst)),
-the record run, builds one tree without insertion delays.
+    SIGNOFF PASS tillite_mvr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tillite_mvr_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-**R11's base (the flow of commit a0738c3) ends `SIGNOFF PASS tillite_mvr: 29 passed` and
-reads 77.33 mW against release 1.0's 103.24 mW, 25.1% less** (clock network 28.46
-against 38.30 mW, flops 17.16 against 32.46 mW; 63.74 mW against 84.25 at the slow
-corner), with setup +0.359 ns and hold +0.067 ns at their worst corners, `clk` insertion
-1.851 to 2.506 ns and skew 0.655 ns at slow (1.0: 2.225 to 2.494 and 0.269), static drop
-VDD 1.33 mV and VSS 1.16 mV, and every project check passing (scan shift, four-state
-simulation of RTL, netlist and layout, floorplan targets, clock targets, margins with the
-one-cycle path at 1.515 ns). Its figures are in `runs/signoff.csv`.
+with `--release` on both configurations (`"release": true`, nothing left unrun), and
+every project check passed on both. The hand-off views of both revisions (`make
+handoff-views` for each, the two halves of `make handoff`), `make handoff-reports` for
+both and `make slow-ir` then ran in the same folder and exited 0; the pin order that
+`flow/pin_table.py` reads off the base's new LEF equals `doc/pins.rst`, so no pin moved. The record is
+[runs/r12-release.rst](runs/r12-release.rst); the figures that `record` compares with are
+in `runs/signoff.csv` (the base's from run R11, the revision's from run V15, both at the
+files that R12 built).
 
-The tie-break revision built on R11's base passes `slack`, `frozen`, `clocks`, `routing`
-and `equiv` but fails `electrical`: its routing takes some of the base's long write nets
-into the window SRAMs again, and with the committed mend step one SRAM write pin ends over
-its slew limit (u_win_next_2's A_DIN[18] at 0.6232 ns at slow, at most 0.5952). Two
-further mend attempts did not cure it; R11's record gives them. Its figures are not
-recorded.
+How it got there: release 1.0's 103.2 and 104.4 mW were split by group and unit in run G0
+([runs/g0-power-study.rst](runs/g0-power-study.rst)), where the clock network and the
+flops' clocking were 69%. The specification's section on clock gating gives the rule,
+the 181 gates of the RTL and their enables, and the design review's table G1 to G8 the
+faults found in it. The gated RTL went through three layouts: R9
+([runs/r9-gated-base.rst](runs/r9-gated-base.rst)) left its gates up to 1,091 um from
+their flops; R10 ([runs/r10-gate-copies.rst](runs/r10-gate-copies.rst)) gave every
+cluster of a gate's flops its own copy of the gate (1,185 in the layout), but its tree
+builder balanced the gates with 698 delay buffers (93.08 mW); R11
+([runs/r11-record.rst](runs/r11-record.rst)) builds one tree without insertion delays.
+On R11's base the revision's routing took some SRAM write pins over their slew limit; the
+ECO's mend step now buffers each SRAM input over 0.3 ns (run V15, in R12's record).
 
-Open for 1.1: the revision's SRAM write-pin slews on the new base, its record, then the
-release run of both revisions in a fresh clone, the hand-off views and reports from it,
-and the integration notes, which still give release 1.0's figures. The figures above
-come from run R11 (base at commit f94737c's files); the release run that was started
-from f94737c was stopped once the revision's miss was known.
+| target | specification or goal | base, R12 (commit e28c069) | tie-break revision, R12 (commit e28c069) |
+|---|---|---|---|
+| power on the workload, typical corner | at least 15% below 1.0: base at most 87.7 mW, revision at most 88.7 mW | **77.33 mW**, 25.1% below 1.0's 103.24 | **78.43 mW**, 24.9% below 1.0's 104.42 |
+| power by group, typical (mW) | | clock network 28.46, sequential 17.16, combinational 9.09, SRAMs 22.62 (1.0: 38.30, 32.46, 9.86, 22.61) | clock network 28.99, sequential 17.61, combinational 9.23, SRAMs 22.59 (1.0: 38.83, 33.08, 9.92, 22.59) |
+| power at the slow corner (`make slow-ir`) | reported | 63.74 mW (1.0: 84.25, -24.3%) | 64.66 mW (1.0: 85.25, -24.1%) |
+| clock gates | | 181 in the RTL, 1,185 with their copies in the layout; 5,275 of 6,951 flops gated (75.9%) | the same gates; 5,275 of 7,045 flops gated (74.9%) |
+| core clock setup, 5% OCV, extracted | 8.51 ns, 250 ps uncertainty, slack >= 0 | slow +0.359 ns, typical +2.058, fast +2.914; TNS 0 | slow +0.246 ns, typical +2.227, fast +3.012; TNS 0 |
+| hold, 50 ps uncertainty | slack >= 0 at every corner | slow +0.253, typical +0.161, fast +0.067 ns | slow +0.318, typical +0.133, fast +0.038 ns |
+| scan shift at 25 MHz | slack >= 0 | setup +2.979 ns at slow; hold +0.067 ns at fast | setup +2.865 ns at slow; hold +0.038 ns at fast |
+| worst clock-gate enable | slack >= 0 | setup +1.048 ns at slow, hold +0.107 ns at fast | setup +0.793 ns at slow, hold +0.107 ns at fast |
+| control clock | 17.02 ns, 500 ps uncertainty | met at every corner | met at every corner |
+| port budgets, crossings, exceptions | west 3.8, east 3.4, AXI4-Lite 8.5 ns; 8.5 ns bound | `sdc`, `constrained`, `exceptions`, `crossings` pass | the same pass |
+| cycles per block | at most 128 (103 planned) | 110 (103 missed, see Open) | 110 |
+| latency, last west beat to first east beat | at most 150 cycles | 68 | 68 |
+| lanes | 16 to 24 | 16 | 16 |
+| size | about 32,000 cells (estimate) | 43,371 cells after synthesis, 34,233 logic cells; 47,108 placed, 883,422 um2 | 50,801 cells after synthesis, 40,199 logic cells; 53,779 placed, 951,718 um2 |
+| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,096 added, 16 moved, 20 resized, 4,401 removed, 20,256 nets routed again; `goals` 7 of 7 |
+| ports, pins, outline, clock tree against the base | unchanged but for the new flops | n/a | `frozen` 6 of 6; the ten SRAMs at their base places |
+| die area | 3,214,900 to 3,215,100 um2 | 2523.84 x 1273.86 um, 3,215,019 um2 (as 1.0) | the same outline |
+| utilisation after routing, with the macros | | 55.72% (1.0: 56.98%) | 57.90% (1.0: 59.23%) |
+| one-cycle path slack after routing | base at least 1.5 ns, revision >= 0 | slow +1.515, typical +4.147, fast +5.637 ns | slow +0.314, typical +3.457, fast +5.188 ns |
+| hold at the window SRAMs' address | slack >= 0 | slow +0.380, typical +0.217, fast +0.120 ns | slow +0.422, typical +0.209, fast +0.098 ns |
+| clock skew and insertion, `clk` | 1.0: skew 0.269 ns, insertion 2.225 to 2.494 ns at slow | skew 0.655 ns at slow, 0.276 at fast; insertion 1.851 to 2.506 ns at slow, 0.847 to 1.122 at fast | skew 0.665 ns at slow, 0.283 at fast; insertion 1.888 to 2.553 ns at slow, 0.879 to 1.162 at fast |
+| clock insertion, `aclk` | | 0.422 to 0.443 ns at slow, 0.180 to 0.198 at fast | 0.425 to 0.443 ns at slow, 0.182 to 0.199 at fast |
+| clock tree fanout | at most 8 | met | met |
+| scan | chains flushed | 8 chains, 6,951 flops, longest 983 | 8 chains, 7,045 flops, longest 996 (1.0: 1,074) |
+| four-state simulation | RTL, netlist, layout | 5,165, 5,164 and 5,164 checks pass | 5,165 (patched RTL), 5,164 and 5,164 checks pass |
+| static IR drop, chip feed points | at most 3% per rail | VDD 1.33 mV (0.11%), VSS 1.16 mV (0.10%), typical; at slow 1.20 and 1.05 mV (`make slow-ir`) | VDD 1.32 mV (0.11%), VSS 1.21 mV (0.10%), typical; at slow 1.20 and 1.10 mV (`make slow-ir`) |
+| routing, antennas | clean | 0 router violations, 0 overflow; `antenna` passes | 0 router violations, 0 antenna nets |
+| slew, capacitance, fanout | Liberty limits | `electrical` passes | `electrical` passes; worst SRAM A-port pin 0.368 ns at slow (limit 0.595) |
+| gate-level bench, equivalence, RTL match | pass | `gatesim`, `equiv` and `rtl` pass | pass, against the patched RTL |
+| LVS | clean | `lvs` 11 of 11 (SRAMs as black boxes) | `lvs` 11 of 11 |
+| DRC | clean, no waiver | `drc` 3 of 3; density not checked (no fill) | `drc` 3 of 3; density not checked |
+| RTL coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.76% branches (patched RTL) |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 |
+
+The clock's skew rose from 0.269 to 0.655 ns at slow because about three quarters of the
+flops now sit behind a gate (and for small gates a buffer) after the tree's leaf: the
+gated flops are the late end of the spread, the free flops the early end, and timing is
+met with that spread (R11's record). Cells and utilisation fell with the hold muxes that the
+gates replace (43,058 logic cells after synthesis in 1.0, 34,233 in 1.1).
+
 
 ## Release 1.0
 
@@ -131,38 +167,53 @@ buffer's one-hot read select, commit 721d7ab); the tie-break revision is
 | RTL coverage | 90% of lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches (patched RTL) |
 | mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
 
-Closed: specification, interface, review table, reference model, the RTL (frozen) and
-the tie-break patch, the testbench with its eleven runs and the revision's directed and
-model-driven cases, coverage and mutants of both, constraints for `func` and `shift`,
-floorplan, power grid and the chip's feed points, scan, placement, clock trees, routing
-to GDS, repair on the extraction, the ECO on the routed base, the project's own checks,
-the hand-off views of both revisions (`make handoff`), the integration notes
+Release 1.0's layout put the revision's 90 new select flops into one scan chain of
+1,074 flops; release 1.1 shares them out (longest chain 996). The held-read alignment,
+the rule's size, fill, the slow-corner drop and the chip grid, listed below, stood in 1.0
+as well; the stricter antenna deck found nothing on R3c's GDS and was not run on R7.
+
+## Closed and open (at commit e28c069, run R12)
+
+Closed: specification, interface, review tables, reference model, the RTL with its clock
+gates and the tie-break patch, the testbench with its eleven runs and the revision's
+directed and model-driven cases, coverage and mutants of both, constraints for `func` and
+`shift`, floorplan, power grid and the chip's feed points, scan, placement, clock trees,
+routing to GDS, repair on the extraction, the ECO on the routed base, the project's own
+checks, the hand-off views and reports of both revisions, the integration notes
 ([doc/integration.rst](doc/integration.rst), with the pin order in
-[doc/pins.rst](doc/pins.rst)) and release 1.0 (R7).
+[doc/pins.rst](doc/pins.rst)), release 1.0 (R7) and release 1.1 (R12).
 
 Open, and left as they are:
 
 - The held-read alignment that the plan counted on for 103 cycles per block was not
   built, so the block takes 110 cycles, within the limit of 128.
-- The rule's logic is 9,833 logic cells and 94 flops, where the statement of work
-  estimated about 80 gates and four flops: the rule applies at every compare of both
+- The rule's logic is 9,834 cells (94 of them flops) put in by the ECO's netlist step in
+  R12, where the statement of work estimated about 80 gates and four flops: the rule applies at every compare of both
   levels, and the distances and nearer bits are registered to meet timing
   ([runs/tie-break-eco.rst](runs/tie-break-eco.rst)).
-- In R7's layout the revision's 90 new flops of the select unit all join one scan chain,
-  which is then 1,074 flops long against 984 for the others, and the tester's shift time
-  follows the longest chain. The ECO netlist step now shares the 94 new flops out over
-  the seven `clk` chains, which then hold 993 to 998 flops (run V14); the revision has
-  not been routed or signed off with this stitching.
+- The base's one-cycle path keeps only 15 ps over its bound of 1.5 ns (+1.515 ns at slow
+  in R12).
+- `clk` skew at slow is 0.655 ns in the base and 0.665 ns in the revision, against 0.269
+  ns in 1.0, because gated flops clock after the gate; timing, the clock slew limits and
+  the project's clock check (at most 0.851 ns) pass with it.
+- The ECO's mend buffers every SRAM input over 0.3 ns with 1 ns of setup room; both
+  thresholds were set from one extraction (R11's base) and not varied. The netlist step's
+  bar on pin-dense base tiles was set on R9's base only.
+- The kit's antenna deck, made stricter so that a diode counts only at its own gate, is
+  not part of sign-off (whose `antenna` check passes). On R12's GDS it marks two gate
+  areas inside window SRAMs of the base at ratios of 212.8 and 208.9 against 200, and in
+  the revision two inside `u_win_prev_3` (256.4 and 216.6) and two hold delay cells on
+  the loader's write data (202.9 and 201.0). None was traced to its pin or repaired
+  ([runs/r12-release.rst](runs/r12-release.rst)).
+- Mutants that survive the sign-off draw (three of 30 and two of 20) are listed in the
+  verification plan with their reasons; one of them, `ENABLE` cleared in the middle of a
+  vector row, is a listed miss that no run of the held testbench drives.
 - The block carries no metal or active fill and its GDS was not checked against the
   kit's density rules; fill and density are left to the chip (see the integration notes).
 - Sign-off judges the static drop at the typical corner. At the slow corner
-  (`make slow-ir`, figures in the integration notes) it is computed but not a sign-off
-  item.
+  (`make slow-ir`) it is computed but not a sign-off item.
 - The drop assumes a chip grid on TopMetal2 at the platform's pitch; another chip grid
   needs its own feed points and a new run.
-- The kit's antenna deck, made stricter so that a diode counts only where a gate has its
-  own, found nothing on R3c's GDS; that deck is not part of sign-off and was not run on
-  R7.
 
 ## Using it
 
