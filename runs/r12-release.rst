@@ -34,7 +34,9 @@ started at 09:21:50 on 2026-12-23 and ended at 12:59:03 (3 hours 37 minutes), wi
 0 and no make error in its log. An earlier start of this run on the same commit was
 ended with the machine that ran it; a second start with ``--release --record`` was
 stopped after a minute, since the command refuses the two flags in one run (``SIGNOFF
-ERROR: CI and releases compare figures with the record; write it in a run of your own``).
+ERROR: CI and releases compare figures with the record; write it in a run of your own``). CI
+(``.ci/run`` in a fresh clone of commit 365f187, which adds this record to e28c069, with
+an empty ``HOME``, after R12) passed in 18 minutes 24 seconds.
 
 ======================================  ========  ==========================================
 step                                    ended     file

@@ -47,7 +47,9 @@ with `--release` on both configurations (`"release": true`, nothing left unrun),
 every project check passed on both. The hand-off views of both revisions (`make
 handoff-views` for each, the two halves of `make handoff`), `make handoff-reports` for
 both and `make slow-ir` then ran in the same folder and exited 0; the pin order that
-`flow/pin_table.py` reads off the base's new LEF equals `doc/pins.rst`, so no pin moved. The record is
+`flow/pin_table.py` reads off the base's new LEF equals `doc/pins.rst`, so no pin moved. CI
+(`.ci/run` in a fresh clone of commit 365f187, which adds these documents to e28c069,
+with an empty HOME) passed in 18 minutes 24 seconds. The record is
 [runs/r12-release.rst](runs/r12-release.rst); the figures that `record` compares with are
 in `runs/signoff.csv` (the base's from run R11, the revision's from run V15, both at the
 files that R12 built).
