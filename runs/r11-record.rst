@@ -26,7 +26,7 @@ delay buffers of the tree builder          698                  0
 ``clk`` skew at slow / fast                1.041 / 0.416 ns     0.655 / 0.276 ns
 clock slew at typical, worst               278 ps (1,139 over)  79 ps (0 over)
 vector SRAM clock against its captures     -0.46 ns             -0.07 ns (tree stage)
-setup WNS at slow / typical / fast         +0.418 ns at slow    +0.359 / +2.058 / +2.915
+setup WNS at slow / typical / fast         +0.418 ns at slow    +0.359 / +2.058 / +2.914
 hold WNS at slow / typical / fast          +0.065 ns            +0.253 / +0.161 / +0.067
 power on the workload, typical             93.08 mW             77.33 mW
 worst gate enable, setup slow / hold fast  n/a                  +1.048 / +0.107 ns

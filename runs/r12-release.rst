@@ -81,7 +81,7 @@ Base
     max_delays_ns=8.5
 
 ``report.json`` has ``"release": true`` and an empty ``not_run`` list; ``record`` passed
-17 of 17 and ``goals`` 5 of 5. Setup slack +0.359 ns at slow, +2.058 at typical, +2.915 at
+17 of 17 and ``goals`` 5 of 5. Setup slack +0.359 ns at slow, +2.058 at typical, +2.914 at
 fast in the ``func`` mode, +2.979 ns at slow in ``shift``; hold +0.253, +0.161 and
 +0.067 ns in both modes; TNS 0. Static drop at the chip's feed points VDD 1.33 mV (0.11%),
 VSS 1.16 mV (0.10%). 47,108 placed cells (883,422 um2) fill 55.72% of the core with the
@@ -192,8 +192,8 @@ the cells at the input ports (counted on R12's final databases: in the base 70
 ``sg13g2_buf_1``, two ``sg13g2_buf_2``, one ``sg13g2_buf_4``, two ``sg13g2_buf_16`` and
 73 ``sg13g2_dlygate4sd3_1``, with 28 inputs that reach no cell).
 
-Not checked in this run
------------------------
+Left to the chip or outside sign-off
+------------------------------------
 
 - Metal and active fill, and density: the block carries no fill, as in 1.0.
 - The drop at the slow corner is computed by ``make slow-ir`` but is not a sign-off item.
