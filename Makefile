@@ -39,10 +39,10 @@ endef
 $(eval $(call stamp,synth,design.json $(RTL) flow/config.mk flow/sdc/func.sdc))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
-$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl flow/report.tcl $(SDC) $(COMMON)))
-$(eval $(call stamp,cts,flow/cts.tcl flow/report.tcl $(SDC) $(COMMON)))
-$(eval $(call stamp,route,flow/route.tcl flow/report.tcl $(SDC) $(COMMON)))
-$(eval $(call stamp,repair,flow/extract.tcl flow/repair.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/spares.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,route,flow/route.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,repair,flow/extract.tcl flow/repair.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,finish,flow/finish.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,stream,flow/stream.py))
 $(eval $(call stamp,picture,flow/picture.py))
@@ -136,7 +136,7 @@ SOURCE_FILES = python3 -c "import json, sys; print(' '.join(json.load(open(sys.a
 $(eval $(call stamp,eco_source,eco/tie_break.patch design.json $(RTL) $(wildcard tb/*.sv)))
 $(eval $(call stamp,eco_patch,eco/netlist_patch.py))
 $(eval $(call stamp,eco_netlist,eco/eco_netlist.tcl flow/scan.tcl flow/report.tcl $(COMMON)))
-$(eval $(call stamp,eco_mend,flow/extract.tcl eco/eco_mend.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,eco_mend,flow/extract.tcl eco/eco_mend.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
 
 .PHONY: eco-source eco-synth eco-netlist eco-repair eco-mend eco-final
 
@@ -238,7 +238,7 @@ LEAF_ROOM = 94
 endif
 SIGNOFF_DIR = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/$(SIGNOFF_NAME),build/signoff/$(SIGNOFF_NAME))
 
-.PHONY: scan-check xcheck clock-check macro-check margins signoff signoff-run signoff-checks
+.PHONY: scan-check xcheck clock-check macro-check spare-check margins signoff signoff-run signoff-checks
 
 # The revision's SRAMs where the base has them
 macro-check:
@@ -255,6 +255,13 @@ xcheck:
 	    || status=1; \
 	done; \
 	exit $$status
+
+# Spare clusters: mix, ties, holds, reach and pin access. The revision's spares are
+# compared with the base's.
+spare-check:
+	@mkdir -p $(CHECKS)
+	DATABASE=$(CHECK_DATABASE) SPARE_WORK=$(CHECKS)/spares $(if $(filter eco,$(REVISION)),BASE_DATABASE=$(BUILD)/6_final.odb) \
+	  $(OPENROAD) tests/spares/spare_check.tcl 2>&1 | tee $(CHECKS)/spare_check.log
 
 clock-check:
 	@mkdir -p $(CHECKS)
@@ -279,7 +286,7 @@ signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 signoff-checks:
-	$(MAKE) -k signoff-run $(FLOORPLAN_CHECK) scan-check xcheck clock-check margins
+	$(MAKE) -k signoff-run $(FLOORPLAN_CHECK) scan-check xcheck clock-check spare-check margins
 
 # Hand-off views of both revisions, from each one's final database and sign-off run
 .PHONY: handoff handoff-views
@@ -322,6 +329,21 @@ pin-table:
 slow-ir:
 	signoff run signoff/tillite_mvr_slow_ir.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/slow_ir_base
 	signoff run signoff/tillite_mvr_eco_slow_ir.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/slow_ir_eco
+
+# Power and static drop of both revisions at the fast corner, where the block draws the
+# most current, for the current density check
+.PHONY: fast-ir current-density
+fast-ir:
+	signoff run signoff/tillite_mvr_fast_ir.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/fast_ir_base
+	signoff run signoff/tillite_mvr_eco_fast_ir.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/fast_ir_eco
+
+# Current density of the supply grid against the technology LEF's limits, on the currents
+# of make fast-ir
+FAST_IR_DIR = build/signoff/fast_ir_$(if $(filter eco,$(REVISION)),eco,base)
+current-density:
+	@mkdir -p $(CHECKS)
+	$(OPENROAD) -python tests/power/current_density.py $(FAST_IR_DIR) $(CHECK_DATABASE) \
+	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef 2>&1 | tee $(CHECKS)/current_density.log
 
 # Figures for the integration notes, after make handoff-views: the worst setup and hold
 # path of each port group at every corner, once with the hand-off SDC that stands alone

@@ -57,6 +57,7 @@
       "+test=widths",
       "+test=vectors",
       "+test=stalls +seed=3",
+      "+test=enable_row",
       "+test=core_reset +where=strip",
       "+test=core_reset +where=row",
       "+test=core_reset +where=frame",

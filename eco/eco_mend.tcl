@@ -17,6 +17,7 @@
 # Each violating gate pin gets a diode beside its cell, and the router runs again.
 source flow/stage.tcl
 source flow/report.tcl
+source flow/antenna.tcl
 set start $::env(MEND_START)
 set end $::env(MEND_END)
 load_stage $start
@@ -305,7 +306,18 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 report_slack ${end}_mended
 
+# Diodes at SRAM inputs
+# The buffers above, like the repair step's, move SRAM pins to new nets and leave their
+# diodes behind.
+foreach diode [sram_input_diodes $end] {
+  dict set new_cells [$diode getName] 1
+  lappend touched [[$diode findITerm A] getNet]
+}
+
 # Antennas of the repair step's routing
+# Judged, like this step's own routing below, at nine tenths of the kit's ratio (see
+# scale_antenna_limit).
+scale_antenna_limit 0.9
 set diode_count 0
 check_antennas -report_file $reports/${start}_antennas.txt
 lappend touched {*}[place_diodes $reports/${start}_antennas.txt]
@@ -329,6 +341,7 @@ while {$violations && $antenna_round < 3} {
 if {$violations} {
   utl::warn FLW 78 "$violations nets still break the antenna rule after $antenna_round rounds of diodes."
 }
+scale_antenna_limit 1.0
 
 place_fill
 save_stage $end

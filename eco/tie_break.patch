@@ -1,7 +1,14 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json	2026-12-22 21:02:48.000000000 +0000
 +++ b/design.json	2026-12-22 21:06:22.530427901 +0000
-@@ -63,7 +63,8 @@
+@@ -57,14 +57,14 @@
+       "+test=widths",
+       "+test=vectors",
+       "+test=stalls +seed=3",
+-      "+test=enable_row",
+       "+test=core_reset +where=strip",
+       "+test=core_reset +where=row",
+       "+test=core_reset +where=frame",
        "+test=core_reset +where=parity",
        "+test=control_reset +aclk_phase_ns=5.3",
        "+test=axi_sweep",
@@ -347,7 +354,7 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
    endfunction
  
    // stream state
-@@ -353,6 +359,8 @@
+@@ -354,6 +360,8 @@
    bit restart_pending = 1'b0;
    int restart_segment = -1;
    bit enable_dropping = 1'b0;
@@ -356,7 +363,7 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
  
    function automatic void reset_streams();
      luma_taken = 0;
-@@ -564,12 +572,27 @@
+@@ -565,12 +573,27 @@
        return;
      end
      info = cases[segments[east_segment].slot];
@@ -390,7 +397,7 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
      if (east_beat_index == 0 && blocks_seen < MAX_BLOCKS) begin
        block_first[blocks_seen] = cycle;
        block_segment[blocks_seen] = east_segment;
-@@ -1602,13 +1625,13 @@
+@@ -1639,13 +1662,13 @@
      expect_register(12'h100, 32'h0, "unmapped 100");
      expect_register(12'hffc, 32'h0, "unmapped ffc");
  
@@ -408,7 +415,7 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
  
      // FRAME_SIZE: clamped, and ignored while enabled
      write_register(FRAME_SIZE, 32'hffff_ffff);
-@@ -1746,6 +1769,601 @@
+@@ -1783,6 +1806,603 @@
      expect_register(BLOCKS, 32'h0, "BLOCKS at the end");
    endtask
  
@@ -1005,12 +1012,14 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
 +      tie_core_reset();
 +    if (part == "all" || part == "control_reset")
 +      tie_control_reset();
++    if (part == "all" || part == "enable_row")
++      run_enable_row();
 +  endtask
 +
    // watchdog
    initial begin
      wait (period_ns > 0.0);
-@@ -1767,7 +2385,7 @@
+@@ -1804,7 +2424,7 @@
      east_random ^= seed * 32'hc2b2_ae35;
      axi_random ^= seed * 32'h27d4_eb2f;
      case (test_name)
@@ -1019,7 +1028,7 @@ diff -ruN a/tb/tillite_mvr_tb.sv b/tb/tillite_mvr_tb.sv
        default: watchdog_cycles = 200000;
      endcase
      $display("run %s, clk %0.3f ns, aclk phase %0.3f ns, seed %0d", test_name, period_ns, aclk_phase_ns, seed);
-@@ -1805,6 +2423,7 @@
+@@ -1843,6 +2463,7 @@
        "control_reset": run_control_reset();
        "axi_sweep": run_axi_sweep();
        "registers": run_registers();

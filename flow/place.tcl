@@ -1,6 +1,7 @@
 # Tillite-MVR global placement and scan stitching
 source flow/stage.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/report.tcl
 load_stage 3_pdn
 read_constraints
@@ -104,6 +105,12 @@ proc copy_clock_gates {span_um} {
 }
 copy_clock_gates 150
 
+# Spares
+# Late changes of this block land in the level select and the one-cycle path from its
+# compare into the fetch's window addresses, in the register file and in the output
+# packing, so each gets a cluster of its own beside the grid's.
+insert_spares {u_select.* u_fetch.* u_regfile.* u_verify.*} 140
+
 # Scan chains
 stitch_scan_chains [list clk $::env(SCAN_CHAINS_CLK) aclk $::env(SCAN_CHAINS_ACLK)] 50
 check_constraints
@@ -111,6 +118,7 @@ check_constraints
 # Legal sites and supplies
 detailed_placement
 check_placement -verbose
+fix_spares
 global_connect
 check_supplies
 

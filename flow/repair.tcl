@@ -8,6 +8,7 @@
 # and reroutes only the nets whose pins changed or moved.
 source flow/stage.tcl
 source flow/report.tcl
+source flow/antenna.tcl
 set start $::env(REPAIR_START)
 set end $::env(REPAIR_END)
 load_stage $start
@@ -104,6 +105,11 @@ if {[dict size $repair_nets]} {
   }
 }
 
+# Buffers that repair puts in front of an SRAM input, and the ECO's netlist step, which
+# moves pins to new nets and sweeps the diodes of the old ones, leave SRAM inputs without
+# a diode. They get one here, as a new cell, so it is legalized and its net rerouted.
+sram_input_diodes $end
+
 # Only new and resized cells move
 set kept {}
 foreach inst [$block getInsts] {
@@ -178,7 +184,9 @@ if {[dict size $repair_nets]} {
   route_details $end
   set antenna_round 0
 } else {
+  scale_antenna_limit 0.9
   set antenna_round [route_with_antenna_rounds $end 3]
+  scale_antenna_limit 1.0
 }
 place_fill
 save_stage $end

@@ -1,6 +1,7 @@
 # Tillite-MVR routing and fill
 source flow/stage.tcl
 source flow/report.tcl
+source flow/antenna.tcl
 load_stage 5_cts
 set ::clock_tree_built 1
 read_constraints
@@ -9,11 +10,63 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set reports $::env(BUILD)/reports
 
+# Ties at the SRAMs' inputs
+# The floorplan gives up to eight tied pins of one macro a shared tie, whose wire then runs
+# along the pin face (290 um of Metal3 on u_win_next_0's BIST address in run R12) and
+# joins neighbouring pins on Metal2, so that the Metal2 inside both SRAM pins hangs on one
+# gate. check_antennas does not count that metal, and the kit's deck put two such gates
+# at 212.8 and 208.9. Each tied SRAM input gets a tie of its own beside the pin, and
+# ties left without loads are removed.
+proc sram_input_ties {} {
+  set block [ord::get_db_block]
+  set count 0
+  set old_ties [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      dict set old_ties [[$driver getInst] getName] $driver
+      set tie [odb::dbInst_create $block [[$driver getInst] getMaster] sram_tie_$count]
+      set tie_net [odb::dbNet_create $block sram_tie_${count}_net]
+      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+      $iterm disconnect
+      $iterm connect $tie_net
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr count
+    }
+  }
+  set removed 0
+  foreach output [dict values $old_ties] {
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [$output getInst]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  utl::info FLW 101 "Ties at SRAM inputs: $count added, $removed shared ties removed."
+}
+sram_input_ties
+
 # Diodes at the SRAMs' edges
-# The SRAMs' abstracts carry no antenna areas, so the router's antenna check sees neither
-# the gates behind their inputs nor the drivers behind their outputs. A diode goes beside
-# each input pin that logic drives (tie cells sit beside their pins and are left out) and
-# beside each gate that an SRAM output reaches.
+# The router's antenna check counts neither the SRAMs' own metal behind their pins nor
+# where a driver joins them, so it misjudges both the gates behind their inputs and the
+# gates that their outputs reach. A diode goes beside each input pin that logic drives
+# (tied pins have their ties beside them) and beside each gate that an SRAM output reaches.
 proc macro_edge_diodes {} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -102,6 +155,7 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_hold_beside_one_cycle 0.1
 release_one_cycle_margin
 global_route -start_incremental
+sram_input_diodes 5_1_grt
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt} message]} {
   save_stage 5_1_grt_failed
@@ -123,7 +177,9 @@ save_stage 5_1_grt
 # Detailed route
 # Eight threads, so that the result repeats from run to run on this machine.
 set_thread_count $::env(THREADS)
+scale_antenna_limit 0.9
 set round [route_with_antenna_rounds 6_route 3]
+scale_antenna_limit 1.0
 place_fill
 save_stage 6_route
 write_route_summary 6_route $round

@@ -761,6 +761,22 @@ def write_case(name, width, height, frames, partial_blocks=None, margins=None):
     return stats, len(luma), len(east)
 
 
+def check_stale_south(name, before, after, width, height):
+    """Block (0, 0) of `after` must change if its S were the vector that `before` left at
+    (1, 0), which a read of the vector store ahead of the write would return."""
+    fresh = model.Frame(*after, width, height)
+    codes = after[2].copy()
+    codes[1, 0] = before[2][1, 0]
+    stale = model.Frame(after[0], after[1], codes, width, height)
+    vectors, passed = model.refine_block(fresh, 0, 0)
+    stale_vectors, stale_passed = model.refine_block(stale, 0, 0)
+    moved = sum(vectors[y][x] != stale_vectors[y][x] or passed[y][x] != stale_passed[y][x]
+                for y in range(model.BLOCK) for x in range(model.BLOCK))
+    print(f"{name}: {moved} pixels of block (0, 0) of frame 1 change with the S of frame 0")
+    if moved == 0:
+        raise SystemExit(f"{name}: block (0, 0) of frame 1 does not depend on its S vector")
+
+
 def check_example(frame_data, width, height):
     """The median example must come out as the specification works it."""
     previous, following, codes = frame_data
@@ -806,6 +822,13 @@ def build(seed):
 
     rng = rng_for(30)
     plan.append(("stalls", 9, 4, [textured_frame(rng, 9, 4) for _ in range(2)], None))
+
+    # ENABLE is cleared while row 1 of frame 0 is partly in the vector store, and frame 1
+    # follows. Its block (0, 0) must show a read of S before S is written.
+    rng = rng_for(35)
+    frames = [textured_frame(rng, 12, 3) for _ in range(3)]
+    check_stale_south("enable_row", frames[0], frames[1], 12, 3)
+    plan.append(("enable_row", 12, 3, frames, None))
 
     rng = rng_for(40)
     plan.append(("restart_small", 6, 2, [textured_frame(rng, 6, 2) for _ in range(3)], None))

@@ -32,11 +32,11 @@ max = 150
 figure = "cells_added"
 max = 12317
 
-# Power on the sustained workload at the typical corner, at least 15% below release 1.0's
-# 104.4 mW (run R7)
+# Power on the sustained workload at the typical corner, at most 1% above release 1.1's
+# 78.43 mW (run R12)
 [[goal]]
 figure = "power_mw"
-max = 88.7
+max = 79.2
 
 # Power on the sustained workload at margin 6 inside the tie-break run
 [power]

@@ -337,6 +337,7 @@ module tillite_mvr_tb;
   bit luma_busy = 1'b0;
   bit vector_busy = 1'b0;
   bit fresh_store = 1'b0;
+  int fresh_segment = 0;
   int fresh_rows_checked = 0;
 
   // east scoreboard
@@ -482,7 +483,7 @@ module tillite_mvr_tb;
           @(posedge clk);
           edges++;
         end while (!bvec_ready);
-        if (fresh && k == 0 && i >= 1 && i <= width && at_once) begin
+        if (fresh && k == fresh_segment && i >= 1 && i <= width && at_once) begin
           check(edges == 1, $sformatf("vector %0d of the first frame after ENABLE was set waited %0d cycles", i, edges));
           if (i == width)
             fresh_rows_checked++;
@@ -1207,6 +1208,42 @@ module tillite_mvr_tb;
     expect_final_status(1'b0, cases[0].saturated != 0, 1'b0);
   endtask
 
+  // ENABLE dropped while row 1 of the vector store is partly written, then a new frame at
+  // the same size. The store's column count must restart with the frame, so the vector
+  // of block (1, 0) is read only once it is written and row 0 of the new frame is taken
+  // back to back.
+  localparam int DROP_COLUMN = 7;
+
+  task automatic run_enable_row();
+    case_info_t info;
+    int rows_checked;
+    load_case(0, "enable_row");
+    info = cases[0];
+    configure_frame(info.width, info.height);
+    clear_restart();
+    clear_segments();
+    for (int f = 0; f < info.frames; f++)
+      add_segment(0, f);
+    fresh_segment = 1;
+    rows_checked = fresh_rows_checked;
+    start_streams();
+
+    // The luma lead lets blocks (0, 0) to (0, 3) of frame 0 through.
+    vector_gate = vector_base[0] + info.width + DROP_COLUMN;
+    wait (vectors_taken == vector_gate && east_block == DROP_COLUMN - 3);
+    repeat (20)
+      @(posedge clk);
+    check(east_segment == 0 && east_beat_index == 0, "frame 0 went past block (0, 3) before ENABLE was dropped");
+    drop_enable(info);
+    vector_gate = OPEN;
+    wait_streams_done();
+    fresh_segment = 0;
+    check(restart_segment == 1, $sformatf("east stream restarted with segment %0d after ENABLE, expected 1",
+                                          restart_segment));
+    check(fresh_rows_checked == rows_checked + 1, "row 0 of the frame after ENABLE was set again was not sent back to back");
+    expect_final_status(1'b0, cases[0].saturated != 0, 1'b0);
+  endtask
+
   // Core reset in mid-strip, mid-row, between frames, or after the vector stream has
   // entered the next frame while the luma has not. After the reset the registers hold
   // their reset values, so the stream goes on with a frame of the reset size, of which
@@ -1801,6 +1838,7 @@ module tillite_mvr_tb;
       "widths": run_widths();
       "vectors": run_vectors();
       "stalls": run_stalls();
+      "enable_row": run_enable_row();
       "core_reset": run_core_reset(reset_place);
       "control_reset": run_control_reset();
       "axi_sweep": run_axi_sweep();

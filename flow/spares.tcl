@@ -1,0 +1,283 @@
+# Spare cell clusters
+# Each cluster holds one of every spare type, with its inputs on tie cells of its own, so
+# that a late fix can be wired in metal alone. The flop is a scan flop behind a spare
+# clock gate whose enable is tied low: it costs no clock power in function, shifts on its
+# chain while scan_mode opens the gate, and is put to use by moving the gate's enable to
+# the cluster's high tie.
+
+# Type, master and the tie of each input
+set spare_mix {
+  inv   sg13g2_inv_2      {A high}
+  buf   sg13g2_buf_2      {A high}
+  nand2 sg13g2_nand2_1    {A high B high}
+  nor2  sg13g2_nor2_1     {A low B low}
+  and2  sg13g2_and2_1     {A high B high}
+  or2   sg13g2_or2_1      {A low B low}
+  xor2  sg13g2_xor2_1     {A low B low}
+  mux2  sg13g2_mux2_1     {A0 low A1 low S low}
+  flop  sg13g2_sdfrbpq_1  {D low RESET_B high}
+  gate  sg13g2_slgcp_1    {GATE low}
+}
+
+# Cells of every kind but the flow's own fill, taps and ties, as the clusters must reach them
+proc spare_logic_points {} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+proc macro_boxes {halo} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc box_holding {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# A place over a macro moves to the nearest edge of it that is clear of every macro and
+# inside the core, so that the logic along the macro's edge stays covered.
+proc clear_of_macros {x y boxes core} {
+  set box [box_holding $boxes $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set best ""
+  foreach candidate [list [list [expr {$x0 - 1}] $y] [list [expr {$x1 + 1}] $y] \
+      [list $x [expr {$y0 - 1}]] [list $x [expr {$y1 + 1}]]] {
+    lassign $candidate cx cy
+    if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]
+        || [box_holding $boxes $cx $cy] ne ""} {
+      continue
+    }
+    set move [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $move < [lindex $best 0]} {
+      set best [list $move $cx $cy]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [lrange $best 1 2]
+}
+
+# Middle of the placed flops whose names match a pattern
+proc register_middle {pattern} {
+  set sx 0
+  set sy 0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 90 "No placed register matches $pattern."
+  }
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# Cluster places
+# The named regions get a cluster at the middle of their registers first. The rest start
+# on a staggered grid of 240 by 200 um, whose farthest point is 136 um from a node, with
+# nodes over a macro moved to its nearest clear edge. Then, while a logic cell lies more
+# than the reach from every cluster, the farthest one gets a cluster of its own.
+proc spare_places {regions reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set logic [spare_logic_points]
+  set places {}
+  foreach pattern $regions {
+    lappend places [register_middle $pattern]
+  }
+  set boxes [macro_boxes [expr {10 * $dbu}]]
+  set pitch_x [expr {240 * $dbu}]
+  set pitch_y [expr {200 * $dbu}]
+  set row 0
+  for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pitch_y} {
+    set offset [expr {$row % 2 ? $pitch_x / 2 : 0}]
+    for {set x [expr {[$core xMin] + $pitch_x / 4 + $offset}]} {$x < [$core xMax]} {incr x $pitch_x} {
+      set place [clear_of_macros $x $y $boxes $core]
+      if {$place ne ""} {
+        lappend places $place
+      }
+    }
+    incr row
+  }
+
+  set distances {}
+  foreach point $logic {
+    lassign $point px py
+    set nearest inf
+    foreach place $places {
+      lassign $place x y
+      set nearest [expr {min($nearest, hypot($px - $x, $py - $y))}]
+    }
+    lappend distances $nearest
+  }
+  set limit [expr {$reach * $dbu}]
+  while 1 {
+    set farthest 0
+    set index -1
+    set i 0
+    foreach distance $distances {
+      if {$distance > $farthest} {
+        set farthest $distance
+        set index $i
+      }
+      incr i
+    }
+    if {$farthest <= $limit} {
+      break
+    }
+    lassign [lindex $logic $index] x y
+    lappend places [list $x $y]
+    set updated {}
+    foreach point $logic distance $distances {
+      lassign $point px py
+      lappend updated [expr {min($distance, hypot($px - $x, $py - $y))}]
+    }
+    set distances $updated
+  }
+  return $places
+}
+
+# Inserted after global placement, so that the clusters go between placed logic, and
+# before the chains are stitched, which take the spare flops in by location.
+proc insert_spares {regions reach} {
+  global spare_mix
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set clock [[$block findBTerm clk] getNet]
+  set scan_enable [scan_port_net $block scan_en]
+  set test_mode [[$block findBTerm scan_mode] getNet]
+  set clusters 0
+  foreach place [spare_places $regions $reach] {
+    lassign $place x y
+    set prefix spare_$clusters
+
+    # Ties: one high, and low ones of at most TIE_MAX_FANOUT pins each
+    set ties {}
+    set high [odb::dbNet_create $block ${prefix}_high]
+    set tie_nets [list $high]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tie_high]
+    [$tie findITerm L_HI] connect $high
+    lappend ties $tie
+    set low ""
+    set low_pins $::env(TIE_MAX_FANOUT)
+    set low_count 0
+    set cells $ties
+    foreach {type master pins} $spare_mix {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$type]
+      foreach {pin level} $pins {
+        if {$level eq "high"} {
+          set net $high
+        } else {
+          if {$low_pins == $::env(TIE_MAX_FANOUT)} {
+            set low [odb::dbNet_create $block ${prefix}_low_$low_count]
+            lappend tie_nets $low
+            set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tie_low_$low_count]
+            [$tie findITerm L_LO] connect $low
+            lappend cells $tie
+            incr low_count
+            set low_pins 0
+          }
+          set net $low
+          incr low_pins
+        }
+        [$inst findITerm $pin] connect $net
+      }
+      lappend cells $inst
+    }
+    if {[llength [$high getITerms]] > $::env(TIE_MAX_FANOUT) + 1} {
+      utl::error FLW 91 "$prefix: its high tie drives more than $::env(TIE_MAX_FANOUT) pins."
+    }
+
+    # Clock gate and flop
+    set gate [$block findInst ${prefix}_gate]
+    set flop [$block findInst ${prefix}_flop]
+    set gated [odb::dbNet_create $block ${prefix}_clock]
+    $gated setSigType CLOCK
+    [$gate findITerm CLK] connect $clock
+    [$gate findITerm SCE] connect $test_mode
+    [$gate findITerm GCLK] connect $gated
+    [$flop findITerm CLK] connect $gated
+    [$flop findITerm SCE] connect $scan_enable
+
+    # Two rows from the cluster's place; the legaliser then finds them sites
+    set row_height [[$flop getMaster] getHeight]
+    set cx $x
+    set cy $y
+    foreach inst $cells {
+      if {$inst eq $flop} {
+        set cx $x
+        set cy [expr {$y + $row_height}]
+      }
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+      incr cx [[$inst getMaster] getWidth]
+    }
+
+    # Repair leaves the gates and their ties alone. The flop and the clock gate are held
+    # only once the tree is built, since the tree builder stops on a clock pin that it may
+    # not touch (ODB-0370).
+    foreach inst $cells {
+      if {$inst ne $flop && $inst ne $gate} {
+        $inst setDoNotTouch 1
+      }
+    }
+    foreach net $tie_nets {
+      $net setDoNotTouch 1
+    }
+    incr clusters
+  }
+  utl::info FLW 92 "Spares: $clusters clusters of [expr {[llength $spare_mix] / 3}] cells."
+}
+
+# Every spare cell, by name
+proc spare_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc fix_spares {} {
+  foreach inst [spare_cells] {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+proc hold_spares {} {
+  foreach inst [spare_cells] {
+    $inst setDoNotTouch 1
+  }
+}
