@@ -752,37 +752,36 @@ and2    ``sg13g2_and2_1``     tied high
 or2     ``sg13g2_or2_1``      tied low
 xor2    ``sg13g2_xor2_1``     tied low
 mux2    ``sg13g2_mux2_1``     tied low
-flop    ``sg13g2_sdfrbpq_1``  ``D`` low, ``RESET_B`` high, clocked by the cluster's gate,
-                              ``SCE`` on ``scan_en`` and ``SCD`` on a scan chain
-gate    ``sg13g2_slgcp_1``    ``GATE`` low, ``CLK`` on ``clk``, ``SCE`` on ``scan_mode``
+flop    ``sg13g2_sdfrbpq_1``  ``D`` low, ``RESET_B`` high, ``CLK`` on ``clk``, ``SCE`` on
+                              ``scan_en`` and ``SCD`` on a scan chain
 ======  ====================  ==============================================================
 
-The outputs of the combinational spares are left open. The flop is a scan flop behind a
-clock gate of its own whose enable is tied low, so in function it never toggles and costs
-only the gate's clock pin, while in test ``scan_mode`` opens the gate and the flop shifts
-like any other. The chains take the spare flops in by place, so the block stays full scan.
-A spare flop with its clock pin tied would leave a register with no clock, which the flow's
-constraint check and sign-off both reject. To use the flop, its ``D`` and the gate's
-``GATE`` are moved from the low tie to new logic or to the cluster's high tie.
+The outputs of the combinational spares are left open. The flop is a scan flop on the
+free clock, so the chains take it in by place and the block stays full scan. Its clock
+pin toggles every cycle, and the release's power figures include it. We first put the spare flops
+behind a spare clock gate with its enable tied low, but in the functional mode the timer
+then saw registers with no clock, and the chain paths through them went unconstrained. A
+spare flop with its clock pin tied would fail the same way. To use the flop, its ``D`` is
+moved from the low tie to the new logic, and its ``Q`` keeps driving the next flop's
+``SCD``.
 
 Every logic cell must lie within 150 um of a full cluster, so that the wires of a metal
-fix stay short. The clusters start on a
-staggered grid of 240 by 200 um over the core, whose farthest point is 136 um from a
-node. A node over an SRAM moves to the SRAM's nearest clear edge, since the logic that
+fix stay short. The clusters start on a staggered grid of 240 by 200 um over the core,
+whose farthest point is 136 um from a node. A node over an SRAM moves to the SRAM's nearest clear edge, since the logic that
 late changes touch lies along the pin faces. Four more clusters stand at the middle of the
 registers of the level select, the candidate fetch (the one-cycle path from the
 sub-block compare into the window addresses), the register file and the output packing,
 where a late change of this block would land. A logic cell that the grid still leaves
 more than 140 um from a cluster gets one of its own. On the placement of release 1.1
-this rule gave 71 clusters, 710 spare cells or 2.0% of the 36,355 cells placed. The count
+this rule gave 70 clusters, 630 spare cells or 1.7% of the 36,355 cells placed. The count
 follows the reach, not a percentage, and the timing repair adds logic cells after it. The
 release's record gives the share in the final netlist.
 
 The clusters are inserted after global placement, before the chains are stitched, and are
 fixed (``FIRM``) from legalisation on. The combinational spares, ties and tie nets are
-``dont_touch`` from the start. The gate and the flop become ``dont_touch`` once the clock
-tree is built, because the tree builder must connect the gate's clock pin. The tie-break
-revision starts from the base's final database and neither uses nor moves a spare.
+``dont_touch`` from the start. The flop becomes ``dont_touch`` once the clock tree is
+built, because the tree builder must connect its clock pin. The tie-break revision
+starts from the base's final database and neither uses nor moves a spare.
 
 Units
 -----

@@ -1,9 +1,8 @@
 # Spare cell clusters
 # Each cluster holds one of every spare type, with its inputs on tie cells of its own, so
-# that a late fix can be wired in metal alone. The flop is a scan flop behind a spare
-# clock gate whose enable is tied low: it costs no clock power in function, shifts on its
-# chain while scan_mode opens the gate, and is put to use by moving the gate's enable to
-# the cluster's high tie.
+# that a late fix can be wired in metal alone. The flop is a scan flop on the free clock:
+# behind a spare clock gate with its enable tied low, the timer saw a register with no
+# clock in the functional mode, and the chain paths through it went unconstrained.
 
 # Type, master and the tie of each input
 set spare_mix {
@@ -16,7 +15,6 @@ set spare_mix {
   xor2  sg13g2_xor2_1     {A low B low}
   mux2  sg13g2_mux2_1     {A0 low A1 low S low}
   flop  sg13g2_sdfrbpq_1  {D low RESET_B high}
-  gate  sg13g2_slgcp_1    {GATE low}
 }
 
 # Cells of every kind but the flow's own fill, taps and ties, as the clusters must reach them
@@ -175,7 +173,6 @@ proc insert_spares {regions reach} {
   set db [ord::get_db]
   set clock [[$block findBTerm clk] getNet]
   set scan_enable [scan_port_net $block scan_en]
-  set test_mode [[$block findBTerm scan_mode] getNet]
   set clusters 0
   foreach place [spare_places $regions $reach] {
     lassign $place x y
@@ -218,15 +215,9 @@ proc insert_spares {regions reach} {
       utl::error FLW 91 "$prefix: its high tie drives more than $::env(TIE_MAX_FANOUT) pins."
     }
 
-    # Clock gate and flop
-    set gate [$block findInst ${prefix}_gate]
+    # Flop
     set flop [$block findInst ${prefix}_flop]
-    set gated [odb::dbNet_create $block ${prefix}_clock]
-    $gated setSigType CLOCK
-    [$gate findITerm CLK] connect $clock
-    [$gate findITerm SCE] connect $test_mode
-    [$gate findITerm GCLK] connect $gated
-    [$flop findITerm CLK] connect $gated
+    [$flop findITerm CLK] connect $clock
     [$flop findITerm SCE] connect $scan_enable
 
     # Two rows from the cluster's place; the legaliser then finds them sites
@@ -243,11 +234,10 @@ proc insert_spares {regions reach} {
       incr cx [[$inst getMaster] getWidth]
     }
 
-    # Repair leaves the gates and their ties alone. The flop and the clock gate are held
-    # only once the tree is built, since the tree builder stops on a clock pin that it may
-    # not touch (ODB-0370).
+    # Repair leaves the spare logic and ties alone. The flop is held only once the tree is
+    # built, since the tree builder stops on a clock pin that it may not touch (ODB-0370).
     foreach inst $cells {
-      if {$inst ne $flop && $inst ne $gate} {
+      if {$inst ne $flop} {
         $inst setDoNotTouch 1
       }
     }

@@ -103,7 +103,7 @@ foreach index $indices {
         continue
       }
       set net [$iterm getNet]
-      if {$type eq "flop" || $type eq "gate"} {
+      if {$type eq "flop"} {
         continue
       }
       if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -119,20 +119,11 @@ foreach index $indices {
     }
   }
 
-  # Gate and flop
-  if {[info exists members($index,gate)] && [info exists members($index,flop)]} {
-    set gate $members($index,gate)
+  # Flop
+  if {[info exists members($index,flop)]} {
     set flop $members($index,flop)
-    set gated [[$gate findITerm GCLK] getNet]
-    if {$gated eq "NULL" || [[$flop findITerm CLK] getNet] ne $gated || [llength [$gated getITerms]] != 2} {
-      fail "$prefix: the gate does not clock its flop alone"
-      set full 0
-    }
-    if {[source_port [[$gate findITerm CLK] getNet]] ne "clk"} {
-      fail "$prefix: the gate's clock is not from clk"
-    }
-    if {[source_port [[$gate findITerm SCE] getNet]] ne "scan_mode"} {
-      fail "$prefix: the gate's test enable is not from scan_mode"
+    if {[source_port [[$flop findITerm CLK] getNet]] ne "clk"} {
+      fail "$prefix: the flop's clock is not from clk"
     }
     if {[source_port [[$flop findITerm SCE] getNet]] ne "scan_en"} {
       fail "$prefix: the flop's shift enable is not from scan_en"
