@@ -83,6 +83,10 @@ motion, often off by up to 6 in each component, so that the candidates' errors d
      - 9 x 4
      - 2
      - textured frames
+   * - ``enable_row``
+     - 12 x 3
+     - 3
+     - textured frames, with block (0, 0) of frame 1 depending on its ``S``
    * - ``restart_small``
      - 6 x 2
      - 3
@@ -93,7 +97,10 @@ motion, often off by up to 6 in each component, so that the candidates' errors d
      - the first 8 blocks of a frame at the reset size (3 image rows, 2 vector rows)
 
 The generator checks that block (1, 1) of ``vectors`` works out as the specification's
-example (``B`` wins sub-block (0, 0) and pixel (0, 0) gets the median (4, 6)). The data
+example (``B`` wins sub-block (0, 0) and pixel (0, 0) gets the median (4, 6)). It also
+stops unless block (0, 0) of frame 1 of ``enable_row`` changes when its ``S`` is replaced
+by the vector of frame 0 at (1, 0), which is what a read of the vector store ahead of the
+write would return in the ``enable_row`` run (13 of its 64 pixels change). The data
 takes about 1 MB and is rebuilt with ``python3 model/gen_cases.py``.
 
 Testbench
@@ -161,6 +168,15 @@ Runs
        stream resumes with block (0, 0) of the following frame, ``RESTART`` stays 0
        and ``BLOCKS`` counts only whole blocks
      - design review finding R1
+   * - ``+test=enable_row``
+     - ``enable_row`` (frames 0, 1, 2); the vectors held after 7 of the 12 of row 1 of
+       frame 0, so that blocks (0, 0) to (0, 3) leave; ``ENABLE`` written 0 with both west
+       streams idle and set again 200 cycles later; the rest of frame 0 (dropped), then
+       frames 1 and 2 at full rate
+     - every east beat (76 blocks); after the drop no stream port is active, ``BUSY`` is
+       0 and ``FRAME_SIZE`` is kept; the east stream resumes with block (0, 0) of frame
+       1, ``RESTART`` stays 0; row 0 of frame 1 is taken back to back (see below)
+     - the vector store's column count cleared while ``ENABLE`` is low
    * - ``+test=core_reset +where=strip``
      - ``restart_small``, core reset in the middle of strip 2 of row 1
      - the east stream restarts with block (0, 0) of the next frame, at the reset size;
@@ -282,7 +298,8 @@ Checks in every run
      - the first frame after each write of ``ENABLE`` 1 that starts a stream. The fetch
        reads nothing before that vector is stored, so the pending write is free and the
        vector port rule of the interface leaves no cause for a gap. ``workload``,
-       ``widths`` and ``vectors`` must have made the check.
+       ``widths`` and ``vectors`` must have made the check, and ``enable_row`` makes it
+       on the frame after the drop instead of the first one.
 
 The read and write of one window word in the same cycle is checked by the assertion in
 each window bank, not by the testbench. The output buffer's one-hot read select is
@@ -301,7 +318,7 @@ sign-off's design check fails a bench that reaches inside the design, by ``bind`
 as by a hierarchical name, and the gate-level runs use that bench on netlists in which
 these modules no longer exist. The three files are therefore built with
 ``tb/tillite_mvr_tb.sv`` as the extra bench of the sign-off configuration, with the same
-eleven runs. Sign-off runs it in the coverage check, where every run must pass. The
+twelve runs. Sign-off runs it in the coverage check, where every run must pass. The
 mutant check runs it as well, but on a flattened copy of the design in which the binds
 find no module, so these two checks catch no mutant there.
 
@@ -350,9 +367,10 @@ decided, in the sixth.
 Results
 -------
 
-All eleven runs pass on the RTL, in the testbench of ``design.json`` and in the
-white-box bench. They take about 3 s together. The workload gives ``block_cycles`` 110
-and ``latency_cycles`` 68, both as the model predicts.
+All twelve runs pass on the RTL, in the testbench of ``design.json`` and in the
+white-box bench. The eleven runs before ``enable_row`` took about 3 s together, and all
+twelve took 6.5 s while the machine was busy with other work. The workload gives
+``block_cycles`` 110 and ``latency_cycles`` 68, both as the model predicts.
 
 Every check added to a run was seen to fail once, in a copy of the testbench with the
 expectation inverted. The mutant check of the sign-off tool catches the loss of the luma
@@ -421,7 +439,8 @@ What is not checked
   low request ends in time. The hold-off is seen only as the earliest edge at which a
   transfer is taken.
 - Apart from the register run's trials at block (0, 0), ``ENABLE`` is written 0 only
-  once, in one place of one frame, and never during a core or control reset.
+  twice, in one place of one frame each (``stalls`` and ``enable_row``), and never during
+  a core or control reset. After the drop the frame size is always the same.
 - The tie-break margin of the later revision, scan and clock gating.
 - Frame heights above 5 rows, and frames of 160 blocks beyond 3 rows.
 
@@ -466,15 +485,30 @@ as above. Two are new:
   lose the chains through that gate's flops.
 - ``ENABLE`` low stuck at 0 in the enable of the vector store's column gate
   (``pending_write || !enable``). It differs only when ``ENABLE`` is cleared while a row of
-  vectors is partly stored, and no run does that. 1.0's synchronous clear had the same gap.
-  This is a listed miss: a run that clears ``ENABLE`` in the middle of a vector row and
-  then sends a new frame would catch it.
+  vectors is partly stored, which no run did then. 1.0's synchronous clear had the same
+  gap. The ``enable_row`` run now catches it (below).
+
+With that change in a scratch copy of the RTL, the column count keeps the 7 columns of
+frame 0's row 1 across the drop in ``enable_row``. The store then takes row 0 of frame 1
+as complete after its fifth vector, and the fetch reads ``S`` of block (0, 0) before it is
+written. The run fails with ``vector 9 of the first frame after ENABLE was set waited 3
+cycles`` and with east mismatches in beats 11 to 15 of block (0, 0) of frame 1, and the
+other eleven runs pass. The sign-off draw with ``enable_row`` in the bench has this
+mutant among its control mutants and counts it caught by that run. It caught 27 of 30
+general mutants and 19 of 20 in control logic. The survivors are the test enable of the
+differences-of-B gate, ``u_fetch.stage2_read`` without reset, ``u_lanes.masked`` and the
+ready-beat bit, as above. Lines were covered to 100% (972 of 972) and branches to 99.7%
+(398 of 399).
 
 Tie-break revision
 ------------------
 
-The revision's testbench keeps the base's eleven runs at margin 0 (the registers run now
-expects ``CTRL`` bits 7:4 to read back) and adds ``+test=tie_break``, which took 1.3 to
+The revision's testbench keeps eleven of the base's runs at margin 0 (the registers run
+now expects ``CTRL`` bits 7:4 to read back) and adds ``+test=tie_break``. The sign-off
+allows a bench twelve runs, so the base's ``enable_row`` is the last part of
+``tie_break`` there, unchanged. It catches the column-gate mutant in the revision's draw
+too, which caught 27 of 30 general mutants and 19 of 20 in control logic with the same
+survivors as the base. Before that part was added, ``tie_break`` took 1.3 to
 2.3 s in the sign-off runs (4.0 to 5.9 s for all twelve, against 40 s). With the
 ``control_reset`` part it took 2.6 to 2.9 s (7.8 to 9.0 s for all twelve) while the
 machine was busy with other work and the other runs were slower as well. The part alone
@@ -527,6 +561,8 @@ must change the block's output (432 of 432).
        next write is offered must match the model at the margin read back. The other
        blocks follow the rule of ``switch``, with a cut write that the read shows as taken
        counted as answered at the rise
+   * - ``enable_row``
+     - the base's ``enable_row`` run, at margin 0
 
 In the ``control_reset`` part, 6 trials cut the write before its handshake, 16 after it
 with no response yet and 6 with the response offered. One of the 16 kept the old margin

@@ -1,13 +1,12 @@
 # Antenna protection that check_antennas cannot judge
 
 # Diodes at the SRAMs' inputs
-# check_antennas counts only the routed wire. Behind each SRAM input lies 11 to 16 um2 of
-# the macro's own Metal2 (antenna ratio 55 to 81 before any routing), and a standard
-# cell's own Metal1 adds about 4, which the kit's deck counts and the router's check does
-# not. In run R12 the revision's B_ADDR[1] of u_win_prev_3 passed check_antennas at 199.96
-# and came out at 256.4 in the deck: the ECO had moved the pin to a new net and swept the
-# diode with the old one. Every SRAM input therefore keeps a diffusion within reach of
-# its pin (a diode, a tie or the driver itself), and one is added wherever a netlist
+# check_antennas counts only the routed wire, but behind each SRAM input lies 11 to 16 um2
+# of the macro's own Metal2, an antenna ratio of 55 to 81 before any routing. In run R12
+# the revision's B_ADDR[1] of u_win_prev_3 passed check_antennas at 199.96 and came out
+# at 256.4 in the kit's stricter deck: the ECO had moved the pin to a new net and swept
+# the diode with the old one. Every SRAM input therefore keeps a diffusion within reach
+# of its pin (a diode, a tie or the driver itself), and gets a diode wherever a netlist
 # change has left none. Returns the new diodes.
 proc sram_input_diodes {prefix} {
   set block [ord::get_db_block]
@@ -52,11 +51,11 @@ proc sram_input_diodes {prefix} {
 }
 
 # Antenna limit of the flow's own rounds
-# The rounds after detailed routing work to a cumulative ratio below the kit's 200, so
-# that the cell Metal1 that check_antennas leaves out cannot take a pin over the limit.
-# Two hold cells of R12's revision passed at 199.04 and 197.17 and came out at 202.9 and
-# 201.0 in the deck. The kit's values are put back before the database is written, since
-# later stages and sign-off read the rule from it.
+# The rounds after detailed routing work to a cumulative ratio below the kit's 200,
+# because check_antennas leaves out the receiving cell's own Metal1 (about 4). Two hold
+# cells of R12's revision passed at 199.04 and 197.17 and came out at 202.9 and 201.0 in
+# the stricter deck. The kit's values must be put back before the database is written,
+# since later stages and sign-off read the rule from it.
 proc scale_antenna_limit {scale} {
   global kit_antenna_ratio
   foreach layer [[[ord::get_db] getTech] getLayers] {

@@ -174,6 +174,8 @@ proc insert_spares {regions reach} {
   set clock [[$block findBTerm clk] getNet]
   set scan_enable [scan_port_net $block scan_en]
   set clusters 0
+  set held {}
+  set held_nets {}
   foreach place [spare_places $regions $reach] {
     lassign $place x y
     set prefix spare_$clusters
@@ -234,17 +236,24 @@ proc insert_spares {regions reach} {
       incr cx [[$inst getMaster] getWidth]
     }
 
-    # Repair leaves the spare logic and ties alone. The flop is held only once the tree is
-    # built, since the tree builder stops on a clock pin that it may not touch (ODB-0370).
     foreach inst $cells {
       if {$inst ne $flop} {
-        $inst setDoNotTouch 1
+        lappend held $inst
       }
     }
-    foreach net $tie_nets {
-      $net setDoNotTouch 1
-    }
+    lappend held_nets {*}$tie_nets
     incr clusters
+  }
+
+  # Repair leaves the spare logic and ties alone. The flop is held only once the tree is
+  # built, since the tree builder stops on a clock pin that it may not touch (ODB-0370).
+  # Supplies go on first, as a dont_touch cell takes no new connection.
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
   }
   utl::info FLW 92 "Spares: $clusters clusters of [expr {[llength $spare_mix] / 3}] cells."
 }
