@@ -752,7 +752,7 @@ and2    ``sg13g2_and2_1``     tied high
 or2     ``sg13g2_or2_1``      tied low
 xor2    ``sg13g2_xor2_1``     tied low
 mux2    ``sg13g2_mux2_1``     tied low
-flop    ``sg13g2_sdfrbpq_1``  ``D`` low, ``RESET_B`` high, ``CLK`` on ``clk``, ``SCE`` on
+flop    ``sg13g2_sdfrbpq_2``  ``D`` low, ``RESET_B`` high, ``CLK`` on ``clk``, ``SCE`` on
                               ``scan_en`` and ``SCD`` on a scan chain
 ======  ====================  ==============================================================
 
@@ -779,9 +779,11 @@ release's record gives the share in the final netlist.
 
 The clusters are inserted after global placement, before the chains are stitched, and are
 fixed (``FIRM``) from legalisation on. The combinational spares, ties and tie nets are
-``dont_touch`` from the start. The flop becomes ``dont_touch`` once the clock tree is
-built, because the tree builder must connect its clock pin. The tie-break revision
-starts from the base's final database and neither uses nor moves a spare.
+``dont_touch`` from the start. The flop is not, because the tree builder must connect its
+clock pin and repair must be free to buffer its chain nets and delay its scan input for
+hold, none of which a held cell allows. It is the largest scan flop of its kind instead,
+so that repair cannot size it up. The tie-break revision starts from the base's final
+database and neither uses nor moves a spare.
 
 Units
 -----

@@ -1,6 +1,5 @@
 # Tillite-MVR clock trees and timing repair
 source flow/stage.tcl
-source flow/spares.tcl
 source flow/report.tcl
 load_stage 4_1_resize
 read_constraints
@@ -325,7 +324,6 @@ proc delay_early_srams {tolerance rounds} {
 delay_early_srams 0.1 8
 
 detailed_placement
-hold_spares
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -3,6 +3,12 @@
 # that a late fix can be wired in metal alone. The flop is a scan flop on the free clock:
 # behind a spare clock gate with its enable tied low, the timer saw a register with no
 # clock in the functional mode, and the chain paths through it went unconstrained.
+#
+# The flop is never dont_touch, because repair must be free to buffer its chain nets and
+# to delay its scan input for hold, and a held cell takes no new connection. It is the
+# largest scan flop of its kind, so that repair cannot size it up: in run R13 setup repair
+# upsized two spare flops of drive 1, and legalisation could not move them back into
+# their rows.
 
 # Type, master and the tie of each input
 set spare_mix {
@@ -14,7 +20,7 @@ set spare_mix {
   or2   sg13g2_or2_1      {A low B low}
   xor2  sg13g2_xor2_1     {A low B low}
   mux2  sg13g2_mux2_1     {A0 low A1 low S low}
-  flop  sg13g2_sdfrbpq_1  {D low RESET_B high}
+  flop  sg13g2_sdfrbpq_2  {D low RESET_B high}
 }
 
 # Cells of every kind but the flow's own fill, taps and ties, as the clusters must reach them
@@ -245,9 +251,8 @@ proc insert_spares {regions reach} {
     incr clusters
   }
 
-  # Repair leaves the spare logic and ties alone. The flop is held only once the tree is
-  # built, since the tree builder stops on a clock pin that it may not touch (ODB-0370).
-  # Supplies go on first, as a dont_touch cell takes no new connection.
+  # Repair leaves the spare logic and ties alone. Supplies go on first, since a held cell
+  # takes no new connection.
   global_connect
   foreach inst $held {
     $inst setDoNotTouch 1
@@ -269,14 +274,9 @@ proc spare_cells {} {
   return $cells
 }
 
+# Fixed from legalisation on
 proc fix_spares {} {
   foreach inst [spare_cells] {
     $inst setPlacementStatus FIRM
-  }
-}
-
-proc hold_spares {} {
-  foreach inst [spare_cells] {
-    $inst setDoNotTouch 1
   }
 }

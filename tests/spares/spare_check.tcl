@@ -111,7 +111,7 @@ foreach index $indices {
         set full 0
       }
     }
-    if {![$inst isDoNotTouch]} {
+    if {$type ne "flop" && ![$inst isDoNotTouch]} {
       fail "[$inst getName] is not dont_touch"
     }
     if {[$inst getPlacementStatus] ne "FIRM"} {
