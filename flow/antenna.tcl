@@ -39,7 +39,7 @@ proc sram_input_diodes {prefix} {
       if {$covered} {
         continue
       }
-      set diode [odb::dbInst_create $block $master ${prefix}_sram_diode_[llength $diodes]]
+      set diode [odb::dbInst_create $block $master sram_diode_${prefix}_[llength $diodes]]
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       [$diode findITerm A] connect $net
