@@ -345,6 +345,13 @@ current-density:
 	$(OPENROAD) -python tests/power/current_density.py $(FAST_IR_DIR) $(CHECK_DATABASE) \
 	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef 2>&1 | tee $(CHECKS)/current_density.log
 
+# The kit's antenna deck, made stricter as sign-off's notes on the kit describe, on a
+# revision's GDS, with every marker traced to its pin; fails above a ratio of 220
+.PHONY: antenna-strict
+antenna-strict:
+	ADDITIONAL_GDS="$(ADDITIONAL_GDS)" tests/antenna/antenna_strict.sh $(dir $(CHECK_DATABASE))6_final.gds \
+	  $(CHECK_DATABASE) $(CHECKS)/antenna_strict
+
 # Figures for the integration notes, after make handoff-views: the worst setup and hold
 # path of each port group at every corner, once with the hand-off SDC that stands alone
 # and once with the project's own, and each clock's insertion delay at every corner, a

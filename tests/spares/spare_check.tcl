@@ -257,8 +257,10 @@ if {$farthest > $reach_limit} {
 # Pin access
 # The router keeps access points only for pins on a net, so each open spare output gets
 # a net of its own in this session, and the router's pin access step runs over the block.
+# The holds were judged above and are lifted here, since a held cell takes no new net.
 set opened 0
 foreach inst [spare_cells] {
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] ne "NULL"} {
       continue
