@@ -78,6 +78,20 @@ power      63.7 mW                    64.7 mW
 Against the limit of 3% per rail, the chip's own grid has about 34 mV of each rail left
 at 1.2 V and 31 mV at 1.08 V.
 
+Sign-off does not judge current density, so ``make current-density`` holds every segment
+and via of both grids to the technology LEF's DC limits, which are the kit's process
+specification's (1 mA per um of width on Metal1, 2 on Metal2 to Metal5, 15 on TopMetal1,
+0.4 mA per cut on Via1 to Via4 and 1.4 on TopVia1, for 11 years at 105 C; the kit gives
+no figure for 125 C). The currents are read at the fast corner, where the block draws the
+most power (``make fast-ir``). On run R12's databases that was 96.9 mW for the base and
+98.1 mW for the tie-break revision, and the worst segment stood at 0.218 and 0.231 of its
+limit, both on Metal1 supply-pin shapes of cells in the middle of the core. The straps
+above Metal1 stay under 0.007 of their limits and the stacked vias from the rails under
+0.038. The LEF's unit for a cut layer's figure can also be read as mA per um2, under which
+the vias would stand at about 1.03 of the limit; we take the process specification's
+reading, per cut. The kit gives no AC (RMS or peak) limit for signal or clock wires, so
+none is checked. Release 1.2's own figures follow its record run.
+
 Metal fill and density
 ----------------------
 
@@ -185,6 +199,48 @@ bits), shared out over the seven ``clk`` chains, each just ahead of the nearest 
 chain that has room, so that no chain grows past an even share of the clock's flops. The lengths are those that the project's scan shift check flushed through each
 netlist in run R12.
 
+Spare cells
+-----------
+
+The base carries 71 clusters of spare cells for a late fix in the metal layers
+alone, and the tie-break revision carries the same cells in the same places. Each cluster
+holds an ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and an
+``sg13g2_sdfrbpq_2`` scan flop, with one ``sg13g2_tiehi`` and two ``sg13g2_tielo`` of its
+own. Instances are named ``spare_N_TYPE`` (``spare_12_nand2``), their ties
+``spare_N_tie_high`` and ``spare_N_tie_low_K`` on nets ``spare_N_high`` and
+``spare_N_low_K``. *Tillite-MVR specification*, section Spare cells, gives the plan.
+
+On the base of run R13 (its fourth start, before sign-off) the spare check read:
+
+==========================================  ===========================================
+figure                                      value
+==========================================  ===========================================
+clusters, all full                          71: 7 to 10 in each ninth of the core
+spare cells                                 639 (10,435 um2), 1.32% of 48,241 logic cells
+ties                                        213
+largest distance to a full cluster          136.6 um (limit 150 um)
+spare pins with router access               2,272 of 2,272
+==========================================  ===========================================
+
+Every spare is placed ``FIRM``, and all but the flops are ``dont_touch``, as are the tie
+nets. The inputs of
+the combinational spares are tied and their outputs open. Each spare flop is clocked by
+``clk``, shifts on ``scan_en`` and lies on a scan chain, with ``D`` tied low and
+``RESET_B`` tied high. Clusters 0 to 3 stand beside the level select, the candidate
+fetch, the register file and the output packing, where a change to the tie-break rule or
+the one-cycle path would land. ``make spare-check`` reports the clusters, their reach and
+the router's access to every spare pin on each revision's final database.
+
+A metal-only change keeps every placement and the layers below Metal1 as they are and
+uses Metal1 to Metal5. To use a spare gate, its input pins are moved from the cluster's
+tie nets to the new signals, and its output is connected to the load. A spare flop is
+used by moving its ``D`` from the low tie to the new logic; its ``Q`` keeps driving the
+next flop's ``SCD`` and may drive new loads too. Global route runs incrementally over the
+changed nets, and each changed net's wires are destroyed before detailed routing. The
+change must then be signed off again, with sign-off's ``frozen`` check holding
+``base_layers``.
+
 SRAM test pins
 --------------
 
@@ -222,6 +278,14 @@ protection bits, address bits 1:0, ``s_axi_wdata[15:8]`` and ``[31:24]`` and
 ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` share one ``sg13g2_tielo``. The chip's router
 must protect long nets into the block's inputs itself, with a diode at the pin or by
 layer hopping.
+
+Inside the block, from release 1.2 on, every tied SRAM input has a tie cell of its own
+beside the pin, every other SRAM input keeps a diode or its driver within 80 um, and the
+flow's antenna rounds work to 0.9 times the kit's ratio, because the router's antenna
+check leaves out the SRAMs' own metal behind their pins and the cells' own Metal1. The
+kit's antenna deck, made stricter so that a diffusion protects a gate only from the layer
+where it joins it (``make antenna-strict``), found on release 1.1's GDS two such gates of
+the base at 212.8 and 208.9 and four of the revision up to 256.4, against 200.
 
 Timing at the ports
 -------------------

@@ -337,6 +337,36 @@ placement parasitics. Area is standard-cell area without macros.
      - ``SIGNOFF PASS`` on both with ``--release`` (30 and 31 passed), every project check
        passing; 77.33 and 78.43 mW; 3 h 37 min
      - 883,422 and 951,718 after routing
+   * - V16
+     - R12's build folder, the revision's three ECO steps again at ``THREADS=8``
+     - revision's mend step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - netlist and repair databases repeat R12's; the mend database's bytes do not
+       (``bd5586f3...`` for R12's ``72ca9a73...``), its DEF and netlist do
+   * - R13, starts 1 to 4
+     - commits 3889d42 to f8cce64, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a
+       clone: spares, SRAM-input ties and diodes, ``enable_row``
+     - starts 1 to 3 stopped in placement; start 4 reached the base's sign-off, whose
+       netlist checks could not read a diode's name
+     - start 4, flow's final: +0.250
+     - 0
+     - start 4, flow's final: -0.021 at fast (``u_win_prev_1`` ``B_ADDR[5]``)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 913,988 after routing (56.70%)
+   * - R13, start 5
+     - commit 82befac, the same build folder
+     - routing when release 1.2's work stopped for the session
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -361,4 +391,4 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registe
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
 ``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
 ``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``, ``r9-gated-base.rst``, ``r10-gate-copies.rst``,
-``r11-record.rst``, ``r12-release.rst``.
+``r11-record.rst``, ``r12-release.rst``, ``r13-record.rst``.

@@ -1,0 +1,136 @@
+R13: record run for release 1.2, the base's first layouts with spares and SRAM-input ties
+========================================================================================
+
+Release 1.2 adds spare clusters to the base, a tie of its own at every tied SRAM input,
+diodes at SRAM inputs that a netlist change leaves bare, antenna rounds at 0.9 times the
+kit's ratio, and the ``enable_row`` run. R13 is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in a clone, on one build folder kept across its starts, so that a
+start redoes only the stages whose inputs changed. It has not yet finished: each of its
+first four starts stopped on a fault of the new code, fixed in the commit named below,
+and the fifth was still routing when this record was written.
+
+Starts
+------
+
+=====  ========  ==================  ==========================================================
+start  commit    stopped in          cause and fix
+=====  ========  ==================  ==========================================================
+1      3889d42   placement           ``FLW-0003``: 70 unconstrained endpoints, the ``SCD`` pins
+                                     after the spare flops. The flops sat behind a spare clock
+                                     gate with its enable tied low, and with ``scan_mode`` held
+                                     at 0 the timer saw no clock reach them. Fix (108d843):
+                                     the spare gate goes, and each spare flop is a sink of
+                                     ``clk``.
+2      108d843   placement           ``FLW-0005``: 1,562 supply pins open. ``global_connect``
+                                     skips ``dont_touch`` cells. Fix (47b8e32): supplies are
+                                     connected before the spares are held.
+3      47b8e32   placement repair    ``DPL-0033``: setup repair upsized ``spare_5_flop`` and
+                                     ``spare_68_flop``, already ``FIRM``, and legalisation could
+                                     not put them back in their rows. Holding the flops
+                                     would stop repair from buffering their chain nets and
+                                     delaying their ``SCD`` for hold (506 of R12's 6,951
+                                     ``SCD`` pins are behind a delay cell). Fix (f8cce64): the
+                                     spare flop is ``sg13g2_sdfrbpq_2``, the largest of its
+                                     kind, and is not held.
+4      f8cce64   base sign-off       ``equiv``, ``rtl``, ``structure`` and ``crossings`` could
+                                     not read the final netlist: the repair step named four
+                                     SRAM-input diodes ``6_repair_1_sram_diode_N``, which is no
+                                     Verilog identifier (yosys: ``syntax error, unexpected
+                                     TOK_CONSTVAL``). Fix (82befac): ``sram_diode_STAGE_N``.
+                                     The start was stopped there, with the revision's
+                                     netlist step running.
+5      82befac   (running)           routing again, since the fix changes ``flow/antenna.tcl``
+=====  ========  ==================  ==========================================================
+
+Start 1 also ran in a clone outside the project's parent folder, where sign-off's
+``lock`` check found no locked files to compare and printed ``N/A``. Start 5 runs in a
+clone beside the project, as R12 did.
+
+The base of start 4
+-------------------
+
+Start 4 built the base to GDS. Its figures are the flow's own final reports
+(``reports/6_final*.txt``, on the final stage's extraction, which came within 10 ps of
+sign-off on R12); sign-off timed none of them.
+
+=====================================  =======================  =======================
+figure                                 R12 (release 1.1)        R13, start 4
+=====================================  =======================  =======================
+spare clusters                         none                     71 (639 spares, 213 ties)
+ties added at SRAM inputs              none                     2,164 (284 shared removed)
+utilisation after placement            50.57%                   50.96%
+global route overflow                  0                        0
+detailed route violations              0                        0
+antenna rounds after detailed route    1                        2, at 0.9 times the ratio
+diodes added at SRAM inputs            none                     0 at global route, 12 in repair
+cells in the final database            47,108                   50,058
+utilisation after routing              55.72%                   56.70%
+``clk`` setup, slow, flow's figure     +0.331 ns                +0.250 ns
+``clk`` hold, fast, flow's figure      +0.077 ns                -0.021 ns (one endpoint)
+``clk`` insertion at slow, flow        1.893 to 2.554 ns        1.938 to 2.614 ns
+=====================================  =======================  =======================
+
+Sign-off's ``design``, ``size``, ``placement`` and ``antenna`` checks passed on it before
+the start was stopped.
+
+The hold miss is at ``u_win_prev_1.u_sram.u_macro/B_ADDR[5]`` (required 1.33 ns, arrival
+1.31 ns at the fast corner), on ``net15093``, which a repair buffer (``wire15093``) drives
+and ``macro_edge_diode_583`` protects. The repair step had mended hold to +0.100 ns at
+fast on its estimates (its start read -0.072 ns at five endpoints), and the rerouted net
+took 0.12 ns of it back once extracted, more than the 0.1 ns that run R3 saw. The fifth
+start changes only the diodes' names, so it is expected to repeat the
+miss. The fix belongs in a scripted hold mend on the routed base's extraction, as the
+revision's mend step does, and is the next work.
+
+Its layout picture is ``r13-start4-base.png``.
+
+Two project checks ran by hand on a copy of start 4's final base database and GDS,
+with the commands that ``make spare-check`` and ``make antenna-strict`` give:
+
+- The spare check passed with no failure: 71 full clusters, 639 spares (10,435 um2, 1.32%
+  of 48,241 logic cells) and 213 ties, 7 to 10 clusters in each ninth of the core, every
+  logic cell within 136.6 um of a full cluster (limit 150), and 2,272 of 2,272 spare pins
+  with access points from the router's pin access step. Its first run stopped with
+  ``ODB-0369``, since the check gave the held spares' open outputs a net; the check now
+  lifts the holds first (commit 9e4a285).
+- The stricter antenna deck found no marker (``ANTENNA STRICT PASS``, exit 0), where
+  R12's base GDS had two gates inside ``u_win_next_0`` and ``u_win_next_3`` at 212.8 and
+  208.9. On R12's revision GDS the same target fails, as it should, with four markers up
+  to 256.4 at ``u_win_prev_3`` ``B_ADDR[1]``.
+
+The revision's mend step does not repeat its database byte for byte (run V16)
+--------------------------------------------------------------------------------
+
+A from-empty run of commit f093666 repeated R12's base databases, the revision's
+``patch.tcl`` and both pictures, but its revision ``6_final.odb`` (equal to its
+``eco_3_mend.odb``) read ``feea5cbd...`` where R12 recorded ``72ca9a73...``. R12's figure
+is the checksum of R12's own ``6_final.odb``, which equals its ``eco_3_mend.odb``
+(written at 12:24:35, the final database at 12:26:08, both before the sign-off runs
+ended); no later step rewrote it, and the file in R12's build folder still reads
+``72ca9a73...``.
+
+V16 ran the revision's three ECO steps again (``make eco-final`` targets at ``THREADS=8``)
+on a copy of R12's build folder, with R12's base ``6_final.odb`` and ``patch.tcl``:
+
+=====================  ===============  ===============
+database               R12              V16
+=====================  ===============  ===============
+``eco_1_netlist.odb``  ``3db043c1...``  ``3db043c1...``
+``eco_2_repair.odb``   ``8b5ffb0e...``  ``8b5ffb0e...``
+``eco_3_mend.odb``     ``72ca9a73...``  ``bd5586f3...``
+=====================  ===============  ===============
+
+The mend step's log is the same line for line as R12's but for times and memory, the two
+``eco_3_mend.odb`` files have the same size (99,149,019 bytes) and differ from byte
+22,785,198 on, and the DEF and Verilog that OpenROAD writes from each are byte for byte
+the same (``4d118394...`` and ``a6462481...``). So the mend step gives the same layout and
+netlist every time, and only the order of objects inside the database file changes from
+run to run. The 1.2 record will therefore give the revision's DEF and GDS checksums,
+which repeat, beside its database's.
+
+Not done in R13 yet
+-------------------
+
+The revision, every sign-off run, the project's checks, ``make fast-ir``, the current
+density and the stricter deck on both final GDS files. Release 1.2's ``--release`` run
+follows a finished record run.

@@ -30,6 +30,52 @@ east edge and the two vector SRAMs at the west edge.*
 |---|---|---|---|
 | 1.0 | 45ca654 | R7 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
 | 1.1 (clock gating) | e28c069 | R12 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
+| 1.2 (tape-out readiness) | not yet | record run R13 under way | see Release 1.2 below |
+
+## Release 1.2, in progress
+
+Release 1.2 closes four gaps that would stop release 1.1 before masks: spare cells in the
+base for a metal-only fix, antenna protection of the SRAM inputs that the kit's stricter
+antenna deck judges, a check of the supply grid's current density, and a run for the
+verification plan's listed miss. The tree holds all four; release 1.1's figures are the
+targets that 1.2 must keep, with power at most 1% above 1.1's (goals of 78.1 mW for the
+base and 79.2 mW for the revision, in `signoff/tillite_mvr.toml` and
+`signoff/tillite_mvr_eco.toml`). Release 1.2 is not signed off: its record run R13 has
+not finished, so release 1.1 (below) is still the latest release and the figures of the
+table below are 1.1's.
+
+R13 ([runs/r13-record.rst](runs/r13-record.rst)) is `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a clone. Its first four starts each stopped on a fault of the
+new code, fixed in commits 108d843, 47b8e32, f8cce64 and 82befac; the fourth built the
+base to GDS with 71 spare clusters and 2,164 SRAM-input ties, no route violation and
+56.70% utilisation, but its final timing (the flow's own extraction) shows one hold miss
+of 0.021 ns at the fast corner, at `u_win_prev_1` `B_ADDR[5]`, which the repair step had
+left at +0.100 ns on its estimates. That miss, the revision, both sign-off runs and the
+project's checks are the next work. On that base the stricter antenna deck (`tests/antenna`,
+as `make antenna-strict` runs it) found no marker, where R12's base had two, and the
+spare check passed: 639 spares (1.32% of 48,241 logic cells), every logic cell within
+136.6 um of a full cluster, all 2,272 spare pins with router access. CI (`.ci/run` in a
+fresh clone of commit 9e4a285, empty HOME) passed in 20 minutes 39 seconds.
+
+- **Spare cells.** `flow/spares.tcl` puts clusters of spare cells (inverter, buffer,
+  NAND2, NOR2, AND2, OR2, XOR2, MUX2 and a scan flop, with their own ties) over the core
+  after global placement, so that every logic cell lies within 150 um of one; the
+  specification's section Spare cells gives the plan, and the integration notes tell the
+  chip team how to use them. `make spare-check` reports them on each revision.
+- **SRAM inputs.** Each tied SRAM input gets a tie of its own beside the pin, every SRAM
+  input keeps a diffusion within 80 um (a diode is added where repair or the ECO left
+  none), and the flow's antenna rounds work at 0.9 times the kit's ratio
+  (`flow/antenna.tcl`). `make antenna-strict` runs the stricter deck on a GDS and traces
+  every marker; on release 1.1's revision GDS it fails, as it should (a ratio of 256.4 at
+  `u_win_prev_3` `B_ADDR[1]`).
+- **Current density.** `make fast-ir` runs sign-off's power and drop at the fast corner,
+  where the block draws the most current, and `make current-density` holds every grid
+  segment and via to the technology LEF's DC limits. On release 1.1's databases the
+  worst is 0.218 of the limit in the base and 0.231 in the revision, on Metal1.
+- **`ENABLE` cleared mid-row.** `+test=enable_row` (in the revision a part of
+  `+test=tie_break`, since the bench may have at most twelve runs) clears `ENABLE` while a
+  vector row is partly stored and sends a new frame; it catches the column-gate mutant
+  that survived in 1.1.
 
 ## Release 1.1
 
@@ -174,7 +220,18 @@ Release 1.0's layout put the revision's 90 new select flops into one scan chain 
 the rule's size, fill, the slow-corner drop and the chip grid, listed below, stood in 1.0
 as well; the stricter antenna deck found nothing on R3c's GDS and was not run on R7.
 
-## Closed and open (at commit e28c069, run R12)
+## Closed and open (release 1.1 at commit e28c069, run R12; release 1.2 in progress)
+
+Release 1.2 in progress, open: its record run R13 and release run, with every figure of
+1.1 kept on both revisions; the base hold miss at `u_win_prev_1` `B_ADDR[5]` seen in
+R13's fourth start; the stricter deck and the current-density check on 1.2's own GDS and
+grid; the updated integration figures (scan chains, ties, utilisation) from a finished
+run. Done in the tree for 1.2: the spare clusters and their check, the SRAM-input ties and
+diodes, the stricter deck as `make antenna-strict`, the fast-corner power and drop
+configurations and `make current-density`, and the `enable_row` run, which catches the
+column-gate mutant that 1.1 listed as a miss (27 of 30 and 19 of 20 mutants caught on
+both revisions' RTL).
+
 
 Closed: specification, interface, review tables, reference model, the RTL with its clock
 gates and the tie-break patch, the testbench with its eleven runs and the revision's
@@ -234,6 +291,9 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, an SDC per mode and the timing and drop reports of each revision, under `build/*/handoff` |
 | `make handoff-reports`, `make handoff-reports REVISION=eco` | after `make handoff`: the worst setup and hold path of each port group at every corner, with the hand-off SDC and with the project's own, and each clock's insertion delay at every corner |
 | `make slow-ir` | after `make signoff`: power and static drop of both revisions at the slow corner (`signoff run --only power,ir` on configurations that set the slow corner for power) |
+| `make spare-check`, `make spare-check REVISION=eco` | the spare clusters of a final database: mix, ties, open outputs, holds, the largest distance from a logic cell to a full cluster, the router's access to every spare pin, and for the revision that every spare is the base's |
+| `make antenna-strict`, `make antenna-strict REVISION=eco` | the kit's antenna deck, made stricter so that a diffusion protects a gate only from the layer where it joins it, on a revision's GDS; every marker traced to its cell or SRAM pin, net and place; fails above a ratio of 220 (about 30 minutes) |
+| `make fast-ir`, `make current-density`, `make current-density REVISION=eco` | power and static drop of both revisions at the fast corner, then every grid segment and via against the technology LEF's DC current limits |
 | `make pin-table` | after `make handoff`: regenerates `doc/pins.rst`, the pin order, from the base's LEF abstract |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database under `build/tillite_mvr` |
 | `python3 model/gen_cases.py` | regenerates the bench's cases under `tests/cases` from the reference model |
