@@ -128,6 +128,19 @@ netlist every time, and only the order of objects inside the database file chang
 run to run. The 1.2 record will therefore give the revision's DEF and GDS checksums,
 which repeat, beside its database's.
 
+Trials of the antenna fix on R12's databases
+--------------------------------------------
+
+Before R13 the changed steps ran alone on copies of R12's databases (3 threads, so not
+comparable to R13's figures byte for byte). The route step on R12's ``5_cts.odb`` gave no
+global-route overflow, slack at global route equal to R12's within 2 ps, 0 router
+violations, antenna rounds at the 0.9 ratio of 64, 7 and then 0 nets, and a streamed
+``6_route`` GDS with no marker of the stricter deck (R12's own ``6_route`` has the 212.8
+of ``u_win_next_0``). The mend step on R12's ``eco_2_repair.odb`` added 469 diodes at SRAM
+inputs (73 on driven pins, the rest on tied pins that R12's base still shares ties on),
+ended with 0 antenna nets and 0 router violations, and its GDS too had no marker. The
+0.9 ratio and the 80 um reach were set from these trials only.
+
 Not done in R13 yet
 -------------------
 
