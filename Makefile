@@ -43,13 +43,14 @@ $(eval $(call stamp,place,flow/place.tcl flow/scan.tcl flow/spares.tcl flow/repo
 $(eval $(call stamp,cts,flow/cts.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,repair,flow/extract.tcl flow/repair.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,mend,flow/extract.tcl flow/hold_mend.tcl flow/mend.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,finish,flow/finish.tcl flow/report.tcl $(SDC) $(COMMON)))
 $(eval $(call stamp,stream,flow/stream.py))
 $(eval $(call stamp,picture,flow/picture.py))
 
 .PHONY: FORCE
 
-.PHONY: synth floorplan pdn place cts route repair final feed-points check-floorplan early ci clean
+.PHONY: synth floorplan pdn place cts route repair mend final feed-points check-floorplan early ci clean
 
 # Synthesis
 synth: $(NETLIST)
@@ -105,10 +106,18 @@ $(BUILD)/6_repair.odb: $(BUILD)/6_route.odb $(STAMPS)/repair.md5
 	done
 	cp $(BUILD)/6_repair_$(REPAIR_ROUNDS).odb $@
 
+# Hold mended on the repaired database's extraction
+mend: $(BUILD)/6_mend.odb
+
+$(BUILD)/6_mend.odb: $(BUILD)/6_repair.odb $(STAMPS)/mend.md5
+	export REPAIR_START=6_repair MEND_START=6_repair MEND_END=6_mend; \
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_repair_extract.log && \
+	$(OPENROAD) flow/hold_mend.tcl 2>&1 | tee $(BUILD)/logs/6_mend.log
+
 # Final database, DEF, netlist, GDS and picture
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_repair.odb $(STAMPS)/finish.md5
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_mend.odb $(STAMPS)/finish.md5
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 %/6_final.gds: %/6_final.def $(STAMPS)/stream.md5
@@ -136,7 +145,7 @@ SOURCE_FILES = python3 -c "import json, sys; print(' '.join(json.load(open(sys.a
 $(eval $(call stamp,eco_source,eco/tie_break.patch design.json $(RTL) $(wildcard tb/*.sv)))
 $(eval $(call stamp,eco_patch,eco/netlist_patch.py))
 $(eval $(call stamp,eco_netlist,eco/eco_netlist.tcl flow/scan.tcl flow/report.tcl $(COMMON)))
-$(eval $(call stamp,eco_mend,flow/extract.tcl eco/eco_mend.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
+$(eval $(call stamp,eco_mend,flow/extract.tcl eco/eco_mend.tcl flow/mend.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
 
 .PHONY: eco-source eco-synth eco-netlist eco-repair eco-mend eco-final
 

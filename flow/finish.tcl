@@ -2,7 +2,7 @@
 source flow/stage.tcl
 source flow/report.tcl
 # The tie-break revision finishes its own routed database the same way.
-set start 6_repair
+set start 6_mend
 if {[info exists ::env(FINISH_START)]} {
   set start $::env(FINISH_START)
 }
