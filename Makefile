@@ -147,7 +147,7 @@ $(eval $(call stamp,eco_patch,eco/netlist_patch.py))
 $(eval $(call stamp,eco_netlist,eco/eco_netlist.tcl flow/scan.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,eco_mend,flow/extract.tcl eco/eco_mend.tcl flow/mend.tcl flow/antenna.tcl flow/report.tcl $(SDC) $(COMMON)))
 
-.PHONY: eco-source eco-synth eco-netlist eco-repair eco-mend eco-final
+.PHONY: eco-source eco-synth eco-netlist eco-repair eco-mend eco-mend-final eco-final
 
 eco-source: $(ECO_SOURCE)/design.json
 
@@ -194,10 +194,19 @@ $(ECO_BUILD)/eco_3_mend.odb: $(ECO_BUILD)/eco_2_repair.odb $(STAMPS)/eco_mend.md
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_2_repair_extract.log && \
 	$(OPENROAD) eco/eco_mend.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_3_mend.log
 
+# Setup by sizing and hold, mended again on the mend step's extraction, as in the base
+eco-mend-final: $(ECO_BUILD)/eco_4_mend.odb
+
+$(ECO_BUILD)/eco_4_mend.odb: $(ECO_BUILD)/eco_3_mend.odb $(STAMPS)/mend.md5
+	export BUILD=$(ECO_BUILD) REPAIR_START=eco_3_mend MEND_START=eco_3_mend MEND_END=eco_4_mend \
+	  MEND_PREFIX=eco_mend MEND_ONE_CYCLE=0; \
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_3_mend_extract.log && \
+	$(OPENROAD) flow/hold_mend.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_4_mend.log
+
 eco-final: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def &: $(ECO_BUILD)/eco_3_mend.odb $(STAMPS)/finish.md5
-	BUILD=$(ECO_BUILD) FINISH_START=eco_3_mend $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def &: $(ECO_BUILD)/eco_4_mend.odb $(STAMPS)/finish.md5
+	BUILD=$(ECO_BUILD) FINISH_START=eco_4_mend $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
 
 # Checks
 # Feed points of the chip's TopMetal2 straps, for sign-off's static drop

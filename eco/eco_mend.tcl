@@ -29,25 +29,7 @@ set block [ord::get_db_block]
 # margin that covers the estimate's error on the nets that change here. The revision has
 # spent the one-cycle margin, so none is held. Every cell that is new or resized moves
 # with the step's own cells, and every net on them is routed again.
-# A removed buffer leaves its loads on the net that drove it, so nets are compared by
-# their pins as well.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [[$inst getMaster] getName]
-}
-array set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set pins_before([$net getName]) [net_pins $net]
-  }
-}
+snapshot_netlist
 set_max_transition 1.5 [current_design]
 
 # SRAM inputs
@@ -110,29 +92,7 @@ if {[llength $chain_cells]} {
 }
 report_slack ${end}_setup
 set new_cells [dict create]
-set touched {}
-set setup_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
-    continue
-  }
-  dict set new_cells $name 1
-  incr setup_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && (![info exists pins_before([$net getName])]
-      || $pins_before([$net getName]) ne [net_pins $net])} {
-    lappend touched $net
-  }
-}
-set touched [lsort -unique $touched]
+lassign [netlist_changes] setup_cells touched
 utl::info FLW 77 "Setup: $setup_cells cells new or resized, [llength $touched] nets changed."
 
 # Hold floor, target and setup room

@@ -117,6 +117,62 @@ proc route_changed {name nets} {
   return $count
 }
 
+# Cells and nets that a repair changes
+# snapshot_netlist notes each cell's master and each net's pins; netlist_changes then
+# adds every cell that is new or resized to ::new_cells, and returns their count and the
+# nets to route again: those on such a cell, and those whose pins changed. A removed
+# buffer leaves its loads on the net that drove it, so nets are compared by their pins.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc snapshot_netlist {} {
+  global master_before pins_before
+  array unset master_before
+  array unset pins_before
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      set pins_before([$net getName]) [net_pins $net]
+    }
+  }
+}
+
+proc netlist_changes {} {
+  global master_before pins_before
+  set block [ord::get_db_block]
+  set touched {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+      continue
+    }
+    dict set ::new_cells $name 1
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![info exists pins_before([$net getName])]
+        || $pins_before([$net getName]) ne [net_pins $net])} {
+      lappend touched $net
+    }
+  }
+  return [list $cells [lsort -unique $touched]]
+}
+
 # Hold by delay cells
 # Every endpoint whose hold slack is below the floor is mended up to the target, and no
 # other is touched. Each path gets a delay cell on its own branch, at the first input

@@ -1,8 +1,19 @@
 # Spare cell clusters
 # Each cluster holds one of every spare type, with its inputs on tie cells of its own, so
-# that a late fix can be wired in metal alone. The flop is a scan flop on the free clock:
-# behind a spare clock gate with its enable tied low, the timer saw a register with no
-# clock in the functional mode, and the chain paths through it went unconstrained.
+# that a late fix can be wired in metal alone. The flop is a scan flop on the chains, and
+# its clock comes from the nearest small clock gate, whose flops it joins:
+# - Behind a spare clock gate with its enable tied low, the timer saw a register with no
+#   clock in the functional mode, and the chain paths through it went unconstrained.
+# - On the free clock, in start 6 of run R13, the 71 spare flops took the base's power on
+#   its workload from release 1.1's 77.33 mW to 79.47 mW, over the goal of 78.1: 0.37 mW
+#   at their own clock pins, and most of the rest in the leaf buffers and dummy loads
+#   that the tree builder added to reach and balance these lone sinks. On the same
+#   placement with the flops on small gates, the tree stage had 471 leaf buffers and 435
+#   dummy loads, against 505 and 506.
+# A gate that clocks at most eight flops drives them without a tree (flow/cts.tcl), so
+# the spare flop costs only its pin and a short wire, and only while the gate is open.
+# scan_mode holds every gate open, so the chains shift through it. Gates inside the level
+# select are left out, since the tie-break ECO changes that logic.
 #
 # The flop is never dont_touch, because repair must be free to buffer its chain nets and
 # to delay its scan input for hold, and a held cell takes no new connection. It is the
@@ -171,13 +182,43 @@ proc spare_places {regions reach} {
   return $places
 }
 
+# The clock net of the clock gate nearest to a place that clocks fewer than eight flops,
+# outside the level select
+proc small_gate_clock {x y} {
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+        || [string match u_select.* [$inst getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads 0
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} {
+      continue
+    }
+    lassign [$inst getLocation] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $gated]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 94 "No small clock gate for the spare flop at ($x, $y)."
+  }
+  return [lindex $best 1]
+}
+
 # Inserted after global placement, so that the clusters go between placed logic, and
 # before the chains are stitched, which take the spare flops in by location.
 proc insert_spares {regions reach} {
   global spare_mix
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set clock [[$block findBTerm clk] getNet]
   set scan_enable [scan_port_net $block scan_en]
   set clusters 0
   set held {}
@@ -225,7 +266,7 @@ proc insert_spares {regions reach} {
 
     # Flop
     set flop [$block findInst ${prefix}_flop]
-    [$flop findITerm CLK] connect $clock
+    [$flop findITerm CLK] connect [small_gate_clock $x $y]
     [$flop findITerm SCE] connect $scan_enable
 
     # Two rows from the cluster's place; the legaliser then finds them sites

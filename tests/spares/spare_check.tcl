@@ -15,7 +15,7 @@ proc fail {text} {
   puts "FAIL $text"
 }
 
-# The port behind a net, through buffers, inverters and delay cells
+# The port behind a net, through buffers, inverters, delay cells and clock gates
 proc source_port {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
     if {$net eq "NULL"} {
@@ -29,7 +29,12 @@ proc source_port {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]

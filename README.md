@@ -283,7 +283,7 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the revision's lock, design and bench checks on the patched sources, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make final` | the flow on to clock trees, routing, fill, one round of repair on the routed database's extraction (`REPAIR_ROUNDS`), the final database and GDS |
+| `make final` | the flow on to clock trees, routing, fill, one round of repair on the routed database's extraction (`REPAIR_ROUNDS`), a hold mend by delay cells on the repaired database's extraction (`make mend`, `flow/hold_mend.tcl`), the final database and GDS |
 | `make eco-final` | the tie-break revision on the base's final database: `eco/tie_break.patch` applied to a copy of the sources (`eco-source`), its synthesis (`eco-synth`), the ECO netlist (`eco-netlist`), repair and routing of the changed nets (`eco-repair`), setup repair on the extraction with hold and antenna mending (`eco-mend`), the final database and GDS under `build/tillite_mvr_eco` |
 | `make signoff` | `make final`, then the base's whole sign-off run and project checks beside `make eco-final`, then the same for the revision; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | release | `make signoff SIGNOFF_FLAGS=--record` in a clone, commit `runs/signoff.csv`, then `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty build folder: a release run compares its figures with the record, and the command refuses both flags in one run |
