@@ -226,8 +226,9 @@ spare pins with router access               2,272 of 2,272
 Every spare is placed ``FIRM``, and all but the flops are ``dont_touch``, as are the tie
 nets. The inputs of
 the combinational spares are tied and their outputs open. Each spare flop is clocked by
-``clk``, shifts on ``scan_en`` and lies on a scan chain, with ``D`` tied low and
-``RESET_B`` tied high. Clusters 0 to 3 stand beside the level select, the candidate
+the nearest clock gate outside the level select that clocks fewer than eight flops (a
+gated branch of ``clk`` without a tree, open whenever ``scan_mode`` is high), shifts on
+``scan_en`` and lies on a scan chain, with ``D`` tied low and ``RESET_B`` tied high. Clusters 0 to 3 stand beside the level select, the candidate
 fetch, the register file and the output packing, where a change to the tie-break rule or
 the one-cycle path would land. ``make spare-check`` reports the clusters, their reach and
 the router's access to every spare pin on each revision's final database.
@@ -236,7 +237,8 @@ A metal-only change keeps every placement and the layers below Metal1 as they ar
 uses Metal1 to Metal5. To use a spare gate, its input pins are moved from the cluster's
 tie nets to the new signals, and its output is connected to the load. A spare flop is
 used by moving its ``D`` from the low tie to the new logic; its ``Q`` keeps driving the
-next flop's ``SCD`` and may drive new loads too. Global route runs incrementally over the
+next flop's ``SCD`` and may drive new loads too. Where the fix needs the flop on the free
+clock, its ``CLK`` moves to the nearest leaf of ``clk`` in the same change. Global route runs incrementally over the
 changed nets, and each changed net's wires are destroyed before detailed routing. The
 change must then be signed off again, with sign-off's ``frozen`` check holding
 ``base_layers``.

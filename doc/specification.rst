@@ -752,18 +752,30 @@ and2    ``sg13g2_and2_1``     tied high
 or2     ``sg13g2_or2_1``      tied low
 xor2    ``sg13g2_xor2_1``     tied low
 mux2    ``sg13g2_mux2_1``     tied low
-flop    ``sg13g2_sdfrbpq_2``  ``D`` low, ``RESET_B`` high, ``CLK`` on ``clk``, ``SCE`` on
-                              ``scan_en`` and ``SCD`` on a scan chain
+flop    ``sg13g2_sdfrbpq_2``  ``D`` low, ``RESET_B`` high, ``CLK`` on the nearest small
+                              clock gate's output, ``SCE`` on ``scan_en`` and ``SCD`` on a
+                              scan chain
 ======  ====================  ==============================================================
 
-The outputs of the combinational spares are left open. The flop is a scan flop on the
-free clock, so the chains take it in by place and the block stays full scan. Its clock
-pin toggles every cycle, and the release's power figures include it. We first put the spare flops
-behind a spare clock gate with its enable tied low, but in the functional mode the timer
-then saw registers with no clock, and the chain paths through them went unconstrained. A
-spare flop with its clock pin tied would fail the same way. To use the flop, its ``D`` is
-moved from the low tie to the new logic, and its ``Q`` keeps driving the next flop's
-``SCD``.
+The outputs of the combinational spares are left open. The flop is a scan flop, so the
+chains take it in by place and the block stays full scan. Its clock comes from the
+nearest clock gate (outside the level select, which the tie-break ECO changes) that clocks
+fewer than eight flops, so that it joins that gate's flops on a net without a tree and
+toggles only while the gate is open; ``scan_mode`` holds every gate open, so the chains
+shift through it. Two other ways were tried and measured:
+
+- Behind a spare clock gate with its enable tied low, the timer saw registers with no
+  clock in the functional mode, and the chain paths through them went unconstrained. A
+  spare flop with its clock pin tied would fail the same way.
+- On the free clock ``clk``, the 71 spare flops took the base's power on its workload to
+  79.47 mW (start 6 of run R13) against release 1.1's 77.33 mW and the goal of 78.1 mW:
+  0.37 mW at their own clock pins, and most of the rest in the leaf buffers and dummy
+  loads that the tree builder added to reach these lone sinks (505 and 506, against 471
+  and 435 on the same placement with the flops on small gates).
+
+To use the flop, its ``D`` is moved from the low tie to the new logic, and its ``Q``
+keeps driving the next flop's ``SCD``. A fix that needs it on the free clock also moves
+its ``CLK`` to the nearest leaf of ``clk``, in metal.
 
 Every logic cell must lie within 150 um of a full cluster, so that the wires of a metal
 fix stay short. The clusters start on a staggered grid of 240 by 200 um over the core,

@@ -360,13 +360,35 @@ placement parasitics. Area is standard-cell area without macros.
      - 913,988 after routing (56.70%)
    * - R13, start 5
      - commit 82befac, the same build folder
-     - routing when release 1.2's work stopped for the session
+     - routing when release 1.2's work stopped for the session; the build folder was lost
+       with its machine
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+   * - R13, start 6
+     - commits f8fef8a (to the repair step) and 7f501e5 (hold mend stage), from an empty
+       build folder on a new machine
+     - base signed off but for power; revision to sign-off, stopped in it
+     - base +0.282 (sign-off), revision -0.047 (flow's final)
+     - base 0, revision -0.047
+     - base +0.090 (sign-off)
+     - 0
+     - base: 28 passed, ``goals`` failed on power (79.47 mW, goal 78.1); revision:
+       ``slack`` failed at ``u_select.sub_block_vector[5]``
+     - base 914,160 after routing (56.70%)
+   * - V17
+     - start 6's revision, ``flow/hold_mend.tcl`` as the revision's fourth step
+       (``THREADS=4``), then the final stage
+     - revision's final database
+     - +0.277 (flow's final)
+     - 0
+     - +0.100 at fast (flow's final)
+     - 0
+     - 33 cells resized, 1 delay cell, 0 router violations, 0 antenna nets
+     - 983,499 (58.92%)
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
