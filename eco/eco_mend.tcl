@@ -32,38 +32,8 @@ set block [ord::get_db_block]
 snapshot_netlist
 set_max_transition 1.5 [current_design]
 
-# SRAM inputs
-# The base's loader and address registers reach two banks each through one buffer and
-# about 1.3 mm of wire, and the repair step's routing changed those wires' slews at the
-# SRAM pins by up to half. On R11's base u_win_next_2 A_DIN[21] went from 0.278 to
-# 0.411 ns at the slow corner, and the mend's own routes then took A_DIN[18] to 0.623 ns,
-# where 0.595 ns is allowed. Every SRAM input over 0.3 ns with 1 ns of setup slack gets a
-# buffer beside its pin, so that a later route cannot push the pin over the limit.
-set pin_buffer_slew 0.3
-set pin_buffer_room 1.0
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [regexp {_CLK$} $name]} {
-      continue
-    }
-    set pin [get_pins $name]
-    if {[get_property $pin slew_max] <= $pin_buffer_slew
-        || [get_property $pin slack_max] < $pin_buffer_room} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_sram_buffer_$pin_buffers -net_name eco_sram_net_$pin_buffers
-    incr pin_buffers
-  }
-}
-utl::info FLW 80 "SRAM inputs: $pin_buffers pins over $pin_buffer_slew ns buffered."
+# SRAM inputs (see buffer_sram_inputs)
+set pin_buffers [buffer_sram_inputs]
 
 # Registers keep their masters, so that legalisation never moves them. On R10's base the
 # repair upsized u_select.quadrant_winner[10], legalisation put it 106 um away, and the

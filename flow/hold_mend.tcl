@@ -29,7 +29,7 @@ if {[info exists ::env(MEND_ONE_CYCLE)]} {
 }
 open_mend
 
-# Setup by sizing
+# SRAM pin buffers (see buffer_sram_inputs), then setup by sizing
 # Sizing alone, with no buffer added or removed, keeps every net's pins, so the rerouted
 # wires stay close to the estimates that the repair times them on. The margin covers the
 # 8 to 12 ps between the flow's extraction and sign-off's, over release 1.1's +0.359 ns.
@@ -47,10 +47,11 @@ set_dont_use {sg13g2_*df* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ant
 if {$one_cycle > 0} {
   hold_one_cycle_margin [expr {$one_cycle - $setup_margin}]
 }
+set pin_buffers [buffer_sram_inputs]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 lassign [netlist_changes] setup_cells touched
-utl::info FLW 77 "Setup: $setup_cells cells resized, [llength $touched] nets changed."
+utl::info FLW 77 "SRAM pins and setup: $setup_cells cells new or resized, [llength $touched] nets changed."
 
 # Hold floor, target and setup room
 # As in the ECO's mend step: the delay cells' nets are timed on estimates until the final
@@ -72,4 +73,5 @@ report_slack ${end}_mended
 
 # Diodes at SRAM inputs whose pin a delay cell moved to a new net, antennas, routing and
 # fill
-end_mend $touched [list "cells resized for setup $setup_cells" "delay cells $delay_count"]
+end_mend $touched [list "SRAM pin buffers $pin_buffers" \
+  "cells new or resized for SRAM pins and setup $setup_cells" "delay cells $delay_count"]

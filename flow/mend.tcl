@@ -173,6 +173,45 @@ proc netlist_changes {} {
   return [list $cells [lsort -unique $touched]]
 }
 
+# SRAM inputs
+# The base's loader and address registers reach two banks each through one buffer and
+# about 1.3 mm of wire, and routing a step's changed nets again changed those wires'
+# slews at the SRAM pins by up to half. On R11's base u_win_next_2 A_DIN[21] went from
+# 0.278 to 0.411 ns at the slow corner, and the ECO mend's own routes then took A_DIN[18]
+# to 0.623 ns, where 0.595 ns is allowed; in start 7 of run R13 the base's mend step left
+# u_win_next_2 A_DIN[27] at 0.693 ns. Every SRAM input over 0.3 ns with 1 ns of setup
+# slack gets a buffer beside its pin, so that a later route cannot push the pin over the
+# limit. Returns the number of buffers.
+proc buffer_sram_inputs {} {
+  set pin_buffer_slew 0.3
+  set pin_buffer_room 1.0
+  set pin_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [regexp {_CLK$} $name]} {
+        continue
+      }
+      set pin [get_pins $name]
+      if {[get_property $pin slew_max] <= $pin_buffer_slew
+          || [get_property $pin slack_max] < $pin_buffer_room} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${::mend_prefix}_sram_buffer_$pin_buffers \
+        -net_name ${::mend_prefix}_sram_net_$pin_buffers
+      incr pin_buffers
+    }
+  }
+  utl::info FLW 80 "SRAM inputs: $pin_buffers pins over $pin_buffer_slew ns buffered."
+  return $pin_buffers
+}
+
 # Hold by delay cells
 # Every endpoint whose hold slack is below the floor is mended up to the target, and no
 # other is touched. Each path gets a delay cell on its own branch, at the first input
