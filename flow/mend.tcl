@@ -178,12 +178,15 @@ proc netlist_changes {} {
 # about 1.3 mm of wire, and routing a step's changed nets again changed those wires'
 # slews at the SRAM pins by up to half. On R11's base u_win_next_2 A_DIN[21] went from
 # 0.278 to 0.411 ns at the slow corner, and the ECO mend's own routes then took A_DIN[18]
-# to 0.623 ns, where 0.595 ns is allowed; in start 7 of run R13 the base's mend step left
-# u_win_next_2 A_DIN[27] at 0.693 ns. Every SRAM input over 0.3 ns with 1 ns of setup
-# slack gets a buffer beside its pin, so that a later route cannot push the pin over the
-# limit. Returns the number of buffers.
+# to 0.623 ns, where 0.595 ns is allowed. In starts 7 and 8 of run R13 the base's mend
+# step left u_win_next_2 A_DIN[27] at 0.693 and 0.721 ns, whose wire from a buf_8 668 um
+# away had read 0.211 ns before that step routed it again. Every SRAM input with 1 ns of
+# setup slack that is over 0.3 ns, or whose driver stands more than 300 um away, gets a
+# buffer beside its pin, so that a later route cannot push the pin over the limit.
+# Returns the number of buffers.
 proc buffer_sram_inputs {} {
   set pin_buffer_slew 0.3
+  set pin_buffer_reach [ord::microns_to_dbu 300]
   set pin_buffer_room 1.0
   set pin_buffers 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -196,11 +199,17 @@ proc buffer_sram_inputs {} {
         continue
       }
       set pin [get_pins $name]
-      if {[get_property $pin slew_max] <= $pin_buffer_slew
+      lassign [$iterm getAvgXY] found x y
+      set far 0
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] dx dy
+        set far [expr {abs($dx - $x) + abs($dy - $y) > $pin_buffer_reach}]
+      }
+      if {([get_property $pin slew_max] <= $pin_buffer_slew && !$far)
           || [get_property $pin slack_max] < $pin_buffer_room} {
         continue
       }
-      lassign [$iterm getAvgXY] found x y
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${::mend_prefix}_sram_buffer_$pin_buffers \
@@ -208,7 +217,7 @@ proc buffer_sram_inputs {} {
       incr pin_buffers
     }
   }
-  utl::info FLW 80 "SRAM inputs: $pin_buffers pins over $pin_buffer_slew ns buffered."
+  utl::info FLW 80 "SRAM inputs: $pin_buffers pins buffered, over $pin_buffer_slew ns or far from the driver."
   return $pin_buffers
 }
 

@@ -5,9 +5,10 @@ Release 1.2 adds spare clusters to the base, a tie of its own at every tied SRAM
 diodes at SRAM inputs that a netlist change leaves bare, antenna rounds at 0.9 times the
 kit's ratio, and the ``enable_row`` run. R13 is ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in a clone, on one build folder kept across its starts, so that a
-start redoes only the stages whose inputs changed. It has not yet finished: each of its
-first four starts stopped on a fault of the new code, fixed in the commit named below,
-and the fifth was still routing when this record was written.
+start redoes only the stages whose inputs changed. Each of its first four starts stopped
+on a fault of the new code, fixed in the commit named below. The fifth was lost with its
+machine, so start 6 began again from an empty build folder on a new one; starts 6 and 7
+each ended on a miss that the next commit fixed, and start 8 is the record.
 
 Starts
 ------
@@ -39,8 +40,25 @@ start  commit    stopped in          cause and fix
                                      TOK_CONSTVAL``). Fix (82befac): ``sram_diode_STAGE_N``.
                                      The start was stopped there, with the revision's
                                      netlist step running.
-5      82befac   (running)           routing again, since the fix changes ``flow/antenna.tcl``
+5      82befac   routing             the session stopped, and the build folder was lost with
+                                     its machine
+6      7f501e5   both sign-off runs  base: ``goals`` failed on power, 79.47 mW against 78.1
+                                     (below); revision: ``slack`` failed, -0.047 ns at slow
+                                     into ``u_select.sub_block_vector[5]``. Fix (2f5e1b8):
+                                     spare flops on small clock gates, setup by sizing in the
+                                     mend stage, and the mend stage as the revision's fourth
+                                     step (trial V17 below)
+7      2f5e1b8   base sign-off       ``electrical`` failed on one pin: the mend stage's reroute
+                                     left ``u_win_next_2`` ``A_DIN[27]`` at 0.693 ns at slow
+                                     (0.595 allowed). Fix (dd69c47): the mend stage buffers
+                                     each SRAM input over 0.3 ns, as the ECO's mend step
+                                     does. The start was stopped there
+8      dd69c47   (see below)         the record
 =====  ========  ==================  ==========================================================
+
+Start 6 ran the stages up to repair at commit f8fef8a (``make repair THREADS=8``) and
+then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at 7f501e5 in the same folder;
+starts 7 and 8 redid the stages from placement (7) and from the mend stage (8).
 
 Start 1 also ran in a clone outside the project's parent folder, where sign-off's
 ``lock`` check found no locked files to compare and printed ``N/A``. Start 5 runs in a
@@ -141,9 +159,72 @@ inputs (73 on driven pins, the rest on tied pins that R12's base still shares ti
 ended with 0 antenna nets and 0 router violations, and its GDS too had no marker. The
 0.9 ratio and the 80 um reach were set from these trials only.
 
-Not done in R13 yet
+The base's hold miss: a mend stage (start 6)
+---------------------------------------------
+
+Start 6 built the base as start 4 did, and its final extraction repeated start 4's hold
+miss: -0.021 ns at fast at ``u_win_prev_1`` ``B_ADDR[5]``. Commit 7f501e5 adds a stage
+between repair and the final database, ``flow/hold_mend.tcl`` (``make mend``): it
+extracts the repaired database and puts a delay cell on each path below 0.1 ns of hold,
+up to 0.15 ns, at the first input along it with 1 ns of setup room, with the one-cycle
+margin held; then it routes those nets again with the SRAM-input diodes and antenna
+rounds of the ECO's mend step, whose procedures it now shares (``flow/mend.tcl``). On
+start 6 it placed 11 delay cells, and the final extraction read +0.090 ns of hold at
+fast, +0.276 ns of setup at slow.
+
+Start 6 at sign-off
 -------------------
 
-The revision, every sign-off run, the project's checks, ``make fast-ir``, the current
-density and the stricter deck on both final GDS files. Release 1.2's ``--release`` run
-follows a finished record run.
+The base passed 28 checks and failed ``goals`` on power alone: 79.47 mW on the workload,
+against release 1.1's 77.33 mW and the goal of 78.1 mW. By group (``power_by_unit.py`` on
+sign-off's ``power/instances.tsv``):
+
+=====================  ===========  ===========  ===========
+group (mW)             R12 (1.1)    R13 start 6  R13 start 7
+=====================  ===========  ===========  ===========
+clock network          28.46        30.25        28.38
+sequential cells       17.16        17.51        17.18
+combinational cells     9.09         9.09         9.09
+SRAMs                  22.62        22.62        22.62
+total                  77.33        79.47        77.27
+=====================  ===========  ===========  ===========
+
+The 71 spare flops on ``clk`` drew 0.37 mW at their own clock pins (5.1 uW each). The
+tree builder gave them 505 leaf buffers where R11 had 472, and 506 dummy loads
+(``clkload*``, 1.96 mW in all, 68 of them ``sg13g2_buf_16``). Placed again with each
+spare flop on the nearest clock gate that clocks fewer than eight flops (commit 2f5e1b8,
+a trial of the place and tree stages at ``THREADS=4``), the tree stage had 471 leaf
+buffers and 435 dummy loads (29 of them ``sg13g2_buf_16``). Start 7, with that change,
+read 77.27 mW.
+
+The base's final setup, +0.276 ns on the flow's extraction (sign-off: +0.282 ns), was
+below release 1.1's +0.359 ns, on the paths from the input ``pvec_ready`` through a
+fanout tree of ``buf_1`` and ``buf_2`` into ``u_verify.read_select``. The mend stage
+therefore first repairs setup by sizing alone on the extraction (margin 0.4 ns). A trial
+on start 6's repaired base resized two cells and read +0.404 ns; the resizer stopped with
+a segmentation fault in the global router's callback (``GlobalRouter::addDirtyNet``
+under ``dbInst::swapMaster``) until the step opened an incremental global route first.
+
+The revision on start 6's base was routed and signed off as far as ``slack``, which
+failed: -0.047 ns at slow from ``u_select.quadrant_winner[2]`` to
+``u_select.sub_block_vector[5]``, where the ECO's mend step had met +0.351 ns on its
+estimates. Trial V17 ran the new mend stage as the revision's fourth step on a copy of
+that revision (``THREADS=4``, ``MEND_PREFIX=eco_mend``, no one-cycle margin held): 33
+cells resized, one delay cell, 3,213 nets routed again with 0 router violations, and the
+final extraction read +0.277 ns of setup at slow and +0.100 ns of hold at fast, with the
+one-cycle path at +0.371 ns. Commit 2f5e1b8 makes it the revision's step ``eco_4_mend``.
+
+Start 7
+-------
+
+The base reached sign-off with setup +0.545 ns at slow and hold +0.096 ns at fast on the
+flow's final extraction, 49,984 cells and 56.58% utilisation (the mend stage placed 8
+delay cells and resized none), and power 77.27 mW. Sign-off's ``electrical`` check
+failed on one pin, ``u_win_next_2`` ``A_DIN[27]``: 0.693 ns at slow, 0.542 at typical and
+0.436 at fast, over the SRAM's limits of 0.595, 0.476 and 0.38 ns, in both modes. The
+mend stage had routed 3,156 nets again, most of them the wires with extended points,
+which are the wires into ports and into the SRAMs' off-grid pins; the pin's slew before
+the mend stage was not read. The ECO's mend step buffers every SRAM input over 0.3 ns
+for this reason (run V15). Commit dd69c47 moves that buffering into ``flow/mend.tcl`` and
+calls it from the mend stage, with the one-cycle margin held so that no buffer lands on
+the one-cycle path. Start 7 was stopped there, with the revision's repair step running.

@@ -22,6 +22,11 @@ for tool in klayout openroad python3; do
 done
 rm -rf "$work"
 mkdir -p "$work"
+# The deck opens its report relative to the GDS's folder, so every path is made absolute
+# (a relative one in start 8 of run R13 left the deck with no report to write).
+gds=$(realpath "$gds")
+database=$(realpath "$database")
+work=$(realpath "$work")
 
 # Stricter deck
 # Made from the kit's deck at run time, with the edit that the sign-off tool's notes on
