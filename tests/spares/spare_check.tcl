@@ -17,7 +17,7 @@ proc fail {text} {
 
 # The port behind a net, through buffers, inverters, delay cells and clock gates
 proc source_port {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq "NULL"} {
       return ""
     }
