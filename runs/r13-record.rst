@@ -53,7 +53,9 @@ start  commit    stopped in          cause and fix
                                      (0.595 allowed). Fix (dd69c47): the mend stage buffers
                                      each SRAM input over 0.3 ns, as the ECO's mend step
                                      does. The start was stopped there
-8      dd69c47   (see below)         the record
+8      dd69c47   base sign-off       ``electrical`` failed on the same pin, 0.721 ns at slow.
+                                     Fix (3326482): SRAM inputs more than 300 um from their
+                                     driver are buffered too (trial V18 below)
 =====  ========  ==================  ==========================================================
 
 Start 6 ran the stages up to repair at commit f8fef8a (``make repair THREADS=8``) and
@@ -228,3 +230,63 @@ the mend stage was not read. The ECO's mend step buffers every SRAM input over 0
 for this reason (run V15). Commit dd69c47 moves that buffering into ``flow/mend.tcl`` and
 calls it from the mend stage, with the one-cycle margin held so that no buffer lands on
 the one-cycle path. Start 7 was stopped there, with the revision's repair step running.
+
+Start 8
+-------
+
+The mend stage buffered 42 SRAM inputs over 0.3 ns and placed 8 delay cells; the final
+extraction read setup +0.528 ns at slow and hold +0.093 ns at fast, 50,029 cells and
+56.60% utilisation. At sign-off the base failed ``electrical`` again on ``u_win_next_2``
+``A_DIN[27]`` (0.721 ns at slow, 0.570 at typical, 0.462 at fast). On the repair step's
+extraction that pin had read 0.211 ns of slew and 6.10 ns of setup slack, so the 0.3 ns
+rule did not buffer it; its net runs from a repair buffer (``wire17040``, ``sg13g2_buf_8``)
+668 um away, and the mend stage routed it again with the other wires with extended
+points. Commit 3326482 therefore also buffers every SRAM input whose driver stands more
+than 300 um away (with the same 1 ns of setup room and the one-cycle margin held).
+
+Other figures of start 8's base, read before the start was stopped:
+
+- power on the workload 77.31 mW (goal 78.1; release 1.1 77.33): clock network 28.38,
+  sequential 17.18, combinational 9.13, SRAMs 22.63 mW; 5,346 of 7,022 flops behind a
+  gate, the 71 spare flops among them.
+- ``clk`` at slow: insertion 1.833 to 2.519 ns, skew 0.687 ns (release 1.1: 1.851 to
+  2.506 ns, 0.655 ns); at fast 0.838 to 1.133 ns, skew 0.295 ns (1.1: 0.276). The cause of
+  the 32 ps rise at slow has not been traced.
+- The kit's stricter antenna deck on its GDS (``tests/antenna/antenna_strict.sh``): no
+  marker. ``make antenna-strict`` itself first stopped with no report, since the deck
+  opened the relative report path from the GDS's folder; the script now makes its paths
+  absolute (3326482), and the pass above is from the fixed script.
+- The spare check (``make spare-check``) failed on two counts. All 71 flops read "the
+  flop's clock is not from clk": the walk back from a spare flop on a gate to the port is
+  17 cells long, past the check's bound of 16, which commit 0c054e6 raises to 32. And
+  ``spare_4_flop``, ``spare_5_flop`` and ``spare_16_flop`` were ``PLACED``, not
+  ``FIRM``: they were ``FIRM`` after the tree stage and ``PLACED`` at the same place and
+  master after the route stage. What in the route stage changes their status has not
+  been found.
+- The spare flops stand up to 498 um from the gate's buffer that clocks them (median 68
+  um): where no small gate is near, the nearest one is far. Sign-off's ``clocks`` check
+  passed on it.
+
+Trial V18
+---------
+
+Commit 3326482's mend stage on a copy of start 8's repaired base (``make final
+THREADS=4``, so not byte-comparable with the record's eight threads) buffered 193 SRAM
+inputs, placed 8 delay cells and 12 diodes, and routed 2,496 nets again with 0 router
+violations and 0 antenna nets. The final extraction read setup +0.441 ns at slow and
+hold +0.085 ns at fast (release 1.1's sign-off: +0.359 and +0.067 ns), 50,185 cells,
+913,100 um2 and 56.67% utilisation. Sign-off's ``electrical`` and ``slack`` checks on it
+(``signoff run signoff/tillite_mvr.toml --only electrical,slack``) passed, 19 of 19 and 39
+of 39 items; no other sign-off check was run on V18.
+
+The spare check with commit 0c054e6, run on start 8's final base, read 71 full clusters,
+a largest distance of 136.6 um from a logic cell to a full cluster, 2,272 of 2,272 spare
+pins with router access, and failed on the three ``PLACED`` flops alone.
+
+Not done in R13 yet
+-------------------
+
+A start at commit 3326482 or later that passes both sign-off runs and every project
+check, and is committed as the record; then release 1.2's ``--release`` run from an empty
+build folder. Open before that start: the three spare flops that leave ``FIRM`` in the
+route stage, and the spare flops far from their gate.

@@ -389,6 +389,36 @@ placement parasitics. Area is standard-cell area without macros.
      - 0
      - 33 cells resized, 1 delay cell, 0 router violations, 0 antenna nets
      - 983,499 (58.92%)
+   * - R13, start 7
+     - commit 2f5e1b8, the same build folder, from placement
+     - base sign-off; stopped with the revision's repair step running
+     - base +0.545 (flow's final)
+     - 0
+     - base +0.096 at fast (flow's final)
+     - 0
+     - base: power 77.27 mW; ``electrical`` failed on ``u_win_next_2`` ``A_DIN[27]``
+       (0.693 ns at slow)
+     - 49,984 cells (56.58%)
+   * - R13, start 8
+     - commit dd69c47, the same build folder, from the mend stage
+     - base sign-off; the revision's ECO steps running at the stop
+     - base +0.528 (flow's final)
+     - 0
+     - base +0.093 at fast (flow's final)
+     - 0
+     - base: power 77.31 mW; ``electrical`` failed on the same pin (0.721 ns); stricter
+       antenna deck: no marker
+     - 50,029 cells (56.60%)
+   * - V18
+     - commit 3326482's mend and final stages on a copy of start 8's repaired base
+       (``THREADS=4``)
+     - base's final database, sign-off's ``electrical`` and ``slack`` checks
+     - +0.441 (flow's final)
+     - 0
+     - +0.085 at fast (flow's final)
+     - 0
+     - 193 SRAM inputs buffered, 8 delay cells, 0 router violations, 0 antenna nets
+     - 50,185 cells, 913,100 um2 (56.67%)
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL

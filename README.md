@@ -45,21 +45,40 @@ not finished, so release 1.1 (below) is still the latest release and the figures
 table below are 1.1's.
 
 R13 ([runs/r13-record.rst](runs/r13-record.rst)) is `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clone. Its first four starts each stopped on a fault of the
-new code, fixed in commits 108d843, 47b8e32, f8cce64 and 82befac; the fourth built the
-base to GDS with 71 spare clusters and 2,164 SRAM-input ties, no route violation and
-56.70% utilisation, but its final timing (the flow's own extraction) shows one hold miss
-of 0.021 ns at the fast corner, at `u_win_prev_1` `B_ADDR[5]`, which the repair step had
-left at +0.100 ns on its estimates. That miss, the revision, both sign-off runs and the
-project's checks are the next work. On that base the stricter antenna deck (`tests/antenna`,
-as `make antenna-strict` runs it) found no marker, where R12's base had two, and the
-spare check passed: 639 spares (1.32% of 48,241 logic cells), every logic cell within
-136.6 um of a full cluster, all 2,272 spare pins with router access. CI (`.ci/run` in a
-fresh clone of commit 9e4a285, empty HOME) passed in 20 minutes 39 seconds.
+SIGNOFF_FLAGS=--record` in a clone, on one build folder kept across its starts. It has
+not finished, so nothing of 1.2 is signed off yet. Its first four starts stopped on faults
+of the new code (fixed in 108d843, 47b8e32, f8cce64 and 82befac); the fifth was lost with
+its machine; starts 6 to 8 ran on a new machine from an empty build folder, and each
+ended on a miss that the next commit fixes:
+
+| start | commit | result | fix |
+|---|---|---|---|
+| 6 | 7f501e5 | base: every sign-off check but `goals`, power 79.47 mW against the goal of 78.1; revision: setup -0.047 ns at slow | spare flops on small clock gates instead of the free clock; setup by sizing in the mend stage; the mend stage also as the revision's last step (2f5e1b8) |
+| 7 | 2f5e1b8 | base: power 77.27 mW, setup +0.545 ns and hold +0.096 ns on the flow's final extraction; sign-off's `electrical` failed on one SRAM pin, `u_win_next_2` `A_DIN[27]` 0.693 ns at slow (0.595 allowed) | the mend stage buffers SRAM inputs over 0.3 ns (dd69c47) |
+| 8 | dd69c47 | base: the same pin at 0.721 ns; power 77.31 mW; `clk` skew 0.687 ns at slow (1.1: 0.655); the stricter antenna deck found no marker; the spare check failed on three spare flops left `PLACED` by the route stage | SRAM inputs more than 300 um from their driver are buffered too (3326482); trial V18 of it on start 8's repaired base (4 threads) read setup +0.441 ns and hold +0.085 ns, and sign-off's `electrical` and `slack` checks passed on it |
+
+Open for release 1.2, in this order: a record start at commit 0c054e6 or later that
+passes both sign-off runs and every project check; the three spare flops
+(`spare_4_flop`, `spare_5_flop`, `spare_16_flop` in start 8) that leave `FIRM` in the
+route stage for a reason not yet found; spare flops up to 498 um from the gate buffer
+that clocks them (median 68 um), where no small gate stands near; the cause of the 32 ps
+rise of `clk` skew at slow; the revision on the new base (start 8's was still in its ECO
+steps at the stop); then the `--release` run, `make handoff`, `make handoff-reports`,
+`make slow-ir`, `make fast-ir` with `make current-density`, and `make antenna-strict` on
+both revisions, and the 1.2 target table. The figures of this section are from the runs
+named; none of them is signed off.
+
+A new stage, `make mend` (`flow/hold_mend.tcl`), works on the repaired database's
+extraction: it buffers SRAM inputs, repairs setup by sizing alone and mends hold by delay
+cells, then routes only the changed nets again. It closed start 4's hold miss (+0.090 ns at
+fast in start 6). The revision runs it as its fourth ECO step (`eco_4_mend`), which took
+start 6's revision from -0.047 to +0.277 ns of setup (trial V17). CI (`.ci/run` in a fresh
+clone of commit 2f5e1b8, empty HOME) passed in 12 minutes 43 seconds.
 
 - **Spare cells.** `flow/spares.tcl` puts clusters of spare cells (inverter, buffer,
-  NAND2, NOR2, AND2, OR2, XOR2, MUX2 and a scan flop, with their own ties) over the core
-  after global placement, so that every logic cell lies within 150 um of one; the
+  NAND2, NOR2, AND2, OR2, XOR2, MUX2 and a scan flop on the nearest small clock gate,
+  with their own ties) over the core after global placement, so that every logic cell
+  lies within 150 um of one; the
   specification's section Spare cells gives the plan, and the integration notes tell the
   chip team how to use them. `make spare-check` reports them on each revision.
 - **SRAM inputs.** Each tied SRAM input gets a tie of its own beside the pin, every SRAM
