@@ -244,7 +244,9 @@ rule did not buffer it; its net runs from a repair buffer (``wire17040``, ``sg13
 points. Commit 3326482 therefore also buffers every SRAM input whose driver stands more
 than 300 um away (with the same 1 ns of setup room and the one-cycle margin held).
 
-Other figures of start 8's base, read before the start was stopped:
+Sign-off's figures for the base: setup +0.531 ns, hold +0.097 ns, power 77.31 mW, cell
+area 910,880 um2; 28 checks passed (``goals``, ``drc``, ``lvs``, ``ir``, ``mutants``
+among them) and ``electrical`` failed. Other figures of start 8's base:
 
 - power on the workload 77.31 mW (goal 78.1; release 1.1 77.33): clock network 28.38,
   sequential 17.18, combinational 9.13, SRAMs 22.63 mW; 5,346 of 7,022 flops behind a
@@ -266,6 +268,25 @@ Other figures of start 8's base, read before the start was stopped:
 - The spare flops stand up to 498 um from the gate's buffer that clocks them (median 68
   um): where no small gate is near, the nearest one is far. Sign-off's ``clocks`` check
   passed on it.
+
+Start 8's revision
+~~~~~~~~~~~~~~~~~~
+
+The revision was built on start 8's base with commit dd69c47's four ECO steps: 9,834
+cells and 94 flops added by the netlist step, 4,409 base cells swept, scan chains of
+1,001 to 1,006 flops on ``clk`` and 79 on ``aclk``. Its mend step buffered 9 SRAM inputs
+(among them the base's ``A_DIN[27]``, over 0.3 ns on the revision's extraction), and the
+fourth step (``eco_4_mend``) 3 more, resized or added 18 cells and placed 3 delay cells.
+The flow's final extraction read setup +0.260 ns at slow, hold +0.101 ns at fast, and the
+one-cycle path at +0.260 ns. Sign-off ended::
+
+    SIGNOFF PASS tillite_mvr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.260 ns, hold +0.101 ns, power 78.38 mW on its workload (goal 79.2; release
+1.1 78.43), 11,073 cells added (goal 12,317) and 14 moved (goal 150), and ``frozen`` 6 of
+6. It was not the record: the base it stands on failed ``electrical``, and the project's
+checks of the revision had not run when the session stopped. Its figures in the clone's
+``runs/signoff.csv`` were not committed.
 
 Trial V18
 ---------

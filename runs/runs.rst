@@ -401,13 +401,13 @@ placement parasitics. Area is standard-cell area without macros.
      - 49,984 cells (56.58%)
    * - R13, start 8
      - commit dd69c47, the same build folder, from the mend stage
-     - base sign-off; the revision's ECO steps running at the stop
-     - base +0.528 (flow's final)
+     - both sign-off runs; the revision's project checks not run
+     - base +0.531, revision +0.260 (sign-off)
      - 0
-     - base +0.093 at fast (flow's final)
+     - base +0.097, revision +0.101 (sign-off)
      - 0
-     - base: power 77.31 mW; ``electrical`` failed on the same pin (0.721 ns); stricter
-       antenna deck: no marker
+     - base: 28 passed, ``electrical`` failed on the same pin (0.721 ns), power 77.31 mW,
+       stricter antenna deck: no marker; revision: ``SIGNOFF PASS`` (30 passed), 78.38 mW
      - 50,029 cells (56.60%)
    * - V18
      - commit 3326482's mend and final stages on a copy of start 8's repaired base

@@ -62,8 +62,9 @@ passes both sign-off runs and every project check; the three spare flops
 (`spare_4_flop`, `spare_5_flop`, `spare_16_flop` in start 8) that leave `FIRM` in the
 route stage for a reason not yet found; spare flops up to 498 um from the gate buffer
 that clocks them (median 68 um), where no small gate stands near; the cause of the 32 ps
-rise of `clk` skew at slow; the revision on the new base (start 8's was still in its ECO
-steps at the stop); then the `--release` run, `make handoff`, `make handoff-reports`,
+rise of `clk` skew at slow; the revision's project checks (start 8's revision reached
+`SIGNOFF PASS tillite_mvr_eco: 30 passed`, setup +0.260 ns, hold +0.101 ns, 78.38 mW,
+but on a base that failed `electrical`, so it is no record); then the `--release` run, `make handoff`, `make handoff-reports`,
 `make slow-ir`, `make fast-ir` with `make current-density`, and `make antenna-strict` on
 both revisions, and the 1.2 target table. The figures of this section are from the runs
 named; none of them is signed off.
