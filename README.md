@@ -74,7 +74,8 @@ extraction: it buffers SRAM inputs, repairs setup by sizing alone and mends hold
 cells, then routes only the changed nets again. It closed start 4's hold miss (+0.090 ns at
 fast in start 6). The revision runs it as its fourth ECO step (`eco_4_mend`), which took
 start 6's revision from -0.047 to +0.277 ns of setup (trial V17). CI (`.ci/run` in a fresh
-clone of commit 2f5e1b8, empty HOME) passed in 12 minutes 43 seconds.
+clone, empty HOME, `THREADS=4`) passed at commit 2f5e1b8 in 12 minutes 43 seconds and at
+d4073d0 in 10 minutes 20 seconds; later commits change documents only.
 
 - **Spare cells.** `flow/spares.tcl` puts clusters of spare cells (inverter, buffer,
   NAND2, NOR2, AND2, OR2, XOR2, MUX2 and a scan flop on the nearest small clock gate,
