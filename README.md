@@ -67,7 +67,8 @@ rise of `clk` skew at slow; the revision's project checks (start 8's revision re
 but on a base that failed `electrical`, so it is no record); then the `--release` run, `make handoff`, `make handoff-reports`,
 `make slow-ir`, `make fast-ir` with `make current-density`, and `make antenna-strict` on
 both revisions, and the 1.2 target table. The figures of this section are from the runs
-named; none of them is signed off.
+named; none of them is signed off. `signoff/pending` lists start 8's two misses (the base's
+`electrical` pin and the three spare flops that leave `FIRM`) until a full run clears them.
 
 A new stage, `make mend` (`flow/hold_mend.tcl`), works on the repaired database's
 extraction: it buffers SRAM inputs, repairs setup by sizing alone and mends hold by delay
