@@ -8,6 +8,7 @@ source flow/report.tcl
 source flow/scan.tcl
 read_views
 read_db $::env(ECO_BASE)
+spare_snapshot
 source $::env(ECO_PATCH)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -61,6 +61,7 @@ proc sram_input_ties {} {
   utl::info FLW 101 "Ties at SRAM inputs: $count added, $removed shared ties removed."
 }
 sram_input_ties
+keep_spares {sram_input_ties}
 
 # Diodes at the SRAMs' edges
 # The router's antenna check counts neither the SRAMs' own metal behind their pins nor
@@ -119,6 +120,7 @@ proc macro_edge_diodes {} {
 }
 macro_edge_diodes
 check_placement -verbose
+keep_spares {macro_edge_diodes}
 
 # Global route
 # Metal2 is held back hardest, because crowding it is what slows detailed routing
@@ -154,9 +156,11 @@ hold_one_cycle_margin 1.5
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_hold_beside_one_cycle 0.1
 release_one_cycle_margin
+keep_spares {5_1_grt repair}
 global_route -start_incremental
 sram_input_diodes 5_1_grt
 detailed_placement
+keep_spares {5_1_grt diodes}
 if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt} message]} {
   save_stage 5_1_grt_failed
   utl::error FLW 41 "Global route after repair left overflow: $message"
@@ -170,6 +174,7 @@ report_stage 5_1_grt
 # Diodes go in with a margin of 30% on the ratio, since detailed routes come out longer
 # than global ones and every later round costs a detailed route.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+keep_spares {5_1_grt antennas}
 check_placement -verbose
 global_connect
 save_stage 5_1_grt

@@ -24,10 +24,52 @@ proc read_views {} {
 proc load_stage {name} {
   read_views
   read_db $::env(BUILD)/$name.odb
+  spare_snapshot
 }
 
 proc save_stage {name} {
+  if {![string match *_failed $name]} {
+    keep_spares $name
+  }
   write_db $::env(BUILD)/$name.odb
+}
+
+# Spare cells keep their master and place from placement on. A step that removes,
+# resizes or moves one stops the flow. A step that only clears a spare's FIRM status
+# (three spare flops in the route stage of run R13 start 8) is named in the log, and the
+# status is set again, since a metal-only change relies on the spares staying fixed.
+proc spare_snapshot {} {
+  set ::spare_state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      dict set ::spare_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+}
+
+proc keep_spares {step} {
+  if {![info exists ::spare_state]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set cleared {}
+  dict for {name held} $::spare_state {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 120 "$step: spare $name was removed."
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {$now ne $held} {
+      utl::error FLW 121 "$step: spare $name went from $held to $now."
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend cleared "$name ([$inst getPlacementStatus])"
+      $inst setPlacementStatus FIRM
+    }
+  }
+  if {[llength $cleared]} {
+    utl::warn FLW 122 "$step: FIRM set again on [llength $cleared] spares: [join $cleared {, }]."
+  }
 }
 
 # The functional SDC may name only what exists.

@@ -202,7 +202,6 @@ module mvr_verify_pack (
       read_select <= 32'd1;
       stage_valid <= 1'b0;
       pvec_valid <= 1'b0;
-      block_sent <= 1'b0;
     end else if (!enable) begin
       claimed <= 2'b00;
       ready_beats <= '0;
@@ -211,7 +210,6 @@ module mvr_verify_pack (
       read_select <= 32'd1;
       stage_valid <= 1'b0;
       pvec_valid <= 1'b0;
-      block_sent <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (block_start && block_buffer == 1'(k)) begin
@@ -241,6 +239,15 @@ module mvr_verify_pack (
       end else if (pvec_valid && pvec_ready) begin
         pvec_valid <= 1'b0;
       end
+    end
+  end
+
+  // A block counts once its sixteenth beat is taken. pvec_valid is a register, so a beat
+  // can still be taken in the first cycle with ENABLE low, and that beat counts too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_sent <= 1'b0;
+    end else begin
       block_sent <= pvec_valid && pvec_ready && output_last;
     end
   end

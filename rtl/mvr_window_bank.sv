@@ -6,6 +6,7 @@
 module mvr_window_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        enable,
   input  logic        write_en,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
@@ -74,7 +75,10 @@ module mvr_window_bank (
       assert (write_addr != macro_read_addr)
       else $error("window bank: read and write of address %0d in one cycle", write_addr);
     end
-    if (rst_n && corner_use_q) begin
+    // ENABLE low drops the block and clears the sub-block winners, so a corner read
+    // already registered then has no select; only a running block's reads are checked.
+    // enable drives nothing else here.
+    if (rst_n && enable && corner_use_q) begin
       assert (corner_sel == 3'b001 || corner_sel == 3'b010 || corner_sel == 3'b100)
       else $error("window bank: corner select %b is not one-hot", corner_sel);
     end

@@ -225,6 +225,7 @@ module tillite_mvr (
   mvr_window_bank u_win_prev_0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .enable        (enable),
     .write_en      (window_write_en[0]),
     .write_addr    (window_write_addr),
     .write_data    (window_write_data_even),
@@ -239,6 +240,7 @@ module tillite_mvr (
   mvr_window_bank u_win_prev_1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .enable        (enable),
     .write_en      (window_write_en[1]),
     .write_addr    (window_write_addr),
     .write_data    (window_write_data_odd),
@@ -253,6 +255,7 @@ module tillite_mvr (
   mvr_window_bank u_win_prev_2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .enable        (enable),
     .write_en      (window_write_en[2]),
     .write_addr    (window_write_addr),
     .write_data    (window_write_data_even),
@@ -267,6 +270,7 @@ module tillite_mvr (
   mvr_window_bank u_win_prev_3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .enable        (enable),
     .write_en      (window_write_en[3]),
     .write_addr    (window_write_addr),
     .write_data    (window_write_data_odd),
@@ -281,6 +285,7 @@ module tillite_mvr (
   mvr_window_bank u_win_next_0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .enable        (enable),
     .write_en      (window_write_en[4]),
     .write_addr    (window_write_addr),
     .write_data    (window_write_data_even),
@@ -295,6 +300,7 @@ module tillite_mvr (
   mvr_window_bank u_win_next_1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .enable        (enable),
     .write_en      (window_write_en[5]),
     .write_addr    (window_write_addr),
     .write_data    (window_write_data_odd),
@@ -309,6 +315,7 @@ module tillite_mvr (
   mvr_window_bank u_win_next_2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .enable        (enable),
     .write_en      (window_write_en[6]),
     .write_addr    (window_write_addr),
     .write_data    (window_write_data_even),
@@ -323,6 +330,7 @@ module tillite_mvr (
   mvr_window_bank u_win_next_3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .enable        (enable),
     .write_en      (window_write_en[7]),
     .write_addr    (window_write_addr),
     .write_data    (window_write_data_odd),

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; this is the ceiling
-cells = 64000
+# planned size, about 32,000 cells (sign-off allows 1.5 times it)
+cells = 32000
 
 [limits]
 ir_drop_pct = 3
