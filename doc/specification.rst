@@ -581,6 +581,13 @@ Changes since the freeze:
   which the clock network and the flops' own clocking were 69%, and the target of at least
   15% less power for both revisions. Behaviour is unchanged cycle for cycle: the testbench
   of 1.0 passes unchanged.
+- Commit 0276306: ``BLOCKS`` counts a block whose sixteenth east beat is taken in the
+  first cycle with ``ENABLE`` low, since the flag that counts a sent block no longer
+  clears with ``ENABLE``; and the window banks' corner-select assertion holds only while
+  ``ENABLE`` is high, since a dropped block's corner reads have no select. Reason: the
+  ``ENABLE`` sweep of the ``enable_row`` run, in which ``BLOCKS`` read one short and the
+  assertion fired. Both revisions were laid out again with it; the spare cells were not
+  used.
 
 Tie-break revision
 ------------------

@@ -172,11 +172,24 @@ Runs
      - ``enable_row`` (frames 0, 1, 2); the vectors held after 7 of the 12 of row 1 of
        frame 0, so that blocks (0, 0) to (0, 3) leave; ``ENABLE`` written 0 with both west
        streams idle and set again 200 cycles later; the rest of frame 0 (dropped), then
-       frames 1 and 2 at full rate
-     - every east beat (76 blocks); after the drop no stream port is active, ``BUSY`` is
-       0 and ``FRAME_SIZE`` is kept; the east stream resumes with block (0, 0) of frame
-       1, ``RESTART`` stays 0; row 0 of frame 1 is taken back to back (see below)
-     - the vector store's column count cleared while ``ENABLE`` is low
+       frames 1 and 2 at full rate. Then the ``ENABLE`` sweep: 112 trials of frame 0 of
+       ``restart_small`` (6 x 2 blocks) at full rate, the sink always ready, each ended by
+       a write of ``ENABLE`` 0 that lands one ``clk`` cycle earlier in the stream than in
+       the trial before (the streams start one cycle later after a fixed ``aclk`` edge,
+       the write a fixed number of ``aclk`` edges after it), so that over a block period
+       the write falls in every slot of the schedule and at every east beat
+     - every east beat (76 blocks, then each trial's beats); after the drop no stream
+       port is active, ``BUSY`` is 0 and ``FRAME_SIZE`` is kept; the east stream resumes
+       with block (0, 0) of frame 1, ``RESTART`` stays 0; row 0 of frame 1 is taken back
+       to back (see below). In the sweep, after each trial ``BLOCKS`` equals the blocks
+       whose sixteen beats the sink took, and no stream port is active; consecutive
+       trials differ by at most one east beat, and some trial takes a block's sixteenth
+       beat while the next takes one beat fewer: in that trial the beat is taken in the
+       first cycle with ``ENABLE`` low. The window banks' corner-select assertion is on
+       throughout.
+     - the vector store's column count cleared while ``ENABLE`` is low; ``BLOCKS``
+       counting a block whose last beat leaves with ``ENABLE`` low; the corner reads of
+       a block that ``ENABLE`` drops
    * - ``+test=core_reset +where=strip``
      - ``restart_small``, core reset in the middle of strip 2 of row 1
      - the east stream restarts with block (0, 0) of the next frame, at the reset size;

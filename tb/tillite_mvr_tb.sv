@@ -339,6 +339,7 @@ module tillite_mvr_tb;
   bit fresh_store = 1'b0;
   int fresh_segment = 0;
   int fresh_rows_checked = 0;
+  bit streams_stop = 1'b0;
 
   // east scoreboard
   int east_segment = 0;
@@ -382,7 +383,7 @@ module tillite_mvr_tb;
     need = (r + 1) * info.width + (s < info.width - 1 ? s : info.width - 1) + 1;
     if (need > info.vector_rows * info.width)
       need = info.vector_rows * info.width;
-    wait (vectors_taken >= vector_base[k] + need);
+    wait (vectors_taken >= vector_base[k] + need || streams_stop);
   endtask
 
   // Every input is driven on the falling edge, because Verilator runs the bench's
@@ -414,7 +415,7 @@ module tillite_mvr_tb;
                   @(posedge clk);
             end
             if (n >= luma_gate)
-              wait (n < luma_gate);
+              wait (n < luma_gate || streams_stop);
             if (luma_gap_percent > 0 && below(luma_random, 100) < luma_gap_percent)
               repeat (1 + below(luma_random, 4))
                 @(posedge clk);
@@ -428,7 +429,13 @@ module tillite_mvr_tb;
             luma_valid = 1'b1;
             do
               @(posedge clk);
-            while (!luma_ready);
+            while (!luma_ready && !streams_stop);
+            if (streams_stop) begin
+              @(negedge clk);
+              luma_valid = 1'b0;
+              luma_busy = 1'b0;
+              return;
+            end
             n++;
             luma_taken = n;
           end
@@ -466,7 +473,7 @@ module tillite_mvr_tb;
         bvec_valid = 1'b0;
         started = $realtime;
         if (n >= vector_gate)
-          wait (n < vector_gate);
+          wait (n < vector_gate || streams_stop);
         if (vector_gap_percent > 0 && below(vector_random, 100) < vector_gap_percent)
           repeat (1 + below(vector_random, 4))
             @(posedge clk);
@@ -482,7 +489,13 @@ module tillite_mvr_tb;
         do begin
           @(posedge clk);
           edges++;
-        end while (!bvec_ready);
+        end while (!bvec_ready && !streams_stop);
+        if (streams_stop) begin
+          @(negedge clk);
+          bvec_valid = 1'b0;
+          vector_busy = 1'b0;
+          return;
+        end
         if (fresh && k == fresh_segment && i >= 1 && i <= width && at_once) begin
           check(edges == 1, $sformatf("vector %0d of the first frame after ENABLE was set waited %0d cycles", i, edges));
           if (i == width)
@@ -1242,6 +1255,88 @@ module tillite_mvr_tb;
                                           restart_segment));
     check(fresh_rows_checked == rows_checked + 1, "row 0 of the frame after ENABLE was set again was not sent back to back");
     expect_final_status(1'b0, cases[0].saturated != 0, 1'b0);
+    enable_sweep("restart_small");
+  endtask
+
+  // ENABLE written 0 at each cycle of a block period in the steady stream of one frame.
+  // Each trial sets ENABLE, starts the streams one cycle later than the trial before,
+  // counted from a fixed aclk edge, and starts the write a fixed number of aclk edges
+  // after that edge, so that the write moves back across the stream in single cycles,
+  // over every slot of the schedule and every beat of the east stream. The sink is always
+  // ready. Every beat taken is checked against the model, BLOCKS must count exactly the
+  // blocks whose sixteen beats were taken, and the design's assertions stay on. One cycle
+  // earlier costs at most one beat, and the trial whose last block is whole, before a
+  // trial that takes one beat fewer, is the one in which the block's sixteenth beat is
+  // taken in the first cycle with ENABLE low.
+  localparam int SWEEP_TRIALS = 112;
+  localparam int SWEEP_BLOCK = 1;
+
+  task automatic enable_sweep(string name);
+    axi_result_t result;
+    case_info_t info;
+    longint origin;
+    int write_edges;
+    int beats [SWEEP_TRIALS];
+    int hit;
+    load_case(0, name);
+    info = cases[0];
+
+    // Where the first beat of the block falls, counted from the fixed edge
+    configure_frame(info.width, info.height);
+    clear_segments();
+    add_segment(0, 0);
+    @(negedge aclk);
+    origin = cycle;
+    start_streams();
+    wait (blocks_seen > SWEEP_BLOCK);
+    write_edges = int'(block_first[SWEEP_BLOCK] - origin + EAST_BEATS) / 2;
+    enable_dropping = 1'b1;
+    write_register(CTRL, 32'h0);
+    streams_stop = 1'b1;
+    wait (!luma_busy && !vector_busy);
+    streams_stop = 1'b0;
+    enable_dropping = 1'b0;
+
+    for (int t = 0; t < SWEEP_TRIALS; t++) begin
+      configure_frame(info.width, info.height);
+      clear_segments();
+      add_segment(0, 0);
+      @(negedge aclk);
+      fork
+        begin
+          repeat (write_edges)
+            @(negedge aclk);
+          enable_dropping = 1'b1;
+          axi_write(CTRL, 32'h0, 4'hf, result, 1'b1);
+        end
+        begin
+          repeat (t)
+            @(negedge clk);
+          start_streams();
+        end
+      join
+      streams_stop = 1'b1;
+      wait (!luma_busy && !vector_busy);
+      repeat (4)
+        @(posedge clk);
+      streams_stop = 1'b0;
+      enable_dropping = 1'b0;
+      check(result.response === OKAY, $sformatf("write of ENABLE 0 in sweep trial %0d answered %b", t, result.response));
+      check(!luma_ready && !bvec_ready && !pvec_valid, $sformatf("stream port active after ENABLE was written 0 in sweep trial %0d", t));
+      expect_register(BLOCKS, blocks_since_reset, $sformatf("BLOCKS after ENABLE was written 0 in sweep trial %0d", t));
+      beats[t] = east_beats_seen;
+    end
+
+    hit = -1;
+    for (int t = 0; t + 1 < SWEEP_TRIALS; t++) begin
+      check(beats[t + 1] == beats[t] || beats[t + 1] == beats[t] - 1,
+            $sformatf("sweep trials %0d and %0d took %0d and %0d east beats", t, t + 1, beats[t], beats[t + 1]));
+      if (hit < 0 && beats[t] > 0 && beats[t] % EAST_BEATS == 0 && beats[t + 1] == beats[t] - 1)
+        hit = t;
+    end
+    check(hit >= 0, "no sweep trial took a block's sixteenth beat in the first cycle with ENABLE low");
+    $display("ENABLE sweep over %s: %0d to %0d east beats, last block whole in the first ENABLE-low cycle at trial %0d",
+             name, beats[SWEEP_TRIALS - 1], beats[0], hit);
   endtask
 
   // Core reset in mid-strip, mid-row, between frames, or after the vector stream has
