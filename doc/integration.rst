@@ -168,8 +168,10 @@ The slave also sees the core reset, through its own synchroniser on ``aclk``. Wh
 copy is low the slave's ready outputs stay low and a request already accepted is answered
 ``SLVERR`` with read data 0. Once it rises, the slave starts no transfer for four
 ``aclk`` cycles, and the core trusts the handshake only after it has seen the request
-low for eight ``clk`` cycles. After ``aresetn`` alone the slave waits for the core's
-acknowledge to be low before its first request, and the core keeps its registers.
+low for eight ``clk`` cycles. ``aresetn`` also sets the slave's copy of the core reset,
+so after ``aresetn`` alone the slave waits for the core's acknowledge to be low and for
+that copy to clear and its four cycles to pass before its first transfer (the
+*Tillite-MVR interface*, section Resets, gives when), and the core keeps its registers.
 
 After ``rst_n`` the block runs a 160 x 90 block frame with no register access. In the
 tie-break revision ``CTRL.MARGIN`` returns to 0 with the core reset and keeps its value

@@ -77,16 +77,17 @@ pvec          14k+13        pass flag of pixel ``k``
 ============  ============  ========================================================
 
 A row of the luma stream has ``W + 3`` strips of 80 beats: lines 0 to 39 of the
-previous frame, then lines 0 to 39 of the next. The last three strips are padding and
-only their beat count matters. The vector stream has one beat per block and the east
+previous frame, then lines 0 to 39 of the next. The last three strips are padding: their
+pixels are never used, and their tags are checked like those of any strip. The vector stream has one beat per block and the east
 stream sixteen, in raster order: beat ``b`` of a block holds row ``b/2``, columns
 ``4 (b mod 2)`` to ``4 (b mod 2) + 3``, left pixel in the low bits.
 
 A vector component outside -32..+32 (horizontal) or -16..+16 (vertical) is saturated to
 the limit and sets ``STATUS.SAT``. A luma beat whose tag disagrees with the loader's count
-(frame bit, line, or a frame-start mark where none is due) and a vector beat whose row or
-frame start flag disagrees with the block count set ``STATUS.ORDER``; the beat is used as
-counted.
+(frame bit, line, a frame-start mark where none is due or missing where one is due, or a
+frame start's parity) and a vector beat whose row or frame start flag disagrees with the
+block count set ``STATUS.ORDER``; the beat is used as counted. Bit 15 is read only from
+the frame-start beat that locks the vector input.
 
 Vector port flow control
 ------------------------
@@ -144,8 +145,8 @@ port takes row 0 and the first vector of row 1 as fast as they are offered.
 Registers
 ---------
 
-Addresses are byte addresses on the AXI4-Lite port. Bits not listed read 0 and ignore
-writes. Every access is answered ``OKAY`` except during a core reset (see below).
+Addresses are byte addresses on the AXI4-Lite port. Address bits 1:0 are ignored, so a
+byte address reaches the word that holds it. Bits not listed read 0 and ignore writes. Every access is answered ``OKAY`` except during a core reset (see below).
 
 =======  ==============  ======  =====================================================
 offset   name            access  content
@@ -155,7 +156,8 @@ offset   name            access  content
                                  ``HEIGHT`` in blocks (reset 90)
 0x008    ``STATUS``      R/W1C   bit 0 ``SAT``, bit 1 ``RESTART`` (reset 1), bit 2
                                  ``ORDER``, all sticky; bit 8 ``BUSY`` (read only)
-0x00C    ``BLOCKS``      RO      blocks sent on the east stream since reset, modulo 2^32
+0x00C    ``BLOCKS``      RO      blocks whose sixteenth east beat has been taken since
+                                 reset, modulo 2^32
 0x010    ``ID``          RO      0x4D56_5201
 other    none            RO      read 0, writes ignored
 =======  ==============  ======  =====================================================
@@ -217,5 +219,7 @@ While ``rst_n`` is low, ``luma_ready``, ``bvec_ready`` and ``pvec_valid`` are lo
 streams, and the core reset does not disturb a pending AXI4-Lite response. Each reset
 may be asserted alone, at any time, and the first access after either ends is served
 normally: an AXI4-Lite request in the first ``aclk`` cycle after ``aresetn`` rises is taken
-as soon as the slave sees ``ack`` low, and stream beats in the first ``clk`` cycle after
+once the slave sees ``ack`` low and its copy of the core reset, which the control reset
+also sets, has cleared and four more ``aclk`` cycles have passed (ready at about the ninth
+``aclk`` edge after ``aresetn`` rises), and stream beats in the first ``clk`` cycle after
 ``rst_n`` rises are taken (and dropped until the frame start).

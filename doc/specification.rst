@@ -130,9 +130,14 @@ block of a frame and ``bvec_data[15]`` is the frame parity. A component outside
 ``SAT`` is set. Codes such as +63 or -64 horizontally would otherwise reach strip
 ``c + 4``, which the loader may be writing.
 
-The vector stream must lead the luma stream. Block ``(r, c)`` cannot start before the
-vector of ``(r+1, c)`` has arrived (on the last row, that of ``(r, c+1)``, or its own for
-the last block).
+After a core reset or a set of ``ENABLE``, the first luma beat of a frame may be offered
+only once that frame's first vector beat has been taken, and the vector stream leads the
+luma by less than two frames. Within a frame either stream may run ahead, paced by its
+ready. (The vector input locks in the cycle after it takes its frame-start beat; a luma
+frame start taken in that cycle is dropped, and the loader then locks two frames later,
+on frame ``k+2``'s luma with frame ``k``'s vectors.) Block ``(r, c)``
+cannot start before the vector of ``(r+1, c)`` has arrived (on the last row, that of
+``(r, c+1)``, or its own for the last block).
 The vector store accepts at most two rows beyond the row being processed.
 
 East stream
@@ -175,8 +180,9 @@ arrives 3.8 ns into the cycle, and ``luma_ready`` is a register output. It pairs
 lines ``2k`` and ``2k+1``. It holds line ``2k``, and when line ``2k+1`` arrives it writes
 the four tiles of the pair over the next two cycles: tiles 0 and 1 in the first cycle (one
 to each bank of tile row parity ``k mod 2``), tiles 2 and 3 in the second. It takes one
-beat every cycle. The first beat of a stored strip waits in the port register until a
-slot is free, and ``luma_ready`` is low while it waits.
+beat every cycle. ``luma_ready`` is low while the next beat to be counted opens a stored
+strip and no slot is free, so such a beat either waits in the port register or is not
+taken until a slot is free.
 
 Vector store
 ------------
@@ -322,11 +328,14 @@ Latency
 Latency is counted from the last west beat that a block needs (the end of its strip
 ``c + 3``, a padding strip for the last three blocks, or the vector of its south
 neighbour, whichever is later) to its first east beat, with the source paced at the
-block rate and the sink always ready. A block's slot count starts four cycles after that
-beat, and slot ``s`` is read four cycles after the start. The first east beat needs
-pixels (0,0) to (0,3), which are read in slots 46, 50, 51 and 52, and a beat leaves eight
-cycles after the read of its last pixel, so the latency is 4 + 4 + 52 + 8 = 68 cycles,
-against the limit of 150.
+block rate and the sink always ready. A block's slot count starts four cycles after the
+end of its strip, or nine cycles after the vector that completes its input (the vector
+passes the port register, the pending write, the SRAM write and the fetch's four-cycle
+read of the block's vectors), and slot ``s`` is read four cycles after the start. The
+first east beat needs pixels (0,0) to (0,3), which are read in slots 46, 50, 51 and 52,
+and a beat leaves eight cycles after the read of its last pixel, so the latency is
+4 + 4 + 52 + 8 = 68 cycles from a strip and 9 + 4 + 52 + 8 = 73 from a vector, against the
+limit of 150.
 
 Blocks start in order. A block starts when the previous block has issued slot 109, its
 strip ``c + 3`` has arrived in full, the vector of ``(r+1, c)`` (or of ``(r, c+1)``,
@@ -486,8 +495,7 @@ the registers return to their reset values. After it:
 - the east stream resumes with block (0, 0) of that frame, and ``STATUS.RESTART`` reads 1
   until it is cleared.
 
-Because the vector stream leads the luma by less than two frames (the vector store holds
-two rows beyond the current one, and ``H >= 2``), the parity picks the same frame on both
+Under the lead rule of `West vector stream`_, the parity picks the same frame on both
 streams. Without it a reset that falls after the vector stream has entered frame ``k+1``
 and before the luma has would pair frame ``k+1``'s luma with frame ``k+2``'s vectors.
 
@@ -514,8 +522,10 @@ Control reset alone (``aresetn``)
 
 While ``aresetn`` is low the slave's ready and valid flops are low and ``req`` is low.
 The core runs on and keeps its registers. A request in flight is either completed by
-the core (a write takes effect) or not seen; no response is given. After the reset the
-slave waits for ``ack`` to be low before its first request.
+the core (a write takes effect) or not seen; no response is given. The control reset
+also sets the slave's copy of the core reset, so after it the slave starts its first
+transfer once it sees ``ack`` low and that copy has cleared with the four-cycle holdoff
+above (see the *Tillite-MVR interface*, section Resets).
 
 Scan
 ----

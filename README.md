@@ -148,7 +148,7 @@ ECO's mend step now buffers each SRAM input over 0.3 ns (run V15, in R12's recor
 | control clock | 17.02 ns, 500 ps uncertainty | met at every corner | met at every corner |
 | port budgets, crossings, exceptions | west 3.8, east 3.4, AXI4-Lite 8.5 ns; 8.5 ns bound | `sdc`, `constrained`, `exceptions`, `crossings` pass | the same pass |
 | cycles per block | at most 128 (103 planned) | 110 (103 missed, see Open) | 110 |
-| latency, last west beat to first east beat | at most 150 cycles | 68 | 68 |
+| latency, last west beat to first east beat | at most 150 cycles | 68 from a strip (bench); 73 from a vector (the specification's count) | 68 from a strip; 73 from a vector |
 | lanes | 16 to 24 | 16 | 16 |
 | size | about 32,000 cells (estimate) | 43,371 cells after synthesis, 34,233 logic cells; 47,108 placed, 883,422 um2 | 50,801 cells after synthesis, 40,199 logic cells; 53,779 placed, 951,718 um2 |
 | ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,096 added, 16 moved, 20 resized, 4,401 removed, 20,256 nets routed again; `goals` 7 of 7 |
@@ -212,7 +212,7 @@ buffer's one-hot read select, commit 721d7ab); the tie-break revision is
 | control clock | 17.02 ns, 500 ps uncertainty | met at every corner | met at every corner |
 | port budgets, crossings, exceptions | west 3.8, east 3.4, AXI4-Lite 8.5 ns; 8.5 ns bound | `sdc`, `constrained`, `exceptions`, `crossings` pass | the same pass |
 | cycles per block | at most 128 (103 planned) | 110 (103 missed, see Open) | 110 |
-| latency, last west beat to first east beat | at most 150 cycles | 68 | 68 |
+| latency, last west beat to first east beat | at most 150 cycles | 68 from a strip (bench); 73 from a vector (the specification's count) | 68 from a strip; 73 from a vector |
 | lanes | 16 to 24 | 16 | 16 |
 | size | about 32,000 cells (estimate) | 56,816 cells after synthesis, 43,058 logic cells; plan corrected | 103,889 cells after synthesis, 48,945 logic cells; 61,849 placed |
 | the rule's logic | about 80 gates and four flops (estimate) | n/a | 9,833 logic cells in the changed cones, 94 flops (counted on the patched synthesis in run V13; R7's netlist patch is the same file); see Open |
