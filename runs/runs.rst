@@ -419,6 +419,29 @@ placement parasitics. Area is standard-cell area without macros.
      - 0
      - 193 SRAM inputs buffered, 8 delay cells, 0 router violations, 0 antenna nets
      - 50,185 cells, 913,100 um2 (56.67%)
+   * - B3
+     - commit c9a055a's bench (``enable_row`` with the ``ENABLE`` sweep) on the RTL of
+       701fa93, of 701fa93 with the window bank's mend alone, and of 0276306
+     - bench run ``+test=enable_row``; coverage and mutants on c9a055a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R14
+     - commit 0276306 (layout), signed off at 9c1c7e3 and again at ac91cf9 (pending
+       rows), ``make final`` then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a
+       clone from an empty build folder
+     - both revisions' sign-off and project checks
+     - base +0.356, revision REVSETUP (sign-off)
+     - 0
+     - base +0.100, revision REVHOLD (sign-off)
+     - 0
+     - base: ``goals`` failed on power (78.304 mW, goal 78.1), margins on the one-cycle
+       path (1.482 ns, at least 1.5); revision: ``goals`` failed on power (79.258 mW,
+       goal 79.2), spare check on 213 tie nets without ``dont_touch``
+     - base 50,297 cells, 916,758 um2 (56.79%)
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -443,4 +466,4 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registe
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
 ``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
 ``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``, ``r9-gated-base.rst``, ``r10-gate-copies.rst``,
-``r11-record.rst``, ``r12-release.rst``, ``r13-record.rst``.
+``r11-record.rst``, ``r12-release.rst``, ``r13-record.rst``, ``r14-record.rst``.
