@@ -108,3 +108,60 @@ mend stage's setup step, which times the one-cycle paths against 1.6 ns on the r
 extraction, found no one-cycle endpoint under it; the stage then routed 2,512 nets again,
 and the final extraction read 1.482 ns. Hold at the window SRAMs' address read +0.306 ns
 at slow. Both misses stand in ``signoff/pending``.
+
+Revision
+--------
+
+The four ECO steps on R14's base: the netlist step added 9,805 cells and swept 4,445
+base cells; the repair step changed 1,098 cells and routed 15,288 nets again; the mend
+step changed 206 cells and routed 4,007 nets again; the fourth step buffered SRAM inputs
+and sized 19 cells and routed 3,223 nets again. Scan chains of 1,001 to 1,006 flops on
+``clk`` and 79 on ``aclk`` (7,116 flops).
+
+Sign-off ended::
+
+    SIGNOFF FAIL tillite_mvr_eco (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+
+on power alone: 79.258 mW on its workload (``tie_break``) at typical, against the goal
+of 79.2 (clock network 29.62, sequential 17.70, combinational 9.35, SRAMs 22.59 mW; R13
+start 8's revision 78.38 mW, clock network 28.93). Other figures: setup +0.293 ns at
+slow, +2.270 at typical, +3.141 at fast; hold +0.326, +0.185 and +0.094 ns; 40,188
+logic cells (at most 48,000), 50,757 cells after synthesis; 57,049 cells placed, 986,502
+um2, 59.01%; ``cells_added`` 11,134 (at most 12,317), ``cells_moved`` 21 (at most 150),
+39 resized and 4,449 removed; ``frozen`` 6 of 6; ``clk`` skew 0.691 ns at slow; drop
+1.17 mV on VDD and 1.08 mV on VSS; mutants 27 of 30 and 19 of 20 with the base's four
+survivors; lines 1,025 of 1,025 and branches 411 of 412.
+
+The project's checks: the ten SRAMs at their base places, scan shift through 8 chains,
+four-state simulation (5,165, 5,164 and 5,164 checks), clock targets (skew 0.683 ns at
+slow on the check's extraction, insertion 1.902 to 2.585 ns) and margins (one-cycle path
++0.404 ns at slow, +3.482 at typical, +5.167 at fast; hold at the window address +0.432,
++0.262 and +0.127 ns) passed. The spare check failed with 213 failures, each a spare tie
+net that is not ``dont_touch``; the masters, places, ``FIRM`` status, ties, open
+outputs, reach and router access of the spares, and their equality with the base's,
+passed. ``flow/repair.tcl``, run as the ECO's repair step with ``REPAIR_NETS``, set
+``dont_touch`` on every net outside those to repair and at its end cleared it on every
+net, the tie nets that the base holds among them.
+
+Sign-off again with the misses pending
+--------------------------------------
+
+``signoff/pending`` at ac91cf9 lists the three misses (the base's and the revision's
+power goals, the base's margins) and the revision's spare tie nets. ``make signoff-run``
+and ``make signoff-run REVISION=eco``, both with ``SIGNOFF_FLAGS=--record``, on the same
+databases in the same clone (20:45 to 21:25) ended::
+
+    SIGNOFF OPEN tillite_mvr (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN tillite_mvr_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+with the same figures; ``runs/signoff.csv`` holds them.
+
+Left open
+---------
+
+- The power goals of both revisions (0.20 and 0.06 mW over).
+- The base's one-cycle margin (18 ps short): a hold cell at the pin of a one-cycle
+  endpoint, and rerouting after the last setup step that sees it.
+- The revision's spare tie nets.
+- ``make antenna-strict``, ``make fast-ir`` with ``make current-density``, the
+  hand-off views and ``make slow-ir`` were not run on R14.

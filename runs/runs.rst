@@ -434,9 +434,9 @@ placement parasitics. Area is standard-cell area without macros.
        rows), ``make final`` then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a
        clone from an empty build folder
      - both revisions' sign-off and project checks
-     - base +0.356, revision REVSETUP (sign-off)
+     - base +0.356, revision +0.293 (sign-off)
      - 0
-     - base +0.100, revision REVHOLD (sign-off)
+     - base +0.100, revision +0.094 (sign-off)
      - 0
      - base: ``goals`` failed on power (78.304 mW, goal 78.1), margins on the one-cycle
        path (1.482 ns, at least 1.5); revision: ``goals`` failed on power (79.258 mW,
