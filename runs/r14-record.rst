@@ -114,8 +114,8 @@ Revision
 
 The four ECO steps on R14's base: the netlist step added 9,805 cells and swept 4,445
 base cells; the repair step changed 1,098 cells and routed 15,288 nets again; the mend
-step changed 206 cells and routed 4,007 nets again; the fourth step buffered SRAM inputs
-and sized 19 cells and routed 3,223 nets again. Scan chains of 1,001 to 1,006 flops on
+step changed 206 cells and routed 4,007 nets again; the fourth step added or resized 19
+cells (SRAM input buffers and sizing) and routed 3,223 nets again. Scan chains of 1,001 to 1,006 flops on
 ``clk`` and 79 on ``aclk`` (7,116 flops).
 
 Sign-off ended::
