@@ -30,14 +30,17 @@ foreach inst [$block getInsts] {
 
 # The tie-break ECO repairs and routes again only the nets that its netlist step changed,
 # given as a file of names. Every other signal net is left as it is.
+# Nets that were held already (the spare clusters' tie nets) stay held at the end.
 set repair_nets [dict create]
+set held_nets {}
 if {[info exists ::env(REPAIR_NETS)]} {
   foreach name [split [string trim [exec cat $::env(REPAIR_NETS)]] "\n"] {
     dict set repair_nets $name 1
   }
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $repair_nets [$net getName]]} {
+    if {![$net isSpecial] && ![dict exists $repair_nets [$net getName]] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
+      lappend held_nets $net
     }
   }
 }
@@ -99,10 +102,8 @@ repair_timing -hold -hold_margin 0.1 -verbose
 unset_clock_uncertainty -hold $sram_clock_pins
 release_one_cycle_margin
 report_slack ${end}_repaired
-if {[dict size $repair_nets]} {
-  foreach net [$block getNets] {
-    $net setDoNotTouch 0
-  }
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # Buffers that repair puts in front of an SRAM input, and the ECO's netlist step, which
