@@ -15,14 +15,15 @@ base's routed database: the same pins, outline, macros and clock tree, with new 
 the whitespace beside the level select. Software tells them apart by writing `CTRL` bits
 7:4 and reading them back: the base reads 0.
 
-| base, run R12 | tie-break revision, run R12 |
+| base, run R14 | tie-break revision, run R14 |
 |---|---|
-| ![Routed base](runs/r11-routed.png) | ![Routed tie-break revision](runs/r12-revision.png) |
+| ![Routed base](runs/r14-base.png) | ![Routed tie-break revision](runs/r14-revision.png) |
 
-*The routed layouts of release 1.1 (run R12), with filler cells. The base's picture is
-that of run R11, which R12 repeated byte for byte with the same sign-off figures. Previous-frame window SRAMs
-along the north edge, next-frame ones along the south edge, bank 3 of both frames at the
-east edge and the two vector SRAMs at the west edge.*
+*The routed layouts of run R14, the latest, with filler cells; R14 is not signed off (see
+The tree now). Release 1.1's layouts are [runs/r11-routed.png](runs/r11-routed.png) and
+[runs/r12-revision.png](runs/r12-revision.png). Previous-frame window SRAMs along the
+north edge, next-frame ones along the south edge, bank 3 of both frames at the east edge
+and the two vector SRAMs at the west edge.*
 
 ## Releases
 
@@ -30,7 +31,81 @@ east edge and the two vector SRAMs at the west edge.*
 |---|---|---|---|
 | 1.0 | 45ca654 | R7 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
 | 1.1 (clock gating) | e28c069 | R12 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
-| 1.2 (tape-out readiness) | not yet | record run R13 under way | see Release 1.2 below |
+| 1.2 (tape-out readiness) | not yet | record run R14 open on three misses | see The tree now below |
+
+## The tree now: run R14 (layout of commit 0276306)
+
+Since release 1.1 the tree carries release 1.2's work (spare cells, SRAM-input ties and
+diodes, the stricter antenna deck as `make antenna-strict`, the current-density check,
+the `enable_row` run) and three changes on top of it:
+
+- **`ENABLE` written 0 at the wrong moment** (commit 0276306). `BLOCKS` now counts a
+  block whose sixteenth east beat is taken in the first cycle with `ENABLE` low (it
+  missed it before), and the window banks' corner-select assertion holds only while
+  `ENABLE` is high (it fired on the corner reads of a dropped block). The `enable_row`
+  run ends with an `ENABLE` sweep of 112 trials that fails on the RTL before the mend
+  (the assertion in both revisions; `BLOCKS` one short from trial 74 with the assertion
+  mended alone) and passes on it (run B3 in
+  [runs/r14-record.rst](runs/r14-record.rst)). The mend changes the netlist, so both
+  revisions were laid out again in R14; no metal change on the spares was made.
+- **Sign-off's size bar** is the specification's again: the locked limits plan 32,000
+  cells, so `size` allows 48,000 logic cells. R14: 34,287 in the base, 40,188 in the
+  revision; both pass.
+- **Documents**: latency from a vector (73 cycles, against 68 from a strip), the first
+  access after a control reset, and seven port rules of the interface.
+
+R14 is `make final`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, in a clone
+from an empty build folder (layout at 0276306; the commits up to 4f7a4e8 change the
+bench, documents, records and `signoff/pending` only, and 04f77fb then changes the ECO's
+repair step, which R14 did not run). Both sign-off runs were repeated at ac91cf9 on the same
+databases, with the misses in `signoff/pending`, and ended
+
+    SIGNOFF OPEN tillite_mvr (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN tillite_mvr_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+so nothing of R14 is signed off. Its misses, each a row of `signoff/pending`:
+
+- **Power goals.** Base 78.304 mW (goal 78.1), revision 79.258 mW (goal 79.2), both on
+  their sign-off workloads at typical. The rise over R13 start 8 (77.31 mW) is mostly the
+  clock network (29.17 against 28.38 mW): this placement's tree has 490 leaf buffers and
+  475 dummy loads, against 471 and 435 in R13's trial of the same tree settings. No fix
+  has been tried.
+- **The base's one-cycle path** reads 1.482 ns at slow, against the 1.5 ns that the base
+  keeps for the revision. The path ends through a hold delay cell that the repair stage
+  put at `u_win_next_3` `B_ADDR[7]`; the mend stage's rerouting took the path from over
+  1.6 ns to 1.482.
+- **The revision's spare tie nets** (213) are not `dont_touch`: the ECO's repair step
+  cleared `dont_touch` on every net at its end. Commit 04f77fb keeps held nets held: in
+  trial V19 (R14's revision netlist through the fixed repair step) all 213 stay
+  `dont_touch`. No full run has used it yet, and it changes the repair stage's inputs,
+  so the next run redoes the base from its repair stage.
+
+Everything else passed on both revisions: every other sign-off check (`electrical`,
+whose base pin of R13 start 8 the mend stage's SRAM-input buffers now cover, `drc`,
+`lvs`, `equiv`, `gatesim`, `mutants` 27 of 30 and 19 of 20, `frozen` 6 of 6 among them),
+and the project's floorplan or macro-place, scan-shift, four-state, clock and spare
+checks but for the two rows above. The route stage's log found the step that cleared
+`FIRM` on spare flops in R13 (the antenna repair at global route); every stage now sets
+it again and stops if a spare moved.
+
+| target | specification or goal | base, R14 | tie-break revision, R14 | 1.1 (R12): base / revision |
+|---|---|---|---|---|
+| power on the workload, typical | base at most 78.1 mW, revision at most 79.2 (1.1 plus 1%) | **78.30 mW, missed** | **79.26 mW, missed** | 77.33 / 78.43 |
+| power by group, typical (mW) | | clock 29.17, sequential 17.25, combinational 9.27, SRAMs 22.62 | clock 29.62, sequential 17.70, combinational 9.35, SRAMs 22.59 | 28.46, 17.16, 9.09, 22.62 / 28.99, 17.61, 9.23, 22.59 |
+| setup, sign-off, 5% OCV | slack >= 0 | slow +0.356 ns, typical +2.030, fast +2.933; TNS 0 | slow +0.293 ns, typical +2.270, fast +3.141; TNS 0 | slow +0.359 / +0.246 |
+| hold | slack >= 0 | slow +0.306, typical +0.180, fast +0.100 ns | slow +0.326, typical +0.185, fast +0.094 ns | fast +0.067 / +0.038 |
+| one-cycle path, project's margins check | base at least 1.5 ns, revision >= 0 | **slow 1.482, missed**; typical 4.182, fast 5.717 ns | slow +0.404, typical +3.482, fast +5.167 ns | +1.515 / +0.314 |
+| hold at the window SRAMs' address | slack >= 0 | slow +0.306, typical +0.186, fast +0.109 ns | slow +0.432, typical +0.262, fast +0.127 ns | fast +0.120 / +0.098 |
+| size after synthesis | at most 48,000 logic cells (32,000 planned) | 34,287 logic cells, 43,372 cells | 40,188 logic cells, 50,757 cells | 34,233 / 40,199 |
+| placed cells, cell area, utilisation | | 50,297, 916,758 um2, 56.79% | 57,049, 986,502 um2, 59.01% | 47,108, 883,422 um2, 55.72% / 53,779, 951,718 um2, 57.90% |
+| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,134 added, 21 moved, 39 resized, 4,449 removed | 11,096 added, 16 moved |
+| `clk` skew and insertion at slow | reported against 1.1 | skew 0.703 ns (sign-off), insertion 1.907 to 2.610 ns (flow's final report) | skew 0.691 ns (sign-off); insertion 1.902 to 2.585 ns (clock check) | skew 0.655 ns, insertion 1.851 to 2.506 ns (base) |
+| static drop, chip feed points | at most 3% | VDD 1.10 mV, VSS 1.07 mV | VDD 1.17 mV, VSS 1.08 mV | 1.33 and 1.16 mV (base) |
+| cycles per block, latency | at most 128 and 150 cycles | 110; 68 from a strip (bench), 73 from a vector | 110; 68 | 110; 68 |
+| scan chains | balanced but for `aclk` | 8 chains, 7,022 flops, 989 to 994 on `clk` | 8 chains, 7,116 flops, 1,001 to 1,006 on `clk` | longest 983 / 996 |
+| spare cells | kept, reach at most 150 um | 71 clusters, 136.3 um, 2,272 of 2,272 pins with access | **tie nets not `dont_touch`**; otherwise as the base's | none |
+
+The skew rose 48 ps over 1.1's at slow; as in R13, the cause has not been traced.
 
 ## Release 1.2, in progress
 
@@ -40,43 +115,19 @@ antenna deck judges, a check of the supply grid's current density, and a run for
 verification plan's listed miss. The tree holds all four; release 1.1's figures are the
 targets that 1.2 must keep, with power at most 1% above 1.1's (goals of 78.1 mW for the
 base and 79.2 mW for the revision, in `signoff/tillite_mvr.toml` and
-`signoff/tillite_mvr_eco.toml`). Release 1.2 is not signed off: its record run R13 has
-not finished, so release 1.1 (below) is still the latest release and the figures of the
-table below are 1.1's.
+`signoff/tillite_mvr_eco.toml`). Its earlier record run R13
+([runs/r13-record.rst](runs/r13-record.rst)) ended on misses that later commits fixed;
+R14, above, is the latest layout. Still open for 1.2: the three misses of R14, spare flops
+up to about 500 um from the gate buffer that clocks them (R13 start 8: 498 um, median 68),
+the cause of the skew rise, then the `--release` run, `make handoff`, `make
+handoff-reports`, `make slow-ir`, `make fast-ir` with `make current-density`, and `make
+antenna-strict` on both revisions, and the 1.2 target table. The stricter deck and the
+current-density check were not run on R14's GDS and grid.
 
-R13 ([runs/r13-record.rst](runs/r13-record.rst)) is `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clone, on one build folder kept across its starts. It has
-not finished, so nothing of 1.2 is signed off yet. Its first four starts stopped on faults
-of the new code (fixed in 108d843, 47b8e32, f8cce64 and 82befac); the fifth was lost with
-its machine; starts 6 to 8 ran on a new machine from an empty build folder, and each
-ended on a miss that the next commit fixes:
-
-| start | commit | result | fix |
-|---|---|---|---|
-| 6 | 7f501e5 | base: every sign-off check but `goals`, power 79.47 mW against the goal of 78.1; revision: setup -0.047 ns at slow | spare flops on small clock gates instead of the free clock; setup by sizing in the mend stage; the mend stage also as the revision's last step (2f5e1b8) |
-| 7 | 2f5e1b8 | base: power 77.27 mW, setup +0.545 ns and hold +0.096 ns on the flow's final extraction; sign-off's `electrical` failed on one SRAM pin, `u_win_next_2` `A_DIN[27]` 0.693 ns at slow (0.595 allowed) | the mend stage buffers SRAM inputs over 0.3 ns (dd69c47) |
-| 8 | dd69c47 | base: the same pin at 0.721 ns; power 77.31 mW; `clk` skew 0.687 ns at slow (1.1: 0.655); the stricter antenna deck found no marker; the spare check failed on three spare flops left `PLACED` by the route stage | SRAM inputs more than 300 um from their driver are buffered too (3326482); trial V18 of it on start 8's repaired base (4 threads) read setup +0.441 ns and hold +0.085 ns, and sign-off's `electrical` and `slack` checks passed on it |
-
-Open for release 1.2, in this order: a record start at commit 0c054e6 or later that
-passes both sign-off runs and every project check; the three spare flops
-(`spare_4_flop`, `spare_5_flop`, `spare_16_flop` in start 8) that leave `FIRM` in the
-route stage for a reason not yet found; spare flops up to 498 um from the gate buffer
-that clocks them (median 68 um), where no small gate stands near; the cause of the 32 ps
-rise of `clk` skew at slow; the revision's project checks (start 8's revision reached
-`SIGNOFF PASS tillite_mvr_eco: 30 passed`, setup +0.260 ns, hold +0.101 ns, 78.38 mW,
-but on a base that failed `electrical`, so it is no record); then the `--release` run, `make handoff`, `make handoff-reports`,
-`make slow-ir`, `make fast-ir` with `make current-density`, and `make antenna-strict` on
-both revisions, and the 1.2 target table. The figures of this section are from the runs
-named; none of them is signed off. `signoff/pending` lists start 8's two misses (the base's
-`electrical` pin and the three spare flops that leave `FIRM`) until a full run clears them.
-
-A new stage, `make mend` (`flow/hold_mend.tcl`), works on the repaired database's
-extraction: it buffers SRAM inputs, repairs setup by sizing alone and mends hold by delay
-cells, then routes only the changed nets again. It closed start 4's hold miss (+0.090 ns at
-fast in start 6). The revision runs it as its fourth ECO step (`eco_4_mend`), which took
-start 6's revision from -0.047 to +0.277 ns of setup (trial V17). CI (`.ci/run` in a fresh
-clone, empty HOME, `THREADS=4`) passed at commit 2f5e1b8 in 12 minutes 43 seconds and at
-d4073d0 in 10 minutes 20 seconds; later commits change documents only.
+A stage, `make mend` (`flow/hold_mend.tcl`), works on the repaired database's
+extraction: it buffers SRAM inputs over 0.3 ns or more than 300 um from their driver,
+repairs setup by sizing alone and mends hold by delay cells, then routes only the changed
+nets again. The revision runs it as its fourth ECO step (`eco_4_mend`).
 
 - **Spare cells.** `flow/spares.tcl` puts clusters of spare cells (inverter, buffer,
   NAND2, NOR2, AND2, OR2, XOR2, MUX2 and a scan flop on the nearest small clock gate,
@@ -242,21 +293,24 @@ Release 1.0's layout put the revision's 90 new select flops into one scan chain 
 the rule's size, fill, the slow-corner drop and the chip grid, listed below, stood in 1.0
 as well; the stricter antenna deck found nothing on R3c's GDS and was not run on R7.
 
-## Closed and open (release 1.1 at commit e28c069, run R12; release 1.2 in progress)
+## Closed and open (release 1.1 at commit e28c069, run R12; the tree at run R14)
 
-Release 1.2 in progress, open: its record run R13 and release run, with every figure of
-1.1 kept on both revisions; the base hold miss at `u_win_prev_1` `B_ADDR[5]` seen in
-R13's fourth start; the stricter deck and the current-density check on 1.2's own GDS and
-grid; the updated integration figures (scan chains, ties, utilisation) from a finished
-run. Done in the tree for 1.2: the spare clusters and their check, the SRAM-input ties and
-diodes, the stricter deck as `make antenna-strict`, the fast-corner power and drop
-configurations and `make current-density`, and the `enable_row` run, which catches the
-column-gate mutant that 1.1 listed as a miss (27 of 30 and 19 of 20 mutants caught on
-both revisions' RTL).
+Closed since 1.1: `BLOCKS` at `ENABLE` low and the window banks' corner assertion (RTL
+and the `ENABLE` sweep), sign-off's size bar at the planned 32,000 cells (both revisions
+pass), the documents' latency, reset and port rules; and for 1.2 in the tree: the spare
+clusters and their check, the SRAM-input ties and diodes, the stricter deck as `make
+antenna-strict`, the fast-corner power and drop configurations and `make
+current-density`, and the `enable_row` run, which catches the column-gate mutant that
+1.1 listed as a miss (27 of 30 and 19 of 20 mutants caught on both revisions' RTL).
 
+Open from R14, in `signoff/pending`: both revisions' power goals, the base's one-cycle
+margin, and the revision's spare tie nets (see The tree now). Open for release 1.2: a
+record run that passes both sign-off runs and every project check, then the release run
+and its hand-off, drop, antenna and current-density runs, and the updated integration
+figures (scan chains, ties, utilisation, spares) from it.
 
 Closed: specification, interface, review tables, reference model, the RTL with its clock
-gates and the tie-break patch, the testbench with its eleven runs and the revision's
+gates and the tie-break patch, the testbench with its twelve runs and the revision's
 directed and model-driven cases, coverage and mutants of both, constraints for `func` and
 `shift`, floorplan, power grid and the chip's feed points, scan, placement, clock trees,
 routing to GDS, repair on the extraction, the ECO on the routed base, the project's own
@@ -272,8 +326,8 @@ Open, and left as they are:
   R12, where the statement of work estimated about 80 gates and four flops: the rule applies at every compare of both
   levels, and the distances and nearer bits are registered to meet timing
   ([runs/tie-break-eco.rst](runs/tie-break-eco.rst)).
-- The base's one-cycle path keeps only 15 ps over its bound of 1.5 ns (+1.515 ns at slow
-  in R12).
+- The base's one-cycle path kept only 15 ps over its bound of 1.5 ns in R12 (+1.515 ns
+  at slow) and missed it by 18 ps in R14 (1.482 ns).
 - `clk` skew at slow is 0.655 ns in the base and 0.665 ns in the revision, against 0.269
   ns in 1.0, because gated flops clock after the gate; timing, the clock slew limits and
   the project's clock check (at most 0.851 ns) pass with it.
@@ -286,9 +340,8 @@ Open, and left as they are:
   the revision two inside `u_win_prev_3` (256.4 and 216.6) and two hold delay cells on
   the loader's write data (202.9 and 201.0). None was traced to its pin or repaired
   ([runs/r12-release.rst](runs/r12-release.rst)).
-- Mutants that survive the sign-off draw (three of 30 and two of 20) are listed in the
-  verification plan with their reasons; one of them, `ENABLE` cleared in the middle of a
-  vector row, is a listed miss that no run of the held testbench drives.
+- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14) are listed in
+  the verification plan with their reasons.
 - The block carries no metal or active fill and its GDS was not checked against the
   kit's density rules; fill and density are left to the chip (see the integration notes).
 - Sign-off judges the static drop at the typical corner. At the slow corner
