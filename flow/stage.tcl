@@ -35,9 +35,9 @@ proc save_stage {name} {
 }
 
 # Spare cells keep their master and place from placement on. A step that removes,
-# resizes or moves one stops the flow. A step that only clears a spare's FIRM status
-# (three spare flops in the route stage of run R13 start 8) is named in the log, and the
-# status is set again, since a metal-only change relies on the spares staying fixed.
+# resizes or moves one stops the flow. A step that only clears a spare's FIRM status (the
+# antenna repair at global route does so on some spare flops) is named in the log, and
+# the status is set again, since a metal-only change relies on the spares staying fixed.
 proc spare_snapshot {} {
   set ::spare_state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
