@@ -809,8 +809,8 @@ release's record gives the share in the final netlist.
 The clusters are inserted after global placement, before the chains are stitched, and are
 fixed (``FIRM``) from legalisation on. The antenna repair at global route clears that
 status on some spare flops, so every stage records the spares' masters and places when
-it starts and, when it saves, stops on any change and sets ``FIRM`` again. The combinational spares, ties and tie nets are
-``dont_touch`` from the start. The flop is not, because the tree builder must connect its
+it starts and, when it saves, stops on any change and sets ``FIRM`` again. The
+combinational spares, ties and tie nets are ``dont_touch`` from the start. The flop is not, because the tree builder must connect its
 clock pin and repair must be free to buffer its chain nets and delay its scan input for
 hold, none of which a held cell allows. It is the largest scan flop of its kind instead,
 so that repair cannot size it up. The tie-break revision starts from the base's final
