@@ -96,8 +96,11 @@ utl::info FLW 39 "$skipped clock gates drive their flops without a tree, $buffer
 # against the registers' tree with delay buffers: 698 sg13g2_buf_16 in run R10, 14.5 mW
 # of its 93.1 mW. Without insertion delays the gates are leaves beside the flops, and the
 # gated branches are balanced below.
+# The tree builder's dummy loads are left out. On run R14's placement its 475 dummy loads
+# drew 1.35 mW at sign-off, and without them the clock network's estimate fell from 28.3
+# to 26.4 mW while the skew at the slow corner stayed at 0.72 ns.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay \
+  -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay -dont_use_dummy_load \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock nets over the fanout limit
