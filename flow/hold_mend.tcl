@@ -68,6 +68,12 @@ lappend touched {*}[mend_hold $hold_floor $hold_target $setup_room]
 if {$one_cycle > 0} {
   release_one_cycle_margin
 }
+
+# New cells are legalized while every other cell is held, before the incremental route
+# ends, because its end legalizes every cell. In run R14 that moved a wire buffer by a
+# row to make room for an SRAM pin buffer, and the rerouted net from its delay cell took
+# the one-cycle path from 1.816 ns of slack to 1.482 ns.
+legalize $::new_cells
 global_route -end_incremental
 report_slack ${end}_mended
 

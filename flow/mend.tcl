@@ -118,9 +118,9 @@ proc route_changed {name nets} {
 }
 
 # Cells and nets that a repair changes
-# snapshot_netlist notes each cell's master and each net's pins; netlist_changes then
-# adds every cell that is new or resized to ::new_cells, and returns their count and the
-# nets to route again: those on such a cell, and those whose pins changed. A removed
+# snapshot_netlist notes each cell's master and place and each net's pins; netlist_changes
+# then adds every cell that is new or resized to ::new_cells, and returns their count and
+# the nets to route again: those on such a cell, and those whose pins changed. A removed
 # buffer leaves its loads on the net that drove it, so nets are compared by their pins.
 proc net_pins {net} {
   set pins {}
@@ -131,12 +131,14 @@ proc net_pins {net} {
 }
 
 proc snapshot_netlist {} {
-  global master_before pins_before
+  global master_before pins_before place_before
   array unset master_before
   array unset pins_before
+  array unset place_before
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
+    set place_before([$inst getName]) [$inst getLocation]
   }
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -171,6 +173,33 @@ proc netlist_changes {} {
     }
   }
   return [list $cells [lsort -unique $touched]]
+}
+
+# Nets of the cells that moved although the step did not make or resize them
+proc moved_cell_nets {} {
+  global place_before
+  set nets {}
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![info exists place_before($name)] || [dict exists $::new_cells $name]
+        || $place_before($name) eq [$inst getLocation]} {
+      continue
+    }
+    lappend moved $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  if {[llength $moved]} {
+    utl::warn FLW 81 "[llength $moved] cells that the step did not make or resize moved, their nets are routed again: [join [lrange $moved 0 9] {, }]"
+  } else {
+    utl::info FLW 82 "No cell moved but the step's own."
+  }
+  return $nets
 }
 
 # SRAM inputs
@@ -327,6 +356,7 @@ proc end_mend {touched lines} {
   check_antennas -report_file $reports/${start}_antennas.txt
   lappend touched {*}[place_diodes $reports/${start}_antennas.txt]
   legalize $::new_cells
+  lappend touched {*}[moved_cell_nets]
   set rerouted [route_changed $end $touched]
   lassign [mend_antennas $end 3] antenna_round antenna_rerouted
   incr rerouted $antenna_rerouted
