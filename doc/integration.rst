@@ -310,17 +310,17 @@ sign-off run's extraction, setup at the slow corner and hold at the fast one
 the budget: the chip may spend up to that much more than the budget on the path. The
 figures are those of the project's SDC.
 
-===============  =====  ============  ============  ===========================================
-group            ports  setup, slow   hold, fast    worst setup path (base)
-                        base / rev.   base / rev.
-===============  =====  ============  ============  ===========================================
-west inputs      90     1.858 / 1.826 0.067 / 0.098 ``luma_valid`` to a copy of the loader's data gate
-west outputs     2      0.436 / 0.804 0.455 / 0.338 fetch's SRAM read flag to ``bvec_ready``
-east input       1      0.359 / 0.483 0.303 / 0.308 ``pvec_ready`` to the output buffer's read select
-east outputs     57     3.081 / 3.040 0.170 / 0.187 output registers to ``pvec_data``
-control inputs   71     6.962 / 6.951 0.112 / 0.113 ``s_axi_wvalid`` to the slave's read-ready register
-control outputs  41     5.890 / 5.895 0.154 / 0.154 the core reset flag to ``s_axi_awready``
-===============  =====  ============  ============  ===========================================
+===============  =====  =============  =============  ===========================================
+group            ports  setup, slow    hold, fast     worst setup path (base)
+                        base / rev.    base / rev.
+===============  =====  =============  =============  ===========================================
+west inputs      90     1.858 / 1.826  0.067 / 0.098  ``luma_valid`` to a copy of the loader's data gate
+west outputs     2      0.436 / 0.804  0.455 / 0.338  fetch's SRAM read flag to ``bvec_ready``
+east input       1      0.359 / 0.483  0.303 / 0.308  ``pvec_ready`` to the output buffer's read select
+east outputs     57     3.081 / 3.040  0.170 / 0.187  output registers to ``pvec_data``
+control inputs   71     6.962 / 6.951  0.112 / 0.113  ``s_axi_wvalid`` to the slave's read-ready register
+control outputs  41     5.890 / 5.895  0.154 / 0.154  the core reset flag to ``s_axi_awready``
+===============  =====  =============  =============  ===========================================
 
 The east stream binds first: in the base, ``pvec_ready`` reaches the output buffer's
 read-select register with 0.359 ns to spare at the slow corner, and 0.483 ns in the

@@ -414,36 +414,74 @@ middle. A copy that clocks at most eight flops drives them directly, and a large
 a tree of its own. The copies are logically the same gate, so the netlist still matches
 the RTL, and the enable of a group fans out to all of its copies.
 
-===========================  =====  ================================================  ======
-gates (unit)                 flops  enable                                            open
-===========================  =====  ================================================  ======
-output buffer entries,       1,792  ``store_valid`` and ``store_index`` is the entry  0.45%
-128 (``u_verify``)
-differences of B, one per      800  ``store_block`` and the step's row and column     0.89%
-step region, 16 (``u_lanes``)
-candidate stores, one per      784  ``store_now`` and the candidate's code            0.89%
-code, 5 (``u_lanes``)
-block context (``u_fetch``)    228  ``context_load``                                  0.89%
-running sums (``u_lanes``)     208  ``stage3_active`` and ``stage3_level1``           35.8%
-window rows, 3x3 window,       357  ``window_capture``, ``slot_active`` and           57.3%
-row copies, 3 (``u_lanes``)         ``pixel_phase``, ``window_load``
-once-a-block groups of         165  vector input, vector store capture, next-block    0.04 to
-``u_fetch``, 12                     reads, fetch position and row, pixel's block      1.09%
-                                    vector
-staging and east registers,    114  ``fill``, ``stage_moves``                         14.3%
-one per half, 4 (``u_verify``)
-check, compare, store          112  ``pixel_valid``, ``check_valid``,                 57.3%
-(``u_verify``)                      ``compare_valid``
-select winners and first       114  ``sub_block_compare``, ``quadrant_compare``       0.89 to
-parent sum, 3 (``u_select``)        (each with ``ENABLE`` low), ``sub_block_prepare``  0.93%
-input data (``u_fetch``)        16  ``bvec_ready``                                    45.3%
-read data (``u_cdc``)           32  ``access``                                        0.00%
-strip count (``u_loader``)       8  ``strip_end`` or ``ENABLE`` low                   0.95%
-lane pipeline (``u_lanes``)    322  a read slot or its next three cycles (the coarse  96.7%
-                                    gate of 1.0)
-loader datapath                272  a beat at the port or in the input register, or   74.1%
-(``u_loader``)                      a pending second tile write (gate of 1.0)
-===========================  =====  ================================================  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 48 10
+
+   * - gates (unit)
+     - flops
+     - enable
+     - open
+   * - output buffer entries, 128 (``u_verify``)
+     - 1,792
+     - ``store_valid`` and ``store_index`` is the entry
+     - 0.45%
+   * - differences of B, one per step region, 16 (``u_lanes``)
+     - 800
+     - ``store_block`` and the step's row and column
+     - 0.89%
+   * - candidate stores, one per code, 5 (``u_lanes``)
+     - 784
+     - ``store_now`` and the candidate's code
+     - 0.89%
+   * - block context (``u_fetch``)
+     - 228
+     - ``context_load``
+     - 0.89%
+   * - running sums (``u_lanes``)
+     - 208
+     - ``stage3_active`` and ``stage3_level1``
+     - 35.8%
+   * - window rows, 3x3 window, row copies, 3 (``u_lanes``)
+     - 357
+     - ``window_capture``, ``slot_active`` and ``pixel_phase``, ``window_load``
+     - 57.3%
+   * - once-a-block groups of ``u_fetch``, 12
+     - 165
+     - vector input, vector store capture, next-block reads, fetch position and row, pixel's block vector
+     - 0.04 to 1.09%
+   * - staging and east registers, one per half, 4 (``u_verify``)
+     - 114
+     - ``fill``, ``stage_moves``
+     - 14.3%
+   * - check, compare, store (``u_verify``)
+     - 112
+     - ``pixel_valid``, ``check_valid``, ``compare_valid``
+     - 57.3%
+   * - select winners and first parent sum, 3 (``u_select``)
+     - 114
+     - ``sub_block_compare``, ``quadrant_compare`` (each with ``ENABLE`` low), ``sub_block_prepare``
+     - 0.89 to 0.93%
+   * - input data (``u_fetch``)
+     - 16
+     - ``bvec_ready``
+     - 45.3%
+   * - read data (``u_cdc``)
+     - 32
+     - ``access``
+     - 0.00%
+   * - strip count (``u_loader``)
+     - 8
+     - ``strip_end`` or ``ENABLE`` low
+     - 0.95%
+   * - lane pipeline (``u_lanes``)
+     - 322
+     - a read slot or its next three cycles (the coarse gate of 1.0)
+     - 96.7%
+   * - loader datapath (``u_loader``)
+     - 272
+     - a beat at the port or in the input register, or a pending second tile write (gate of 1.0)
+     - 74.1%
 
 "Open" is the share of the workload's cycles with the enable high
 (``tests/power/write_activity.sh``). The lane array's pipeline registers that stay on

@@ -54,7 +54,7 @@ unit                clock  sequential  combinational  SRAMs  total
 ``u_lanes``         13.44  11.75       4.19           0      29.38
 ``u_verify``        10.46   8.41       0.74           0      19.61
 ``u_fetch``          7.15   6.39       0.71           0.14   14.39
-window banks (8)     2.03   2.94       1.02          22.48   28.45
+window banks (8)     2.03   2.94       1.02           22.48  28.45
 ``u_loader``         1.39   1.48       0.64           0       3.52
 ``u_select``         1.15   0.83       0.18           0       2.16
 control port         0.74   0.63       0.00           0       1.37

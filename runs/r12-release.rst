@@ -1,5 +1,5 @@
 R12: release 1.1, both revisions from an empty build folder at commit e28c069
-============================================================================
+=============================================================================
 
 Before the release: the revision's SRAM input slews (run V15)
 -------------------------------------------------------------
