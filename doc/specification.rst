@@ -501,14 +501,16 @@ at the ``pvec_ready`` port.
 
 The tree is built without insertion delays, so the gates are leaves beside the flops and
 the free tree needs no delay buffers to balance a tree of gates against a tree of flops
-(that balancing cost 698 ``sg13g2_buf_16`` and 14.5 mW in run R10). A copy that clocks two
-to eight flops drives them through one ``sg13g2_buf_4`` beside it, because a gate of drive
-1 left up to 278 ps of clock slew at the typical corner where 150 are allowed. Gated flops
-therefore take their edge a gate and a buffer after the free flops. After the tree is
-built, each gate whose flops are on average more than 0.1 ns ahead of the free flops gets
-buffers in front of its clock pin until none is, and so does each vector SRAM that is
-ahead of its capture registers, since those sit behind a gate and the SRAM takes the
-gate's own clock. The integration notes give the insertion delay and skew of the release.
+(that balancing cost 698 ``sg13g2_buf_16`` and 14.5 mW in run R10). Nor does it get the
+tree builder's dummy loads: on run R14's placement they were 475 cells drawing 1.35 mW,
+and the tree without them had the same skew. A copy that clocks two to eight flops drives
+them through one ``sg13g2_buf_4`` beside it, because a gate of drive 1 left up to 278 ps
+of clock slew at the typical corner where 150 are allowed. Gated flops therefore take
+their edge a gate and a buffer after the free flops. After the tree is built, each gate
+whose flops are on average more than 0.1 ns ahead of the free flops gets buffers in front
+of its clock pin until none is, and so does each vector SRAM that is ahead of its capture
+registers, since those sit behind a gate and the SRAM takes the gate's own clock. The
+integration notes give the insertion delay and skew of the release.
 
 Scan capture runs with every gate open, so it cannot observe a fault in a gate's enable
 logic. The statement of work sets no fault coverage, and we accept this.
