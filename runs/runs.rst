@@ -442,6 +442,27 @@ placement parasitics. Area is standard-cell area without macros.
        path (1.482 ns, at least 1.5); revision: ``goals`` failed on power (79.258 mW,
        goal 79.2), spare check on 213 tie nets without ``dont_touch``
      - base 50,297 cells, 916,758 um2 (56.79%)
+   * - V20
+     - commit eea5b6b's tree stage (no dummy loads) on R14's placement, ``THREADS=8``
+     - tree stage, clock check on placement estimates
+     - +0.006 (tree stage, as R14's +0.007)
+     - 0
+     - -0.046 at fast before the route stage's repair (R14: -0.050)
+     - n/a
+     - n/a
+     - ``clk`` skew 0.718 ns at slow (R14: 0.719); clock group 26.4 mW at typical on
+       default activity (R14: 28.3)
+   * - V21
+     - commit 27929c2's mend stage on R14's repaired base (``THREADS=4``), then the final
+       stage; the same mend without the early legalisation beside it (``THREADS=3``)
+     - final database; the second stopped in routing
+     - +0.457 (flow's final; R14: +0.377)
+     - 0
+     - +0.098 at fast (flow's final)
+     - n/a
+     - 0 router violations, 0 antenna nets
+     - one-cycle path 1.639 ns (R14: 1.482); without the early legalisation, 1,279 cells
+       outside the step's own moved (FLW-0081)
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
