@@ -463,6 +463,18 @@ placement parasitics. Area is standard-cell area without macros.
      - 0 router violations, 0 antenna nets
      - one-cycle path 1.639 ns (R14: 1.482); without the early legalisation, 1,279 cells
        outside the step's own moved (FLW-0081)
+   * - R15
+     - commit 27929c2 (tree without dummy loads, mend stage that moves only its own
+       cells), ``make final`` then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a
+       clone from an empty build folder
+     - both revisions' sign-off and project checks
+     - base +0.458, revision +0.337 (sign-off)
+     - 0
+     - base +0.064, revision +0.096 (sign-off)
+     - 0
+     - ``SIGNOFF PASS`` on both (29 and 30 passed), every project check passing; power
+       76.34 and 77.28 mW, one-cycle path 1.760 ns in the base
+     - base 49,746 cells, 909,675 um2 (56.56%)
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
