@@ -513,7 +513,7 @@ differences-of-B gate, ``u_fetch.stage2_read`` without reset, ``u_lanes.masked``
 ready-beat bit, as above. Lines were covered to 100% (972 of 972) and branches to 99.7%
 (398 of 399).
 
-With the ``ENABLE`` sweep in ``enable_row`` (commit c9a055a, run R14) both revisions'
+With the ``ENABLE`` sweep in ``enable_row`` (commit c9a055a, runs R14 and R15) both revisions'
 draws caught 27 of 30 general mutants and 19 of 20 in control logic, with the same four
 survivors. Lines were covered to 100% (974 of 974 in the base, 1,025 of 1,025 in the
 revision) and branches to 99.8% (400 of 401, and 411 of 412).

@@ -15,12 +15,12 @@ base's routed database: the same pins, outline, macros and clock tree, with new 
 the whitespace beside the level select. Software tells them apart by writing `CTRL` bits
 7:4 and reading them back: the base reads 0.
 
-| base, run R14 | tie-break revision, run R14 |
+| base, run R15 | tie-break revision, run R15 |
 |---|---|
-| ![Routed base](runs/r14-base.png) | ![Routed tie-break revision](runs/r14-revision.png) |
+| ![Routed base](runs/r15-base.png) | ![Routed tie-break revision](runs/r15-revision.png) |
 
-*The routed layouts of run R14, the latest, with filler cells; R14 is not signed off (see
-The tree now). Release 1.1's layouts are [runs/r11-routed.png](runs/r11-routed.png) and
+*The routed layouts of run R15, the latest, with filler cells; R15 is a record run that
+signed off both revisions, not a release (see The tree now). Release 1.1's layouts are [runs/r11-routed.png](runs/r11-routed.png) and
 [runs/r12-revision.png](runs/r12-revision.png). Previous-frame window SRAMs along the
 north edge, next-frame ones along the south edge, bank 3 of both frames at the east edge
 and the two vector SRAMs at the west edge.*
@@ -31,13 +31,13 @@ and the two vector SRAMs at the west edge.*
 |---|---|---|---|
 | 1.0 | 45ca654 | R7 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
 | 1.1 (clock gating) | e28c069 | R12 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
-| 1.2 (tape-out readiness) | not yet | record run R14 open on three misses | see The tree now below |
+| 1.2 (tape-out readiness) | not yet | record run R15: `SIGNOFF PASS` on both revisions, every project check passing; no release run yet | see The tree now below |
 
-## The tree now: run R14 (layout of commit 0276306)
+## The tree now: run R15 (layout of commit 27929c2)
 
 Since release 1.1 the tree carries release 1.2's work (spare cells, SRAM-input ties and
 diodes, the stricter antenna deck as `make antenna-strict`, the current-density check,
-the `enable_row` run) and three changes on top of it:
+the `enable_row` run) and these changes on top of it:
 
 - **`ENABLE` written 0 at the wrong moment** (commit 0276306). `BLOCKS` now counts a
   block whose sixteenth east beat is taken in the first cycle with `ENABLE` low (it
@@ -47,65 +47,52 @@ the `enable_row` run) and three changes on top of it:
   (the assertion in both revisions; `BLOCKS` one short from trial 74 with the assertion
   mended alone) and passes on it (run B3 in
   [runs/r14-record.rst](runs/r14-record.rst)). The mend changes the netlist, so both
-  revisions were laid out again in R14; no metal change on the spares was made.
+  revisions were laid out again; no metal change on the spares was made.
 - **Sign-off's size bar** is the specification's again: the locked limits plan 32,000
-  cells, so `size` allows 48,000 logic cells. R14: 34,287 in the base, 40,188 in the
-  revision; both pass.
+  cells, so `size` allows 48,000 logic cells (34,287 in the base, 40,188 in the
+  revision).
 - **Documents**: latency from a vector (73 cycles, against 68 from a strip), the first
   access after a control reset, and seven port rules of the interface.
+- **Flow** (after run R14 missed three targets): the clock tree has no dummy loads
+  (commit eea5b6b), the mend stage legalizes its own cells before its incremental route
+  ends, which had moved 1,279 other cells and their wires (27929c2), and the ECO's repair
+  step keeps the spare tie nets `dont_touch` (04f77fb). Causes and trials are in
+  [runs/r15-record.rst](runs/r15-record.rst).
 
-R14 is `make final`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, in a clone
-from an empty build folder (layout at 0276306; the commits up to 4f7a4e8 change the
-bench, documents, records and `signoff/pending` only, and 04f77fb then changes the ECO's
-repair step, which R14 did not run). Both sign-off runs were repeated at ac91cf9 on the same
-databases, with the misses in `signoff/pending`, and ended
+R15 is `make final`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, in a clone
+from an empty build folder at commit 27929c2 (pulled to e7a3d3b before sign-off; the
+commits between change documents and `signoff/pending` only). It ended
 
-    SIGNOFF OPEN tillite_mvr (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN tillite_mvr_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS tillite_mvr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tillite_mvr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-so nothing of R14 is signed off. Its misses, each a row of `signoff/pending`:
+and every project check passed on both revisions: floorplan (56 of 56) or the SRAMs at
+their base places, scan shift through every chain, four-state simulation, clock targets,
+margins and the spare check. `signoff/pending` is empty. R15 is a record run, not a
+release: the `--release` run, the hand-off views, `make slow-ir`, `make fast-ir` with
+`make current-density` and `make antenna-strict` were not run on it.
 
-- **Power goals.** Base 78.304 mW (goal 78.1), revision 79.258 mW (goal 79.2), both on
-  their sign-off workloads at typical. The rise over R13 start 8 (77.31 mW) is mostly the
-  clock network (29.17 against 28.38 mW): this placement's tree has 490 leaf buffers and
-  475 dummy loads, against 471 and 435 in R13's trial of the same tree settings. No fix
-  has been tried.
-- **The base's one-cycle path** reads 1.482 ns at slow, against the 1.5 ns that the base
-  keeps for the revision. The path ends through a hold delay cell that the repair stage
-  put at `u_win_next_3` `B_ADDR[7]`; the mend stage's rerouting took the path from over
-  1.6 ns to 1.482.
-- **The revision's spare tie nets** (213) are not `dont_touch`: the ECO's repair step
-  cleared `dont_touch` on every net at its end. Commit 04f77fb keeps held nets held: in
-  trial V19 (R14's revision netlist through the fixed repair step) all 213 stay
-  `dont_touch`. No full run has used it yet, and it changes the repair stage's inputs,
-  so the next run redoes the base from its repair stage.
-
-Everything else passed on both revisions: every other sign-off check (`electrical`,
-whose base pin of R13 start 8 the mend stage's SRAM-input buffers now cover, `drc`,
-`lvs`, `equiv`, `gatesim`, `mutants` 27 of 30 and 19 of 20, `frozen` 6 of 6 among them),
-and the project's floorplan or macro-place, scan-shift, four-state, clock and spare
-checks but for the two rows above. The route stage's log found the step that cleared
-`FIRM` on spare flops in R13 (the antenna repair at global route); every stage now sets
-it again and stops if a spare moved.
-
-| target | specification or goal | base, R14 | tie-break revision, R14 | 1.1 (R12): base / revision |
+| target | specification or goal | base, R15 | tie-break revision, R15 | 1.1 (R12): base / revision |
 |---|---|---|---|---|
-| power on the workload, typical | base at most 78.1 mW, revision at most 79.2 (1.1 plus 1%) | **78.30 mW, missed** | **79.26 mW, missed** | 77.33 / 78.43 |
-| power by group, typical (mW) | | clock 29.17, sequential 17.25, combinational 9.27, SRAMs 22.62 | clock 29.62, sequential 17.70, combinational 9.35, SRAMs 22.59 | 28.46, 17.16, 9.09, 22.62 / 28.99, 17.61, 9.23, 22.59 |
-| setup, sign-off, 5% OCV | slack >= 0 | slow +0.356 ns, typical +2.030, fast +2.933; TNS 0 | slow +0.293 ns, typical +2.270, fast +3.141; TNS 0 | slow +0.359 / +0.246 |
-| hold | slack >= 0 | slow +0.306, typical +0.180, fast +0.100 ns | slow +0.326, typical +0.185, fast +0.094 ns | fast +0.067 / +0.038 |
-| one-cycle path, project's margins check | base at least 1.5 ns, revision >= 0 | **slow 1.482, missed**; typical 4.182, fast 5.717 ns | slow +0.404, typical +3.482, fast +5.167 ns | +1.515 / +0.314 |
-| hold at the window SRAMs' address | slack >= 0 | slow +0.306, typical +0.186, fast +0.109 ns | slow +0.432, typical +0.262, fast +0.127 ns | fast +0.120 / +0.098 |
+| power on the workload, typical | base at most 78.1 mW, revision at most 79.2 (1.1 plus 1%) | 76.34 mW | 77.28 mW | 77.33 / 78.43 |
+| power by group, typical (mW) | | clock 27.21, sequential 17.25, combinational 9.26, SRAMs 22.62 | clock 27.62, sequential 17.72, combinational 9.35, SRAMs 22.59 | 28.46, 17.16, 9.09, 22.62 / 28.99, 17.61, 9.23, 22.59 |
+| setup, sign-off, 5% OCV | slack >= 0 | slow +0.458 ns, typical +2.325, fast +3.146; TNS 0 | slow +0.337 ns, typical +2.323, fast +3.152; TNS 0 | slow +0.359 / +0.246 |
+| hold | slack >= 0 | slow +0.317, typical +0.157, fast +0.064 ns | slow +0.319, typical +0.184, fast +0.096 ns | fast +0.067 / +0.038 |
+| one-cycle path, project's margins check | base at least 1.5 ns, revision >= 0 | slow 1.760, typical 4.264, fast 5.694 ns | slow +0.337, typical +3.452, fast +5.157 ns | +1.515 / +0.314 |
+| hold at the window SRAMs' address | slack >= 0 | slow +0.317, typical +0.157, fast +0.064 ns | slow +0.490, typical +0.259, fast +0.136 ns | fast +0.120 / +0.098 |
 | size after synthesis | at most 48,000 logic cells (32,000 planned) | 34,287 logic cells, 43,372 cells | 40,188 logic cells, 50,757 cells | 34,233 / 40,199 |
-| placed cells, cell area, utilisation | | 50,297, 916,758 um2, 56.79% | 57,049, 986,502 um2, 59.01% | 47,108, 883,422 um2, 55.72% / 53,779, 951,718 um2, 57.90% |
-| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,134 added, 21 moved, 39 resized, 4,449 removed | 11,096 added, 16 moved |
-| `clk` skew and insertion at slow | reported against 1.1 | skew 0.703 ns (sign-off), insertion 1.907 to 2.610 ns (flow's final report) | skew 0.691 ns (sign-off); insertion 1.902 to 2.585 ns (clock check) | skew 0.655 ns, insertion 1.851 to 2.506 ns (base) |
-| static drop, chip feed points | at most 3% | VDD 1.10 mV, VSS 1.07 mV | VDD 1.17 mV, VSS 1.08 mV | 1.33 and 1.16 mV (base) |
+| placed cells, cell area, utilisation | | 49,746, 909,675 um2, 56.56% | 56,578, 980,767 um2, 58.83% | 47,108, 883,422 um2, 55.72% / 53,779, 951,718 um2, 57.90% |
+| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,175 added, 15 moved, 27 resized, 4,408 removed; `frozen` 6 of 6 | 11,096 added, 16 moved |
+| `clk` skew and insertion at slow | reported against 1.1 | skew 0.699 ns (sign-off), insertion 1.923 to 2.623 ns (margins check) | skew 0.709 ns (sign-off), insertion 1.897 to 2.596 ns (clock check) | skew 0.655 ns, insertion 1.851 to 2.506 ns (base) |
+| static drop, chip feed points | at most 3% | VDD 1.11 mV, VSS 1.05 mV | VDD 1.16 mV, VSS 1.05 mV | 1.33 and 1.16 mV (base) |
 | cycles per block, latency | at most 128 and 150 cycles | 110; 68 from a strip (bench), 73 from a vector | 110; 68 | 110; 68 |
 | scan chains | balanced but for `aclk` | 8 chains, 7,022 flops, 989 to 994 on `clk` | 8 chains, 7,116 flops, 1,001 to 1,006 on `clk` | longest 983 / 996 |
-| spare cells | kept, reach at most 150 um | 71 clusters, 136.3 um, 2,272 of 2,272 pins with access | **tie nets not `dont_touch`**; otherwise as the base's | none |
+| spare cells | kept, reach at most 150 um | 71 clusters, 136.3 um, 2,272 of 2,272 pins with access | the base's 852 spare cells unchanged, 213 tie nets `dont_touch` | none |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30 and 19 of 20; lines 100%, branches 99.75% | 27 of 30 and 19 of 20; lines 100%, branches 99.76% | 27 of 30 and 18 of 20 |
 
-The skew rose 48 ps over 1.1's at slow; as in R13, the cause has not been traced.
+The skew is 44 ps over 1.1's at slow in the base; as in R13 and R14, the cause has not
+been traced. The base's hold at fast (+0.064 ns at `u_win_prev_2` `B_ADDR[3]`) is below
+R14's +0.100 ns; the record gives what is known of it.
 
 ## Release 1.2, in progress
 
@@ -116,13 +103,14 @@ verification plan's listed miss. The tree holds all four; release 1.1's figures 
 targets that 1.2 must keep, with power at most 1% above 1.1's (goals of 78.1 mW for the
 base and 79.2 mW for the revision, in `signoff/tillite_mvr.toml` and
 `signoff/tillite_mvr_eco.toml`). Its earlier record run R13
-([runs/r13-record.rst](runs/r13-record.rst)) ended on misses that later commits fixed;
-R14, above, is the latest layout. Still open for 1.2: the three misses of R14, spare flops
-up to about 500 um from the gate buffer that clocks them (R13 start 8: 498 um, median 68),
-the cause of the skew rise, then the `--release` run, `make handoff`, `make
-handoff-reports`, `make slow-ir`, `make fast-ir` with `make current-density`, and `make
-antenna-strict` on both revisions, and the 1.2 target table. The stricter deck and the
-current-density check were not run on R14's GDS and grid.
+([runs/r13-record.rst](runs/r13-record.rst)) and R14
+([runs/r14-record.rst](runs/r14-record.rst)) ended on misses that later commits fixed;
+R15, above, signed off both revisions. Still open for 1.2: spare flops up to about 500 um
+from the gate buffer that clocks them (R13 start 8: 498 um, median 68), the cause of the
+skew rise, then the `--release` run, `make handoff`, `make handoff-reports`, `make
+slow-ir`, `make fast-ir` with `make current-density`, and `make antenna-strict` on both
+revisions, and the 1.2 target table. The stricter deck and the current-density check
+were not run on R15's GDS and grid.
 
 A stage, `make mend` (`flow/hold_mend.tcl`), works on the repaired database's
 extraction: it buffers SRAM inputs over 0.3 ns or more than 300 um from their driver,
@@ -293,7 +281,7 @@ Release 1.0's layout put the revision's 90 new select flops into one scan chain 
 the rule's size, fill, the slow-corner drop and the chip grid, listed below, stood in 1.0
 as well; the stricter antenna deck found nothing on R3c's GDS and was not run on R7.
 
-## Closed and open (release 1.1 at commit e28c069, run R12; the tree at run R14)
+## Closed and open (release 1.1 at commit e28c069, run R12; the tree at run R15)
 
 Closed since 1.1: `BLOCKS` at `ENABLE` low and the window banks' corner assertion (RTL
 and the `ENABLE` sweep), sign-off's size bar at the planned 32,000 cells (both revisions
@@ -301,13 +289,14 @@ pass), the documents' latency, reset and port rules; and for 1.2 in the tree: th
 clusters and their check, the SRAM-input ties and diodes, the stricter deck as `make
 antenna-strict`, the fast-corner power and drop configurations and `make
 current-density`, and the `enable_row` run, which catches the column-gate mutant that
-1.1 listed as a miss (27 of 30 and 19 of 20 mutants caught on both revisions' RTL).
+1.1 listed as a miss (27 of 30 and 19 of 20 mutants caught on both revisions' RTL). R14's
+three misses (both power goals, the base's one-cycle margin, the revision's spare tie
+nets) are closed by record run R15, which signed off both revisions with every project
+check passing; `signoff/pending` is empty.
 
-Open from R14, in `signoff/pending`: both revisions' power goals, the base's one-cycle
-margin, and the revision's spare tie nets (see The tree now). Open for release 1.2: a
-record run that passes both sign-off runs and every project check, then the release run
-and its hand-off, drop, antenna and current-density runs, and the updated integration
-figures (scan chains, ties, utilisation, spares) from it.
+Open for release 1.2: the release run and its hand-off, drop, antenna and
+current-density runs, and the updated integration figures (scan chains, ties,
+utilisation, spares) from it.
 
 Closed: specification, interface, review tables, reference model, the RTL with its clock
 gates and the tie-break patch, the testbench with its twelve runs and the revision's
@@ -327,7 +316,8 @@ Open, and left as they are:
   levels, and the distances and nearer bits are registered to meet timing
   ([runs/tie-break-eco.rst](runs/tie-break-eco.rst)).
 - The base's one-cycle path kept only 15 ps over its bound of 1.5 ns in R12 (+1.515 ns
-  at slow) and missed it by 18 ps in R14 (1.482 ns).
+  at slow) and missed it by 18 ps in R14 (1.482 ns), where the mend stage had moved a
+  buffer on it. R15, with that stage mended, has 1.760 ns.
 - `clk` skew at slow is 0.655 ns in the base and 0.665 ns in the revision, against 0.269
   ns in 1.0, because gated flops clock after the gate; timing, the clock slew limits and
   the project's clock check (at most 0.851 ns) pass with it.
@@ -340,7 +330,7 @@ Open, and left as they are:
   the revision two inside `u_win_prev_3` (256.4 and 216.6) and two hold delay cells on
   the loader's write data (202.9 and 201.0). None was traced to its pin or repaired
   ([runs/r12-release.rst](runs/r12-release.rst)).
-- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14) are listed in
+- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14 and R15) are listed in
   the verification plan with their reasons.
 - The block carries no metal or active fill and its GDS was not checked against the
   kit's density rules; fill and density are left to the chip (see the integration notes).
