@@ -47,8 +47,8 @@ In a clone (``/work/r15``, build folder empty at the start, ``THREADS=8``) at co
 27929c2:
 
 1. ``make final``, 22:31 to 00:03 (24 to 25 December 2026).
-2. ``make eco-synth THREADS=2`` beside it, from 22:50.
-3. ``git pull`` to e7a3d3b at 23:10. The commits after 27929c2 change documents, the
+2. ``make eco-synth THREADS=2`` beside it, 22:56 to 22:57.
+3. ``git pull`` to e7a3d3b at 23:04. The commits after 27929c2 change documents, the
    run table and ``signoff/pending`` (the power rows taken out), none of them an input
    of a layout stage.
 4. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from 00:03 to 01:50, which found
