@@ -20,8 +20,8 @@ the whitespace beside the level select. Software tells them apart by writing `CT
 | ![Routed base](runs/r15-base.png) | ![Routed tie-break revision](runs/r15-revision.png) |
 
 *The routed layouts of run R15, the latest, with filler cells; R15 is a record run that
-signed off both revisions, not a release (see The tree now). Release 1.1's layouts are [runs/r11-routed.png](runs/r11-routed.png) and
-[runs/r12-revision.png](runs/r12-revision.png). Previous-frame window SRAMs along the
+signed off both revisions, not a release (see The tree now). Release 1.1's layouts are
+[runs/r11-routed.png](runs/r11-routed.png) and [runs/r12-revision.png](runs/r12-revision.png). Previous-frame window SRAMs along the
 north edge, next-frame ones along the south edge, bank 3 of both frames at the east edge
 and the two vector SRAMs at the west edge.*
 
@@ -55,7 +55,8 @@ the `enable_row` run) and these changes on top of it:
   access after a control reset, and seven port rules of the interface.
 - **Flow** (after run R14 missed three targets): the clock tree has no dummy loads
   (commit eea5b6b), the mend stage legalizes its own cells before its incremental route
-  ends, which had moved 1,279 other cells and their wires (27929c2), and the ECO's repair
+  ends, which otherwise moved other cells and their wires (1,279 of them when R14's
+  repaired base was mended again in trial V21; commit 27929c2), and the ECO's repair
   step keeps the spare tie nets `dont_touch` (04f77fb). Causes and trials are in
   [runs/r15-record.rst](runs/r15-record.rst).
 
@@ -318,9 +319,10 @@ Open, and left as they are:
 - The base's one-cycle path kept only 15 ps over its bound of 1.5 ns in R12 (+1.515 ns
   at slow) and missed it by 18 ps in R14 (1.482 ns), where the mend stage had moved a
   buffer on it. R15, with that stage mended, has 1.760 ns.
-- `clk` skew at slow is 0.655 ns in the base and 0.665 ns in the revision, against 0.269
-  ns in 1.0, because gated flops clock after the gate; timing, the clock slew limits and
-  the project's clock check (at most 0.851 ns) pass with it.
+- `clk` skew at slow is 0.699 ns in the base and 0.709 ns in the revision in R15 (0.655
+  and 0.665 ns in release 1.1), against 0.269 ns in 1.0, because gated flops clock after
+  the gate; timing, the clock slew limits and the project's clock check (at most 0.851
+  ns) pass with it.
 - The ECO's mend buffers every SRAM input over 0.3 ns with 1 ns of setup room; both
   thresholds were set from one extraction (R11's base) and not varied. The netlist step's
   bar on pin-dense base tiles was set on R9's base only.
@@ -330,8 +332,8 @@ Open, and left as they are:
   the revision two inside `u_win_prev_3` (256.4 and 216.6) and two hold delay cells on
   the loader's write data (202.9 and 201.0). None was traced to its pin or repaired
   ([runs/r12-release.rst](runs/r12-release.rst)).
-- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14 and R15) are listed in
-  the verification plan with their reasons.
+- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14 and R15) are
+  listed in the verification plan with their reasons.
 - The block carries no metal or active fill and its GDS was not checked against the
   kit's density rules; fill and density are left to the chip (see the integration notes).
 - Sign-off judges the static drop at the typical corner. At the slow corner
