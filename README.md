@@ -86,7 +86,7 @@ release: the `--release` run, the hand-off views, `make slow-ir`, `make fast-ir`
 | ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,175 added, 15 moved, 27 resized, 4,408 removed; `frozen` 6 of 6 | 11,096 added, 16 moved |
 | `clk` skew and insertion at slow | reported against 1.1 | skew 0.699 ns (sign-off), insertion 1.923 to 2.623 ns (margins check) | skew 0.709 ns (sign-off), insertion 1.897 to 2.596 ns (clock check) | skew 0.655 ns, insertion 1.851 to 2.506 ns (base) |
 | static drop, chip feed points | at most 3% | VDD 1.11 mV, VSS 1.05 mV | VDD 1.16 mV, VSS 1.05 mV | 1.33 and 1.16 mV (base) |
-| cycles per block, latency | at most 128 and 150 cycles | 110; 68 from a strip (bench), 73 from a vector | 110; 68 | 110; 68 |
+| cycles per block, latency | at most 128 and 150 cycles | 110; 68 from a strip (bench), 73 from a vector | 110; 68 from a strip (bench), 73 from a vector | 110; 68 from a strip, 73 from a vector (both) |
 | scan chains | balanced but for `aclk` | 8 chains, 7,022 flops, 989 to 994 on `clk` | 8 chains, 7,116 flops, 1,001 to 1,006 on `clk` | longest 983 / 996 |
 | spare cells | kept, reach at most 150 um | 71 clusters, 136.3 um, 2,272 of 2,272 pins with access | the base's 852 spare cells unchanged, 213 tie nets `dont_touch` | none |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30 and 19 of 20; lines 100%, branches 99.75% | 27 of 30 and 19 of 20; lines 100%, branches 99.76% | 27 of 30 and 18 of 20 |
