@@ -21,7 +21,8 @@ the whitespace beside the level select. Software tells them apart by writing `CT
 
 *The routed layouts of run R15, the latest, with filler cells; R15 is a record run that
 signed off both revisions, not a release (see The tree now). Release 1.1's layouts are
-[runs/r11-routed.png](runs/r11-routed.png) and [runs/r12-revision.png](runs/r12-revision.png). Previous-frame window SRAMs along the
+[runs/r11-routed.png](runs/r11-routed.png) and
+[runs/r12-revision.png](runs/r12-revision.png). Previous-frame window SRAMs along the
 north edge, next-frame ones along the south edge, bank 3 of both frames at the east edge
 and the two vector SRAMs at the west edge.*
 
@@ -110,8 +111,7 @@ R15, above, signed off both revisions. Still open for 1.2: spare flops up to abo
 from the gate buffer that clocks them (R13 start 8: 498 um, median 68), the cause of the
 skew rise, then the `--release` run, `make handoff`, `make handoff-reports`, `make
 slow-ir`, `make fast-ir` with `make current-density`, and `make antenna-strict` on both
-revisions, and the 1.2 target table. The stricter deck and the current-density check
-were not run on R15's GDS and grid.
+revisions, and the 1.2 target table.
 
 A stage, `make mend` (`flow/hold_mend.tcl`), works on the repaired database's
 extraction: it buffers SRAM inputs over 0.3 ns or more than 300 um from their driver,
