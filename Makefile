@@ -226,6 +226,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) macro-joints-selftest
 
 clean:
 	rm -rf $(BUILD)
@@ -256,12 +257,25 @@ LEAF_ROOM = 94
 endif
 SIGNOFF_DIR = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/$(SIGNOFF_NAME),build/signoff/$(SIGNOFF_NAME))
 
-.PHONY: scan-check xcheck clock-check macro-check spare-check margins signoff signoff-run signoff-checks
+.PHONY: scan-check xcheck clock-check macro-check macro-joints macro-joints-selftest spare-check margins
+.PHONY: signoff signoff-run signoff-checks
 
 # The revision's SRAMs where the base has them
 macro-check:
 	@mkdir -p $(CHECKS)
 	python3 tests/targets/macro_places.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def | tee $(CHECKS)/macro_places.log
+
+# The kit's own rules where two SRAMs stand near each other, which sign-off's drc leaves
+# out; the self-test shows the check failing on abutted SRAMs
+macro-joints:
+	@mkdir -p $(CHECKS)
+	klayout -zz -r tests/layout/macro_joints.py -rd gds=$(dir $(CHECK_DATABASE))6_final.gds -rd top=$(DESIGN_NAME) \
+	  -rd expect=10 -rd work=$(CHECKS)/macro_joints 2>&1 | tee $(CHECKS)/macro_joints.log
+
+macro-joints-selftest:
+	@mkdir -p $(CHECKS)
+	klayout -zz -r tests/layout/macro_joints.py -rd selftest=1 -rd work=$(CHECKS)/macro_joints_selftest 2>&1 \
+	  | tee $(CHECKS)/macro_joints_selftest.log
 
 scan-check:
 	tests/scan/scan_shift.sh $(CHECK_DATABASE) $(CHECKS)/scan
@@ -304,7 +318,7 @@ signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 signoff-checks:
-	$(MAKE) -k signoff-run $(FLOORPLAN_CHECK) scan-check xcheck clock-check spare-check margins
+	$(MAKE) -k signoff-run $(FLOORPLAN_CHECK) macro-joints scan-check xcheck clock-check spare-check margins
 
 # Hand-off views of both revisions, from each one's final database and sign-off run
 .PHONY: handoff handoff-views

@@ -752,15 +752,23 @@ place                     contents
 north edge                previous-frame banks 0, 1, 2 in a row, pins facing south, 20 um
                           apart; the AXI4-Lite, scan, clock and reset pins in the gap
 south edge                next-frame banks 0, 1, 2, mirrored, pins facing north
-east edge, middle         previous-frame bank 3 over next-frame bank 3, back to back,
-                          pins facing north and south; east ports above and below them
-west edge, middle         the two vector SRAMs back to back; west ports above and below
+east edge, middle         previous-frame bank 3 over next-frame bank 3, back to back one
+                          row (3.78 um) apart, pins facing north and south; east ports
+                          above and below them
+west edge, middle         the two vector SRAMs back to back one row apart; west ports
+                          above and below
 west third                loader, candidate fetch
 centre                    lane array between the previous (north) and next (south)
                           alignment muxes, level select beside it
 east third                verification and output packing
 each window pin face      its window bank: capture flops, address mux, ties
 ========================  ===============================================================
+
+The two SRAMs of a back-to-back pair do not abut: where their edges meet, their own NWell
+and Metal2 shapes lie closer than the kit's NWell spacing (NW.b, 0.62 um) and Metal2
+spacing (M2.b, 0.21 um) allow, so the upper one stands a row above the middle. Sign-off's
+layout check reads the kit's SRAMs as black boxes and does not see this; ``make
+macro-joints`` runs the kit's main and maximal decks on every joint between SRAMs.
 
 No macro is rotated, so Metal5 straps cross every SRAM's Metal4 power pins. Halos are at
 least 40 um on open sides. Signals route on Metal1 to Metal5, the grid uses Metal1 rails,

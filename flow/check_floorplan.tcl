@@ -88,6 +88,28 @@ foreach macro $macros {
   result [expr {$inside == 0}] "$name keeps 40 um clear ($inside cells inside)"
 }
 
+# Back-to-back pairs stand one row apart: abutted, the SRAMs' own NWell and Metal2
+# shapes at the shared edge break the kit's NW.b and M2.b rules (make macro-joints judges
+# the GDS itself).
+foreach {upper_pattern lower_pattern} {{^u_win_prev_3\.} {^u_win_next_3\.} {^u_fetch\.u_vec_even\.} {^u_fetch\.u_vec_odd\.}} {
+  set upper ""
+  set lower ""
+  foreach macro $macros {
+    if {[regexp $upper_pattern [$macro getName]]} {
+      set upper $macro
+    } elseif {[regexp $lower_pattern [$macro getName]]} {
+      set lower $macro
+    }
+  }
+  if {$upper eq "" || $lower eq ""} {
+    result 0 "pair $upper_pattern over $lower_pattern: a macro is missing"
+    continue
+  }
+  set pair_gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+  result [expr {abs($pair_gap - 3.78) < 0.001}] \
+    [format "%s over %s %.3f um apart, one row (3.78 um) planned" [$upper getName] [$lower getName] $pair_gap]
+}
+
 # Pin sides
 set die [$block getDieArea]
 set north_row_west [$core xMax]

@@ -102,11 +102,16 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 # next-frame banks 0 to 2 mirror them along the south edge. Bank 3 of each frame sits back
 # to back at the east edge, the vector SRAMs likewise at the west edge, with the north and
 # south channels between them. The north row keeps the west end free for the control pins.
+# A back-to-back pair stands one row apart, the upper SRAM a row above the middle: abutted,
+# the two SRAMs' own NWell and Metal2 shapes at the shared edge break the kit's NWell
+# spacing (NW.b, 0.62 um) and Metal2 spacing (M2.b, 0.21 um) rules.
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
 set middle [expr {round(($core_bottom + $core_top) / 2 / $row_height) * $row_height}]
+set pair_gap $row_height
+set upper [expr {$middle + $pair_gap}]
 set halo $::env(MACRO_HALO)
 set spacing $::env(MACRO_SPACING)
 
@@ -134,11 +139,11 @@ foreach inst [$block getInsts] {
     set x [expr {$row_start + $bank * ($window_width + $spacing)}]
     place_macro -macro_name $name -location [list $x $core_bottom] -orientation MX -exact
   } elseif {[regexp {^u_win_prev_3\.} $name]} {
-    place_macro -macro_name $name -location [list [expr {$core_right - $window_width}] $middle] -orientation MX -exact
+    place_macro -macro_name $name -location [list [expr {$core_right - $window_width}] $upper] -orientation MX -exact
   } elseif {[regexp {^u_win_next_3\.} $name]} {
     place_macro -macro_name $name -location [list [expr {$core_right - $window_width}] [expr {$middle - $window_height}]] -orientation R0 -exact
   } elseif {[regexp {^u_fetch\.u_vec_even\.} $name]} {
-    place_macro -macro_name $name -location [list $core_left $middle] -orientation MX -exact
+    place_macro -macro_name $name -location [list $core_left $upper] -orientation MX -exact
   } elseif {[regexp {^u_fetch\.u_vec_odd\.} $name]} {
     place_macro -macro_name $name -location [list $core_left [expr {$middle - $vector_height}]] -orientation R0 -exact
   } else {
@@ -179,9 +184,9 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Pins
 # West streams above and below the vector SRAMs, the east stream above and below the
 # east banks, and control, scan, clocks and resets in the north gap.
-set vector_top [expr {$middle + $vector_height + $halo}]
+set vector_top [expr {$upper + $vector_height + $halo}]
 set vector_bottom [expr {$middle - $vector_height - $halo}]
-set east_top [expr {$middle + $window_height + $halo}]
+set east_top [expr {$upper + $window_height + $halo}]
 set east_bottom [expr {$middle - $window_height - $halo}]
 set north_row_bottom [expr {$core_top - $window_height - $halo}]
 set south_row_top [expr {$core_bottom + $window_height + $halo}]
@@ -219,9 +224,11 @@ set report [open $::env(BUILD)/reports/floorplan.txt w]
 puts $report [format "cells %.0f um2, macros %.0f um2, %.2f%% of the core (planned %s%%)" $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-puts $report [format "north gap %.1f um, west channels %.1f um, east channels %.1f um" $gap \
+puts $report [format "north gap %.1f um, west channels %.1f and %.1f um, east channels %.1f and %.1f um, pairs %.2f um apart" \
+  $gap [expr {$core_top - $window_height - $upper - $vector_height}] \
   [expr {$middle - $vector_height - $core_bottom - $window_height}] \
-  [expr {$middle - $window_height - $core_bottom - $window_height}]]
+  [expr {$core_top - $window_height - $upper - $window_height}] \
+  [expr {$middle - $window_height - $core_bottom - $window_height}] $pair_gap]
 close $report
 puts [exec cat $::env(BUILD)/reports/floorplan.txt]
 
