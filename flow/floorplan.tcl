@@ -183,10 +183,12 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pins
 # West streams above and below the vector SRAMs, the east stream above and below the
-# east banks, and control, scan, clocks and resets in the north gap.
-set vector_top [expr {$upper + $vector_height + $halo}]
+# east banks, and control, scan, clocks and resets in the north gap. The regions above
+# the pairs are counted from the middle, not from the upper SRAM a row higher, so that
+# the pins stand where the integration notes give them.
+set vector_top [expr {$middle + $vector_height + $halo}]
 set vector_bottom [expr {$middle - $vector_height - $halo}]
-set east_top [expr {$upper + $window_height + $halo}]
+set east_top [expr {$middle + $window_height + $halo}]
 set east_bottom [expr {$middle - $window_height - $halo}]
 set north_row_bottom [expr {$core_top - $window_height - $halo}]
 set south_row_top [expr {$core_bottom + $window_height + $halo}]
