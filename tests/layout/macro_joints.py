@@ -182,7 +182,8 @@ def check(gds, work, top_name, expect, threads):
         for job, status, report, log in pool.map(one, jobs):
             number, deck, path, cut_name, band = job
             if status != 0 or not os.path.isfile(report):
-                fail(f"joint {number}: the {deck} deck stopped with status {status} (see {log})")
+                fail(f"joint {number}: the {deck} deck ended with status {status}"
+                     f"{'' if os.path.isfile(report) else ' and wrote no report'} (see {log})")
                 continue
             with open(log) as text:
                 if "completed in" not in text.read():
@@ -230,6 +231,8 @@ work = setting("work")
 if not work:
     print("FAIL: no work folder given (-rd work=DIR)")
     sys.exit(1)
+# The decks open their report relative to the GDS's folder, so every path is absolute.
+work = os.path.abspath(work)
 os.makedirs(work, exist_ok=True)
 threads = int(setting("threads", "2"))
 if setting("selftest"):
@@ -250,7 +253,7 @@ if not gds:
     print("FAIL: no GDS given (-rd gds=FILE)")
     sys.exit(1)
 expect = setting("expect")
-check(gds, work, setting("top"), int(expect) if expect else None, threads)
+check(os.path.abspath(gds), work, setting("top"), int(expect) if expect else None, threads)
 if failures:
     print(f"MACRO JOINTS FAIL: {len(failures)} failures")
     sys.exit(1)
