@@ -12,10 +12,11 @@
 # runs the kit's two KLayout decks on it, the main deck (ihp-sg13g2.drc) and the maximal
 # one (rule_decks/sg13g2_maximal.drc), each with its default switches and in flat mode.
 #
-# A marker is judged if it touches the joint: the space between the facing edges and 1 um
-# on either side of it, along the length that the two SRAMs share. Markers elsewhere in
-# the window come from shapes that the cut has opened, 11 um or more from the joint, and
-# are counted but not judged; nor does this check judge an SRAM's inside away from a joint.
+# Every marker in the window is judged but those within 0.5 um of the cut's edges, which
+# come from shapes that the cut has opened; they are counted and not judged. Markers that
+# touch the joint itself (the space between the facing edges and 1 um on either side of
+# it, along the length that the two SRAMs share) are listed apart. An SRAM's inside more
+# than 12 um from a joint is not judged here.
 #
 # selftest=1 builds a GDS of the kit's SRAMs in back-to-back pairs with no space between
 # them (a window SRAM pair and a vector SRAM pair), runs the same check on it, and passes
@@ -33,6 +34,7 @@ import pya
 NEAR = 45.0
 REACH = 12.0
 BAND = 1.0
+EDGE = 0.5
 SRAM_PREFIX = "RM_IHPSG13_"
 KIT = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2")
 DECK_DIR = os.path.join(KIT, "libs.tech/klayout/tech/drc")
@@ -110,24 +112,25 @@ def run_deck(deck, gds, cell, report, log, threads):
     return status
 
 
-def judge(deck, report, band):
-    """Markers touching the band by rule, and the number elsewhere; None if unreadable."""
+def judge(report, band, window):
+    """Judged markers by rule, how many of them touch the joint, and the number at the cut's
+    edges. A marker with no place is judged."""
     database = pya.ReportDatabase("")
     database.load(report)
-    touching = {}
-    elsewhere = 0
-    unplaced = 0
+    inner = window.enlarged(-EDGE, -EDGE)
+    judged = {}
+    at_joint = 0
+    at_edges = 0
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
         box = marker_box(item)
-        if box is None:
-            unplaced += 1
-            touching.setdefault(rule, []).append(None)
-        elif box.overlaps(band) or box.touches(band):
-            touching.setdefault(rule, []).append(box)
-        else:
-            elsewhere += 1
-    return touching, elsewhere, unplaced
+        if box is not None and not box.inside(inner):
+            at_edges += 1
+            continue
+        judged.setdefault(rule, []).append(box)
+        if box is None or box.overlaps(band) or box.touches(band):
+            at_joint += 1
+    return judged, at_joint, at_edges
 
 
 def check(gds, work, top_name, expect, threads):
@@ -168,10 +171,10 @@ def check(gds, work, top_name, expect, threads):
         print(f"joint {number}: {name_a} and {name_b}, {gap:.3f} um apart; judged {band}, cut {window}",
               flush=True)
         for deck in DECKS:
-            jobs.append((number, deck, path, cut_name, band))
+            jobs.append((number, deck, path, cut_name, band, window))
 
     def one(job):
-        number, deck, path, cut_name, band = job
+        number, deck, path, cut_name, band, window = job
         report = os.path.join(work, f"joint_{number}_{deck}.lyrdb")
         log = os.path.join(work, f"joint_{number}_{deck}.log")
         status = run_deck(deck, path, cut_name, report, log, threads)
@@ -180,7 +183,7 @@ def check(gds, work, top_name, expect, threads):
     results = []
     with ThreadPoolExecutor(max_workers=max(1, 8 // threads)) as pool:
         for job, status, report, log in pool.map(one, jobs):
-            number, deck, path, cut_name, band = job
+            number, deck, path, cut_name, band, window = job
             if status != 0 or not os.path.isfile(report):
                 fail(f"joint {number}: the {deck} deck ended with status {status}"
                      f"{'' if os.path.isfile(report) else ' and wrote no report'} (see {log})")
@@ -189,18 +192,16 @@ def check(gds, work, top_name, expect, threads):
                 if "completed in" not in text.read():
                     fail(f"joint {number}: the {deck} deck's log {log} does not say it completed")
                     continue
-            touching, elsewhere, unplaced = judge(deck, report, band)
-            results.append((number, deck, touching))
-            count = sum(len(boxes) for boxes in touching.values())
-            rules = ", ".join(f"{rule} {len(boxes)}" for rule, boxes in sorted(touching.items())) or "none"
-            print(f"joint {number}, {deck} deck: {count} markers at the joint ({rules}); "
-                  f"{elsewhere} at the cut's edges, not judged", flush=True)
-            for rule, boxes in sorted(touching.items()):
+            judged, at_joint, at_edges = judge(report, band, window)
+            results.append((number, deck, judged))
+            count = sum(len(boxes) for boxes in judged.values())
+            rules = ", ".join(f"{rule} {len(boxes)}" for rule, boxes in sorted(judged.items())) or "none"
+            print(f"joint {number}, {deck} deck: {count} markers judged ({rules}), {at_joint} of them at the "
+                  f"joint; {at_edges} within {EDGE} um of the cut's edges, not judged", flush=True)
+            for rule, boxes in sorted(judged.items()):
                 for box in boxes[:3]:
                     where = "no place given" if box is None else f"({box.center().x:.3f}, {box.center().y:.3f})"
                     print(f"  {rule} at {where}", flush=True)
-            if unplaced:
-                print(f"  {unplaced} markers have no place and are counted at the joint", flush=True)
             if count:
                 fail(f"joint {number}: {count} markers of the {deck} deck ({rules})")
     return results
@@ -239,7 +240,7 @@ if setting("selftest"):
     bad = os.path.join(work, "abutted.gds")
     selftest_gds(bad)
     results = check(bad, work, "ABUTTED", 4, threads)
-    caught = sorted({number for number, deck, touching in results if touching})
+    caught = sorted({number for number, deck, judged in results if judged})
     stopped = [message for message in failures if "markers of the" not in message]
     print(f"selftest: the check failed on joints {caught} of 2 abutted pairs")
     if stopped or caught != [1, 2]:
@@ -257,5 +258,5 @@ check(os.path.abspath(gds), work, setting("top"), int(expect) if expect else Non
 if failures:
     print(f"MACRO JOINTS FAIL: {len(failures)} failures")
     sys.exit(1)
-print("MACRO JOINTS PASS: no marker of either deck at any joint")
+print("MACRO JOINTS PASS: no marker of either deck in any joint's window")
 sys.exit(0)
