@@ -1,6 +1,9 @@
 R15: record run with a clock tree without dummy loads and a mend stage that moves only its own cells
 =====================================================================================================
 
+R15's GDS breaks the kit's NW.b and M2.b rules where the back-to-back SRAMs meet, which
+sign-off's drc does not judge; run R16 lays the pairs a row apart.
+
 Run R14 laid out the RTL of commit 0276306 and missed three targets: the power goals of
 both revisions (78.304 mW against 78.1 in the base, 79.258 against 79.2 in the revision),
 the base's one-cycle margin (1.482 ns at slow, against 1.5) and, in the revision, the

@@ -475,6 +475,18 @@ placement parasitics. Area is standard-cell area without macros.
      - ``SIGNOFF PASS`` on both (29 and 30 passed), every project check passing; power
        76.34 and 77.28 mW, one-cycle path 1.760 ns in the base
      - base 49,746 cells, 909,675 um2 (56.56%)
+   * - R16
+     - commit 715b7f0 (back-to-back SRAM pairs a row apart), ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--record`` from a build folder holding only the synthesis netlist
+     - both revisions' sign-off and project checks
+     - base +0.316, revision +0.343 (sign-off)
+     - 0
+     - base +0.097, revision +0.068 (sign-off)
+     - 0
+     - ``SIGNOFF PASS`` on both (29 and 30 passed); SRAM joints clean; every project check
+       passing but the spare reach, 150.4 and 150.6 um against 150; power 75.88 and
+       76.71 mW
+     - base 49,704 cells, 905,894 um2 (56.44%)
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL

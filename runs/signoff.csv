@@ -1,33 +1,33 @@
 name,figure,value
 tillite_mvr,bench_block_cycles,110
 tillite_mvr,bench_latency_cycles,68
-tillite_mvr,cell_area_um2,909675
+tillite_mvr,cell_area_um2,905894
 tillite_mvr,core_area_um2,3.13015e+06
 tillite_mvr,die_area_um2,3.21502e+06
-tillite_mvr,excepted_endpoints,1134
+tillite_mvr,excepted_endpoints,1118
 tillite_mvr,exceptions,10
-tillite_mvr,hold_slack_ns,0.064132
+tillite_mvr,hold_slack_ns,0.096705
 tillite_mvr,max_delays_ns,8.5
 tillite_mvr,period_ns,8.51
-tillite_mvr,power_mw,76.3368
-tillite_mvr,setup_slack_ns,0.457743
+tillite_mvr,power_mw,75.8805
+tillite_mvr,setup_slack_ns,0.315886
 tillite_mvr,synth_cells,43372
-tillite_mvr,timed_endpoints,32093
-tillite_mvr,wire_length_um,3.70423e+06
+tillite_mvr,timed_endpoints,32083
+tillite_mvr,wire_length_um,3.68776e+06
 tillite_mvr_eco,bench_block_cycles,110
 tillite_mvr_eco,bench_latency_cycles,68
 tillite_mvr_eco,bench_sustained_end_ns,1.28154e+06
 tillite_mvr_eco,bench_sustained_start_ns,1.05367e+06
-tillite_mvr_eco,cell_area_um2,980767
+tillite_mvr_eco,cell_area_um2,975233
 tillite_mvr_eco,core_area_um2,3.13015e+06
 tillite_mvr_eco,die_area_um2,3.21502e+06
-tillite_mvr_eco,excepted_endpoints,1168
+tillite_mvr_eco,excepted_endpoints,1152
 tillite_mvr_eco,exceptions,10
-tillite_mvr_eco,hold_slack_ns,0.096108
+tillite_mvr_eco,hold_slack_ns,0.067777
 tillite_mvr_eco,max_delays_ns,8.5
 tillite_mvr_eco,period_ns,8.51
-tillite_mvr_eco,power_mw,77.2804
-tillite_mvr_eco,setup_slack_ns,0.337258
+tillite_mvr_eco,power_mw,76.711
+tillite_mvr_eco,setup_slack_ns,0.342923
 tillite_mvr_eco,synth_cells,50757
-tillite_mvr_eco,timed_endpoints,32486
-tillite_mvr_eco,wire_length_um,4.10689e+06
+tillite_mvr_eco,timed_endpoints,32476
+tillite_mvr_eco,wire_length_um,4.06311e+06

@@ -15,16 +15,16 @@ base's routed database: the same pins, outline, macros and clock tree, with new 
 the whitespace beside the level select. Software tells them apart by writing `CTRL` bits
 7:4 and reading them back: the base reads 0.
 
-| base, run R15 | tie-break revision, run R15 |
+| base, run R16 | tie-break revision, run R16 |
 |---|---|
-| ![Routed base](runs/r15-base.png) | ![Routed tie-break revision](runs/r15-revision.png) |
+| ![Routed base](runs/r16-base.png) | ![Routed tie-break revision](runs/r16-revision.png) |
 
-*The routed layouts of run R15, the latest, with filler cells; R15 is a record run that
+*The routed layouts of run R16, the latest, with filler cells; R16 is a record run that
 signed off both revisions, not a release (see The tree now). Release 1.1's layouts are
 [runs/r11-routed.png](runs/r11-routed.png) and
 [runs/r12-revision.png](runs/r12-revision.png). Previous-frame window SRAMs along the
 north edge, next-frame ones along the south edge, bank 3 of both frames at the east edge
-and the two vector SRAMs at the west edge.*
+and the two vector SRAMs at the west edge, each pair a row apart.*
 
 ## Releases
 
@@ -32,14 +32,24 @@ and the two vector SRAMs at the west edge.*
 |---|---|---|---|
 | 1.0 | 45ca654 | R7 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
 | 1.1 (clock gating) | e28c069 | R12 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
-| 1.2 (tape-out readiness) | not yet | record run R15: `SIGNOFF PASS` on both revisions, every project check passing; no release run yet | see The tree now below |
+| 1.2 (tape-out readiness) | not yet | record run R16: `SIGNOFF PASS` on both revisions; every project check passes but the spare reach (150.4 and 150.6 um, over 150); no release run yet | see The tree now below |
 
-## The tree now: run R15 (layout of commit 27929c2)
+## The tree now: run R16 (layout of commit 715b7f0)
 
 Since release 1.1 the tree carries release 1.2's work (spare cells, SRAM-input ties and
 diodes, the stricter antenna deck as `make antenna-strict`, the current-density check,
 the `enable_row` run) and these changes on top of it:
 
+- **SRAM pairs a row apart** (commits 7388cba and 715b7f0). Where previous-frame bank 3
+  sat on next-frame bank 3, and the two vector SRAMs on each other, edge to edge at
+  y = 638.82 um, the two SRAMs' own NWell and Metal2 shapes broke the kit's NW.b
+  (0.62 um) and M2.b (0.21 um) rules in both revisions' GDS up to R15. Sign-off's drc
+  reads the kit's SRAMs as black boxes and passed. The upper SRAM of each pair now
+  stands a row (3.78 um) higher; the ports stay where they were. `make macro-joints` runs
+  the kit's main and maximal decks on a window round every joint between SRAMs less than
+  45 um apart, and fails on the kit's SRAMs abutted (4 NW.b and 1,034 M2.b markers at
+  the window pair, 328 M2.b at the vector pair); see
+  [runs/r16-record.rst](runs/r16-record.rst).
 - **`ENABLE` written 0 at the wrong moment** (commit 0276306). `BLOCKS` now counts a
   block whose sixteenth east beat is taken in the first cycle with `ENABLE` low (it
   missed it before), and the window banks' corner-select assertion holds only while
@@ -47,8 +57,7 @@ the `enable_row` run) and these changes on top of it:
   run ends with an `ENABLE` sweep of 112 trials that fails on the RTL before the mend
   (the assertion in both revisions; `BLOCKS` one short from trial 74 with the assertion
   mended alone) and passes on it (run B3 in
-  [runs/r14-record.rst](runs/r14-record.rst)). The mend changes the netlist, so both
-  revisions were laid out again; no metal change on the spares was made.
+  [runs/r14-record.rst](runs/r14-record.rst)).
 - **Sign-off's size bar** is the specification's again: the locked limits plan 32,000
   cells, so `size` allows 48,000 logic cells (34,287 in the base, 40,188 in the
   revision).
@@ -61,57 +70,68 @@ the `enable_row` run) and these changes on top of it:
   step keeps the spare tie nets `dont_touch` (04f77fb). Causes and trials are in
   [runs/r15-record.rst](runs/r15-record.rst).
 
-R15 is `make final`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, in a clone
-from an empty build folder at commit 27929c2 (pulled to e7a3d3b before sign-off; the
-commits between change documents and `signoff/pending` only). It ended
+R16 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit 715b7f0, from a build
+folder that held only the synthesis netlist (whose inputs are unchanged); the commits
+made during the run change only the SRAM joint check, which both revisions ran at
+2d6ac74. It ended
 
     SIGNOFF PASS tillite_mvr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS tillite_mvr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and every project check passed on both revisions: floorplan (56 of 56) or the SRAMs at
-their base places, scan shift through every chain, four-state simulation, clock targets,
-margins and the spare check. `signoff/pending` is empty. R15 is a record run, not a
-release: the `--release` run, the hand-off views, `make slow-ir`, `make fast-ir` with
-`make current-density` and `make antenna-strict` were not run on it.
+and every project check passed on both revisions but one: floorplan (58 of 58) or the
+SRAMs at their base places, the SRAM joints (six windows each, no marker), scan shift
+through every chain, four-state simulation, clock targets and margins pass; the spare
+check **fails** on both, on the reach alone. One repair buffer on a window read address,
+north of `u_win_prev_3`, lies 150.4 um from the nearest full spare cluster in the base
+(`wire15090`) and 150.6 um in the revision (`wire23157`), over the 150 um target. The
+clusters are placed after global placement for the cells then present, and repair adds
+this buffer later. `signoff/pending` is empty, since the spare check is the project's
+own. R16 is a record run, not a release: the `--release` run, the hand-off views, `make
+slow-ir`, `make fast-ir` with `make current-density` and `make antenna-strict` were not
+run on it.
 
-| target | specification or goal | base, R15 | tie-break revision, R15 | 1.1 (R12): base / revision |
+| target | specification or goal | base, R16 | tie-break revision, R16 | 1.1 (R12): base / revision |
 |---|---|---|---|---|
-| power on the workload, typical | base at most 78.1 mW, revision at most 79.2 (1.1 plus 1%) | 76.34 mW | 77.28 mW | 77.33 / 78.43 |
-| power by group, typical (mW) | | clock 27.21, sequential 17.25, combinational 9.26, SRAMs 22.62 | clock 27.62, sequential 17.72, combinational 9.35, SRAMs 22.59 | 28.46, 17.16, 9.09, 22.62 / 28.99, 17.61, 9.23, 22.59 |
-| setup, sign-off, 5% OCV | slack >= 0 | slow +0.458 ns, typical +2.325, fast +3.146; TNS 0 | slow +0.337 ns, typical +2.323, fast +3.152; TNS 0 | slow +0.359 / +0.246 |
-| hold | slack >= 0 | slow +0.317, typical +0.157, fast +0.064 ns | slow +0.319, typical +0.184, fast +0.096 ns | fast +0.067 / +0.038 |
-| one-cycle path, project's margins check | base at least 1.5 ns, revision >= 0 | slow 1.760, typical 4.264, fast 5.694 ns | slow +0.337, typical +3.452, fast +5.157 ns | +1.515 / +0.314 |
-| hold at the window SRAMs' address | slack >= 0 | slow +0.317, typical +0.157, fast +0.064 ns | slow +0.490, typical +0.259, fast +0.136 ns | fast +0.120 / +0.098 |
+| power on the workload, typical | base at most 78.1 mW, revision at most 79.2 (1.1 plus 1%) | 75.88 mW | 76.71 mW | 77.33 / 78.43 |
+| power by group, typical (mW) | | clock 26.79, sequential 17.23, combinational 9.24, SRAMs 22.62 | clock 27.11, sequential 17.70, combinational 9.30, SRAMs 22.60 | 28.46, 17.16, 9.09, 22.62 / 28.99, 17.61, 9.23, 22.59 |
+| setup, sign-off, 5% OCV | slack >= 0 | slow +0.316 ns, typical +2.042, fast +2.948; TNS 0 | slow +0.343 ns, typical +2.144, fast +2.991; TNS 0 | slow +0.359 / +0.246 |
+| hold | slack >= 0 | slow +0.326, typical +0.181, fast +0.097 ns | slow +0.326, typical +0.163, fast +0.068 ns | fast +0.067 / +0.038 |
+| one-cycle path, project's margins check | base at least 1.5 ns, revision >= 0 | slow 1.580, typical 4.214, fast 5.665 ns | slow +0.464, typical +3.542, fast +5.226 ns | +1.515 / +0.314 |
+| hold at the window SRAMs' address | slack >= 0 | slow +0.511, typical +0.284, fast +0.162 ns | slow +0.357, typical +0.193, fast +0.104 ns | fast +0.120 / +0.098 |
 | size after synthesis | at most 48,000 logic cells (32,000 planned) | 34,287 logic cells, 43,372 cells | 40,188 logic cells, 50,757 cells | 34,233 / 40,199 |
-| placed cells, cell area, utilisation | | 49,746, 909,675 um2, 56.56% | 56,578, 980,767 um2, 58.83% | 47,108, 883,422 um2, 55.72% / 53,779, 951,718 um2, 57.90% |
-| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,175 added, 15 moved, 27 resized, 4,408 removed; `frozen` 6 of 6 | 11,096 added, 16 moved |
-| `clk` skew and insertion at slow | reported against 1.1 | skew 0.699 ns (sign-off), insertion 1.923 to 2.623 ns (margins check) | skew 0.709 ns (sign-off), insertion 1.897 to 2.596 ns (clock check) | skew 0.655 ns, insertion 1.851 to 2.506 ns (base) |
-| static drop, chip feed points | at most 3% | VDD 1.11 mV, VSS 1.05 mV | VDD 1.16 mV, VSS 1.05 mV | 1.33 and 1.16 mV (base) |
+| placed cells, cell area, utilisation | | 49,704, 905,894 um2, 56.44% | 56,434, 975,233 um2, 58.65% | 47,108, 883,422 um2, 55.72% / 53,779, 951,718 um2, 57.90% |
+| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,058 added, 11 moved, 22 resized, 4,429 removed; `frozen` 6 of 6 | 11,096 added, 16 moved |
+| `clk` skew and insertion at slow | reported against 1.1 | skew 0.672 ns (sign-off), insertion 1.830 to 2.496 ns (clock check) | skew 0.697 ns (sign-off), insertion 1.867 to 2.554 ns (clock check) | skew 0.655 ns, insertion 1.851 to 2.506 ns (base) |
+| static drop, chip feed points | at most 3% | VDD 1.50 mV, VSS 1.12 mV | VDD 1.49 mV, VSS 1.13 mV | 1.33 and 1.16 mV (base) |
 | cycles per block, latency | at most 128 and 150 cycles | 110; 68 from a strip (bench), 73 from a vector | 110; 68 from a strip (bench), 73 from a vector | 110; 68 from a strip, 73 from a vector (both) |
-| scan chains | balanced but for `aclk` | 8 chains, 7,022 flops, 989 to 994 on `clk` | 8 chains, 7,116 flops, 1,001 to 1,006 on `clk` | longest 983 / 996 |
-| spare cells | kept, reach at most 150 um | 71 clusters, 136.3 um, 2,272 of 2,272 pins with access | the base's 852 spare cells unchanged, 213 tie nets `dont_touch` | none |
+| scan chains | balanced but for `aclk` | 8 chains, 7,021 flops, 989 to 993 on `clk` | 8 chains, 7,115 flops, 1,000 to 1,006 on `clk` | longest 983 / 996 |
+| spare cells | kept, reach at most 150 um | 70 clusters, **150.4 um (missed)**, 2,240 of 2,240 pins with access | the base's 630 spare cells and 210 ties unchanged, **150.6 um (missed)** | none |
+| SRAM joints, the kit's main and maximal decks | no marker | 6 windows, none | 6 windows, none | not checked |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30 and 19 of 20; lines 100%, branches 99.75% | 27 of 30 and 19 of 20; lines 100%, branches 99.76% | 27 of 30 and 18 of 20 |
 
-The skew is 44 ps over 1.1's at slow in the base; as in R13 and R14, the cause has not
-been traced. The base's hold at fast (+0.064 ns at `u_win_prev_2` `B_ADDR[3]`) is below
-R14's +0.100 ns; the record gives what is known of it.
+The skew is 17 ps over 1.1's at slow in the base, and its cause has not been traced. The
+worst VDD drop (1.50 mV at `clkbuf_5_28_0_clk`, 46 um west of `u_win_prev_3`) is above
+R15's 1.11 mV, well within the limit; its cause has not been traced either.
 
 ## Release 1.2, in progress
 
-Release 1.2 closes four gaps that would stop release 1.1 before masks: spare cells in the
-base for a metal-only fix, antenna protection of the SRAM inputs that the kit's stricter
-antenna deck judges, a check of the supply grid's current density, and a run for the
-verification plan's listed miss. The tree holds all four; release 1.1's figures are the
-targets that 1.2 must keep, with power at most 1% above 1.1's (goals of 78.1 mW for the
-base and 79.2 mW for the revision, in `signoff/tillite_mvr.toml` and
+Release 1.2 closes four gaps that would stop release 1.1 before masks: spare cells in
+the base for a metal-only fix, antenna protection of the SRAM inputs that the kit's
+stricter antenna deck judges, a check of the supply grid's current density, and a run
+for the verification plan's listed miss. The tree holds all four; release 1.1's figures
+are the targets that 1.2 must keep, with power at most 1% above 1.1's (goals of 78.1 mW
+for the base and 79.2 mW for the revision, in `signoff/tillite_mvr.toml` and
 `signoff/tillite_mvr_eco.toml`). Its earlier record run R13
 ([runs/r13-record.rst](runs/r13-record.rst)) and R14
 ([runs/r14-record.rst](runs/r14-record.rst)) ended on misses that later commits fixed;
-R15, above, signed off both revisions. Still open for 1.2: spare flops up to about 500 um
-from the gate buffer that clocks them (R13 start 8: 498 um, median 68), the cause of the
-skew rise, then the `--release` run, `make handoff`, `make handoff-reports`, `make
-slow-ir`, `make fast-ir` with `make current-density`, and `make antenna-strict` on both
-revisions, and the 1.2 target table.
+R15 ([runs/r15-record.rst](runs/r15-record.rst)) signed off both revisions with every
+project check passing, but its GDS broke the kit's rules where the back-to-back SRAMs
+met; R16, above, with the pairs a row apart, signed off both revisions and misses the
+spare reach by 0.4 and 0.6 um. Still open for 1.2: the spare reach, spare flops up to
+about 500 um from the gate buffer that clocks them (R13 start 8: 498 um, median 68), the
+cause of the skew rise, then the `--release` run, `make handoff`, `make
+handoff-reports`, `make slow-ir`, `make fast-ir` with `make current-density`, and `make
+antenna-strict` on both revisions, and the 1.2 target table.
 
 A stage, `make mend` (`flow/hold_mend.tcl`), works on the repaired database's
 extraction: it buffers SRAM inputs over 0.3 ns or more than 300 um from their driver,
@@ -282,7 +302,7 @@ Release 1.0's layout put the revision's 90 new select flops into one scan chain 
 the rule's size, fill, the slow-corner drop and the chip grid, listed below, stood in 1.0
 as well; the stricter antenna deck found nothing on R3c's GDS and was not run on R7.
 
-## Closed and open (release 1.1 at commit e28c069, run R12; the tree at run R15)
+## Closed and open (release 1.1 at commit e28c069, run R12; the tree at run R16)
 
 Closed since 1.1: `BLOCKS` at `ENABLE` low and the window banks' corner assertion (RTL
 and the `ENABLE` sweep), sign-off's size bar at the planned 32,000 cells (both revisions
@@ -292,12 +312,14 @@ antenna-strict`, the fast-corner power and drop configurations and `make
 current-density`, and the `enable_row` run, which catches the column-gate mutant that
 1.1 listed as a miss (27 of 30 and 19 of 20 mutants caught on both revisions' RTL). R14's
 three misses (both power goals, the base's one-cycle margin, the revision's spare tie
-nets) are closed by record run R15, which signed off both revisions with every project
-check passing; `signoff/pending` is empty.
+nets) are closed by record run R15. The back-to-back SRAMs' joints, where R15's GDS broke
+the kit's NW.b and M2.b rules, are closed by record run R16 and `make macro-joints`,
+which signed off both revisions; `signoff/pending` is empty.
 
-Open for release 1.2: the release run and its hand-off, drop, antenna and
-current-density runs, and the updated integration figures (scan chains, ties,
-utilisation, spares) from it.
+Open for release 1.2: the spare reach (R16: 150.4 um in the base and 150.6 um in the
+revision, over 150), the release run and its hand-off, drop, antenna and current-density
+runs, and the updated integration figures (scan chains, ties, utilisation, spares) from
+it.
 
 Closed: specification, interface, review tables, reference model, the RTL with its clock
 gates and the tie-break patch, the testbench with its twelve runs and the revision's
@@ -318,8 +340,8 @@ Open, and left as they are:
   ([runs/tie-break-eco.rst](runs/tie-break-eco.rst)).
 - The base's one-cycle path kept only 15 ps over its bound of 1.5 ns in R12 (+1.515 ns
   at slow) and missed it by 18 ps in R14 (1.482 ns), where the mend stage had moved a
-  buffer on it. R15, with that stage mended, has 1.760 ns.
-- `clk` skew at slow is 0.699 ns in the base and 0.709 ns in the revision in R15 (0.655
+  buffer on it. R15, with that stage mended, has 1.760 ns, and R16 1.580 ns.
+- `clk` skew at slow is 0.672 ns in the base and 0.697 ns in the revision in R16 (0.655
   and 0.665 ns in release 1.1), against 0.269 ns in 1.0, because gated flops clock after
   the gate; timing, the clock slew limits and the project's clock check (at most 0.851
   ns) pass with it.
@@ -332,7 +354,7 @@ Open, and left as they are:
   the revision two inside `u_win_prev_3` (256.4 and 216.6) and two hold delay cells on
   the loader's write data (202.9 and 201.0). None was traced to its pin or repaired
   ([runs/r12-release.rst](runs/r12-release.rst)).
-- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14 and R15) are
+- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14 to R16) are
   listed in the verification plan with their reasons.
 - The block carries no metal or active fill and its GDS was not checked against the
   kit's density rules; fill and density are left to the chip (see the integration notes).
@@ -340,6 +362,16 @@ Open, and left as they are:
   (`make slow-ir`) it is computed but not a sign-off item.
 - The drop assumes a chip grid on TopMetal2 at the platform's pitch; another chip grid
   needs its own feed points and a new run.
+- Sign-off's drc reads the kit's SRAMs as black boxes, so it judges no rule between two
+  SRAMs' own shapes; `make macro-joints` stands in for that, on every joint between
+  SRAMs. The kit's main deck run on the whole GDS of R16's base and of its revision,
+  with the SRAMs' layout in it, gave 16 markers on each, all `metal1_pin_Offgrid` inside
+  the kit's vector SRAMs (8 in each of the two; the SRAM's own GDS alone gives 8). They
+  are the kit's and are left as they are.
+- The spare clusters are placed after global placement to reach every cell then present
+  within 140 um; the buffers that repair adds later are not counted, and in R16 one lies
+  150.4 um (base) and 150.6 um (revision) from the nearest full cluster, so `make
+  spare-check` fails on both. It was not fixed or tried.
 
 ## Using it
 
@@ -349,12 +381,13 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the revision's lock, design and bench checks on the patched sources, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the revision's lock, design and bench checks on the patched sources, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the SRAM joint check's self-test |
 | `make final` | the flow on to clock trees, routing, fill, one round of repair on the routed database's extraction (`REPAIR_ROUNDS`), a hold mend by delay cells on the repaired database's extraction (`make mend`, `flow/hold_mend.tcl`), the final database and GDS |
 | `make eco-final` | the tie-break revision on the base's final database: `eco/tie_break.patch` applied to a copy of the sources (`eco-source`), its synthesis (`eco-synth`), the ECO netlist (`eco-netlist`), repair and routing of the changed nets (`eco-repair`), setup repair on the extraction with hold and antenna mending (`eco-mend`), the final database and GDS under `build/tillite_mvr_eco` |
 | `make signoff` | `make final`, then the base's whole sign-off run and project checks beside `make eco-final`, then the same for the revision; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | release | `make signoff SIGNOFF_FLAGS=--record` in a clone, commit `runs/signoff.csv`, then `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty build folder: a release run compares its figures with the record, and the command refuses both flags in one run |
-| `make signoff-checks`, `make signoff-checks REVISION=eco` | the sign-off run and the project's checks on a database as it stands: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan or macro places, margins |
+| `make signoff-checks`, `make signoff-checks REVISION=eco` | the sign-off run and the project's checks on a database as it stands: scan shift through every chain, four-state simulation, clock insertion and skew, floorplan or macro places, SRAM joints, margins, spares |
+| `make macro-joints`, `make macro-joints REVISION=eco` | the kit's main and maximal KLayout decks on a window cut out of a revision's GDS round every joint between SRAMs less than 45 um apart, which sign-off's drc reads as black boxes; fails on any marker but at the cut's edges (about 2 minutes). `make macro-joints-selftest` builds abutted pairs of the kit's SRAMs and passes only if the check fails on both |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, an SDC per mode and the timing and drop reports of each revision, under `build/*/handoff` |
 | `make handoff-reports`, `make handoff-reports REVISION=eco` | after `make handoff`: the worst setup and hold path of each port group at every corner, with the hand-off SDC and with the project's own, and each clock's insertion delay at every corner |
 | `make slow-ir` | after `make signoff`: power and static drop of both revisions at the slow corner (`signoff run --only power,ir` on configurations that set the slow corner for power) |
@@ -380,6 +413,6 @@ OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator and the IHP SG1
 | `model/` | reference model and case generator |
 | `flow/` | ORFS synthesis settings, SDC per mode, the Tcl stages and checks |
 | `eco/` | the tie-break revision: RTL and bench patch, netlist patch generator, ECO steps |
-| `tests/` | the project's own checks: floorplan and scan targets, scan shift, four-state simulation, clock targets, margins; and the power study's scripts (write activity, power by unit, gate places) |
+| `tests/` | the project's own checks: floorplan and scan targets, scan shift, four-state simulation, clock targets, margins, spares, the SRAM joints, the stricter antenna deck, current density; and the power study's scripts (write activity, power by unit, gate places) |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the chip's feed points |
 | `runs/` | run table, run records and pictures |
