@@ -188,7 +188,7 @@ def check(gds, work, top_name, expect, threads):
                 fail(f"joint {number}: the {deck} deck ended with status {status}"
                      f"{'' if os.path.isfile(report) else ' and wrote no report'} (see {log})")
                 continue
-            with open(log) as text:
+            with open(log, encoding="utf-8", errors="replace") as text:
                 if "completed in" not in text.read():
                     fail(f"joint {number}: the {deck} deck's log {log} does not say it completed")
                     continue
