@@ -15,15 +15,14 @@ The kit's main deck (``ihp-sg13g2.drc``, flat mode) was run on a window cut roun
 joint of two window SRAMs of the kit placed as the floorplan had them (R0 below, MX
 above), with the space between them varied:
 
-===============  ==============================================
-space            markers at the joint, main deck
-===============  ==============================================
-0 (R15)          NW.b 4, M2.b 1,034
-0.42 um          NW.b 132
-0.84 um          none
-1.26, 2.1,       none
-3.78 um
-===============  ==============================================
+==================  ===========================================
+space (um)          markers at the joint, main deck
+==================  ===========================================
+0, as in R15        NW.b 4, M2.b 1,034
+0.42                NW.b 132
+0.84                none
+1.26, 2.1, 3.78     none
+==================  ===========================================
 
 The maximal deck (``rule_decks/sg13g2_maximal.drc``) gave no marker at the joint at any
 of these spaces. Abutted, the vector SRAM pair gives 328 M2.b markers. The NW.b markers
@@ -158,8 +157,8 @@ skew 0.688 ns at slow on the check's extraction, insertion 1.867 to 2.554 ns); m
 (one-cycle path +0.464, +3.542 and +5.226 ns; hold at the window address pins +0.357,
 +0.193 and +0.104 ns). The spare check **failed** on the reach alone: the base's 630
 spare cells and 210 ties are unchanged (0 missing or changed), 2,240 of 2,240 spare
-pins have router access, and the repair buffer ``wire23157`` at (1882.6, 822.1), where
-the base has ``wire15090``, lies 150.6 um from the nearest full cluster.
+pins have router access, and the repair buffer ``wire23157`` at (1882.6, 822.1), near
+where the base has ``wire15090``, lies 150.6 um from the nearest full cluster.
 
 Probes
 ------
