@@ -168,8 +168,13 @@ layout in it (32 minutes on two threads), gave 16 markers, all ``metal1_pin_Offg
 inside ``RM_IHPSG13_1P_BLDRV``, a subcell of the kit's vector SRAM; the vector SRAM's
 own GDS, alone, gives 8 of them, and the window SRAM's none. The same deck on the
 revision's GDS (33 minutes on three threads) gave the same 16 markers and no other. The
-maximal deck was started on the whole base GDS at 02:52 in deep mode on four threads; it
-had not ended when this record was written.
+maximal deck, in deep mode on the whole base GDS (91 minutes), gave 2 markers, M2.c1
+(Metal2 endcap enclosure of Via1) at two vias of ``RM_IHPSG13_2P_ROWDEC6``, a subcell of
+the kit's window SRAM, in its mirrored form, at (1448.6, 88.2) and (1448.2, 88.2) in
+``u_win_next_1``. The same deck in flat mode on a 40 um window cut round them gave no
+marker at those vias, with the block's own shapes or with only the SRAMs'; the window
+SRAM alone, as drawn and mirrored, gives none in deep mode. Their cause was not traced,
+and nothing of the block's own lies on Metal2 or Via1 there.
 
 Left open
 ---------

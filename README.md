@@ -367,7 +367,10 @@ Open, and left as they are:
   SRAMs. The kit's main deck run on the whole GDS of R16's base and of its revision,
   with the SRAMs' layout in it, gave 16 markers on each, all `metal1_pin_Offgrid` inside
   the kit's vector SRAMs (8 in each of the two; the SRAM's own GDS alone gives 8). They
-  are the kit's and are left as they are.
+  are the kit's and are left as they are. The maximal deck on the whole base GDS gave
+  2 M2.c1 markers at two vias inside a mirrored window SRAM's row decoder, which flat
+  runs on a window cut there, with and without the block's shapes, do not give; not
+  traced (R16's record).
 - The spare clusters are placed after global placement to reach every cell then present
   within 140 um; the buffers that repair adds later are not counted, and in R16 one lies
   150.4 um (base) and 150.6 um (revision) from the nearest full cluster, so `make
