@@ -85,8 +85,8 @@ check **fails** on both, on the reach alone. One repair buffer on a window read 
 north of `u_win_prev_3`, lies 150.4 um from the nearest full spare cluster in the base
 (`wire15090`) and 150.6 um in the revision (`wire23157`), over the 150 um target. The
 clusters are placed after global placement for the cells then present, and repair adds
-this buffer later. `signoff/pending` is empty, since the spare check is the project's
-own. R16 is a record run, not a release: the `--release` run, the hand-off views, `make
+this buffer later. The miss stands in `signoff/pending` under the key `spare-check`, with
+its figures. R16 is a record run, not a release: the `--release` run, the hand-off views, `make
 slow-ir`, `make fast-ir` with `make current-density` and `make antenna-strict` were not
 run on it.
 
@@ -314,7 +314,7 @@ current-density`, and the `enable_row` run, which catches the column-gate mutant
 three misses (both power goals, the base's one-cycle margin, the revision's spare tie
 nets) are closed by record run R15. The back-to-back SRAMs' joints, where R15's GDS broke
 the kit's NW.b and M2.b rules, are closed by record run R16 and `make macro-joints`,
-which signed off both revisions; `signoff/pending` is empty.
+which signed off both revisions; `signoff/pending` lists only the spare reach.
 
 Open for release 1.2: the spare reach (R16: 150.4 um in the base and 150.6 um in the
 revision, over 150), the release run and its hand-off, drop, antenna and current-density
