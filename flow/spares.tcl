@@ -34,16 +34,19 @@ set spare_mix {
   flop  sg13g2_sdfrbpq_2  {D low RESET_B high}
 }
 
-# Cells of every kind but the flow's own fill, taps and ties, as the clusters must reach them
-proc spare_logic_points {} {
+# Free sites: points along the middle of every row, one each step, so that any cell that a
+# later step places (the tree, timing repair, antenna diodes, an ECO's cells) lies within
+# half a step of one
+proc free_site_points {step_um} {
+  set block [ord::get_db_block]
+  set step [expr {round($step_um * [$block getDbUnitsPerMicron])}]
   set points {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
-      continue
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+      lappend points [list $x $y]
     }
-    set box [$inst getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   return $points
 }
@@ -119,13 +122,16 @@ proc register_middle {pattern} {
 # Cluster places
 # The named regions get a cluster at the middle of their registers first. The rest start
 # on a staggered grid of 240 by 200 um, whose farthest point is 136 um from a node, with
-# nodes over a macro moved to its nearest clear edge. Then, while a logic cell lies more
-# than the reach from every cluster, the farthest one gets a cluster of its own.
+# nodes over a macro moved to its nearest clear edge. Then, while a free site lies more
+# than the reach from every cluster, the farthest one gets a cluster of its own. The
+# sites, not the cells placed so far, are covered, since the tree, repair and an ECO
+# place cells after the clusters are fixed and may use any free site. Sites are taken
+# every 5 um along each row, so that no site lies more than 2.5 um beyond the reach.
 proc spare_places {regions reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set logic [spare_logic_points]
+  set sites [free_site_points 5]
   set places {}
   foreach pattern $regions {
     lappend places [register_middle $pattern]
@@ -146,7 +152,7 @@ proc spare_places {regions reach} {
   }
 
   set distances {}
-  foreach point $logic {
+  foreach point $sites {
     lassign $point px py
     set nearest inf
     foreach place $places {
@@ -170,10 +176,10 @@ proc spare_places {regions reach} {
     if {$farthest <= $limit} {
       break
     }
-    lassign [lindex $logic $index] x y
+    lassign [lindex $sites $index] x y
     lappend places [list $x $y]
     set updated {}
-    foreach point $logic distance $distances {
+    foreach point $sites distance $distances {
       lassign $point px py
       lappend updated [expr {min($distance, hypot($px - $x, $py - $y))}]
     }
@@ -269,18 +275,31 @@ proc insert_spares {regions reach} {
     [$flop findITerm CLK] connect [small_gate_clock $x $y]
     [$flop findITerm SCE] connect $scan_enable
 
-    # Two rows from the cluster's place; the legaliser then finds them sites
+    # Two rows about the cluster's place, the flop above the rest, so that the middle of the
+    # cells' centres, from which the reach is measured, falls on the place; the legaliser
+    # then finds them sites
     set row_height [[$flop getMaster] getHeight]
-    set cx $x
-    set cy $y
+    set centres 0
+    set width 0
+    set lower 0
+    foreach inst $cells {
+      if {$inst ne $flop} {
+        set cell_width [[$inst getMaster] getWidth]
+        incr centres [expr {$width + $cell_width / 2}]
+        incr width $cell_width
+        incr lower
+      }
+    }
+    set cx [expr {$x - $centres / $lower}]
+    set cy [expr {$y - $row_height / 2}]
     foreach inst $cells {
       if {$inst eq $flop} {
-        set cx $x
-        set cy [expr {$y + $row_height}]
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$cy + $row_height}]
+      } else {
+        $inst setLocation $cx $cy
+        incr cx [[$inst getMaster] getWidth]
       }
-      $inst setLocation $cx $cy
       $inst setPlacementStatus PLACED
-      incr cx [[$inst getMaster] getWidth]
     }
 
     foreach inst $cells {
