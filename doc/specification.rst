@@ -848,11 +848,13 @@ whose farthest point is 136 um from a node. A node over an SRAM moves to the SRA
 late changes touch lies along the pin faces. Four more clusters stand at the middle of the
 registers of the level select, the candidate fetch (the one-cycle path from the
 sub-block compare into the window addresses), the register file and the output packing,
-where a late change of this block would land. A logic cell that the grid still leaves
-more than 140 um from a cluster gets one of its own. On the placement of release 1.1
-this rule gave 70 clusters, 630 spare cells or 1.7% of the 36,355 cells placed. The count
-follows the reach, not a percentage, and the timing repair adds logic cells after it. The
-release's record gives the share in the final netlist.
+where a late change of this block would land. A free site that the grid still leaves
+more than 140 um from a cluster gets one of its own; the sites are points every 5 um
+along the middle of each row, so that every cell that the tree, the timing repair or an
+ECO places after the clusters are fixed is covered too, and none lies more than 2.5 um
+beyond that reach from a cluster's place. The cells of a cluster are laid about its
+place, with the middle of their centres on it. The count follows the reach, not a
+percentage; the run record gives the count and share in the final netlist.
 
 The clusters are inserted after global placement, before the chains are stitched, and are
 fixed (``FIRM``) from legalisation on. The antenna repair at global route clears that
