@@ -204,7 +204,7 @@ netlist in run R12.
 Spare cells
 -----------
 
-The base carries 71 clusters of spare cells for a late fix in the metal layers
+The base carries 75 clusters of spare cells for a late fix in the metal layers
 alone, and the tie-break revision carries the same cells in the same places. Each cluster
 holds an ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
 ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and an
@@ -213,24 +213,28 @@ own. Instances are named ``spare_N_TYPE`` (``spare_12_nand2``), their ties
 ``spare_N_tie_high`` and ``spare_N_tie_low_K`` on nets ``spare_N_high`` and
 ``spare_N_low_K``. *Tillite-MVR specification*, section Spare cells, gives the plan.
 
-On the base of run R13 (its fourth start, before sign-off) the spare check read:
+On the base of run R17 the spare check read:
 
 ==========================================  ===========================================
 figure                                      value
 ==========================================  ===========================================
-clusters, all full                          71: 7 to 10 in each ninth of the core
-spare cells                                 639 (10,435 um2), 1.32% of 48,241 logic cells
-ties                                        213
-largest distance to a full cluster          136.6 um (limit 150 um)
-spare pins with router access               2,272 of 2,272
+clusters, all full                          75: 7 to 11 in each ninth of the core
+spare cells                                 675 (11,022.5 um2), 1.41% of 47,789 logic cells
+ties                                        225
+largest distance to a full cluster          137.0 um (limit 150 um)
+spare pins with router access               2,400 of 2,400
 ==========================================  ===========================================
+
+The tie-break revision of the same run keeps all 675 spare cells and 225 ties as the base
+has them, and its largest distance to a full cluster is 137.0 um too.
 
 Every spare is placed ``FIRM``, and all but the flops are ``dont_touch``, as are the tie
 nets. The inputs of
 the combinational spares are tied and their outputs open. Each spare flop is clocked by
 the nearest clock gate outside the level select that clocks fewer than eight flops (a
 gated branch of ``clk`` without a tree, open whenever ``scan_mode`` is high), shifts on
-``scan_en`` and lies on a scan chain, with ``D`` tied low and ``RESET_B`` tied high. Clusters 0 to 3 stand beside the level select, the candidate
+``scan_en`` and lies on a scan chain, with ``D`` tied low and ``RESET_B`` tied high. Its
+``Q`` net may also carry an antenna diode (``sg13g2_antennanp``), which passes no signal. Clusters 0 to 3 stand beside the level select, the candidate
 fetch, the register file and the output packing, where a change to the tie-break rule or
 the one-cycle path would land. ``make spare-check`` reports the clusters, their reach and
 the router's access to every spare pin on each revision's final database.

@@ -487,6 +487,18 @@ placement parasitics. Area is standard-cell area without macros.
        passing but the spare reach, 150.4 and 150.6 um against 150; power 75.88 and
        76.71 mW
      - base 49,704 cells, 905,894 um2 (56.44%)
+   * - R17
+     - commit d5e72ae (spare clusters over every free site), ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--record`` from an empty build folder
+     - both revisions' sign-off and project checks
+     - base +0.405, revision +0.421 (sign-off)
+     - 0
+     - base +0.085, revision +0.074 (sign-off)
+     - 0
+     - ``SIGNOFF PASS`` on the base (29 passed), every project check passing; the
+       revision fails ``antenna`` on one SRAM clock net (247.33 against 200); spare reach
+       137.0 um on both; power 75.82 and 76.75 mW
+     - base 49,772 cells, 906,888 um2 (56.47%)
    * - B2, C1
      - commit b522bf7
      - bench, mutants and coverage on RTL
@@ -511,4 +523,5 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-placement.rst``, ``p3-input-registe
 ``r2-rtl-freeze.rst``, ``r3-read-select-and-repair.rst``, ``r4-clean-signoff.rst``,
 ``r5-head-base.rst``, ``r6-two-revisions.rst``, ``r7-release.rst``,
 ``tie-break-eco.rst``, ``b1-bench.rst``, ``g0-power-study.rst``, ``g1-gated-tree.rst``, ``r8-gated-base.rst``, ``r9-gated-base.rst``, ``r10-gate-copies.rst``,
-``r11-record.rst``, ``r12-release.rst``, ``r13-record.rst``, ``r14-record.rst``.
+``r11-record.rst``, ``r12-release.rst``, ``r13-record.rst``, ``r14-record.rst``,
+``r15-record.rst``, ``r16-record.rst``, ``r17-record.rst``.

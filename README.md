@@ -15,12 +15,13 @@ base's routed database: the same pins, outline, macros and clock tree, with new 
 the whitespace beside the level select. Software tells them apart by writing `CTRL` bits
 7:4 and reading them back: the base reads 0.
 
-| base, run R16 | tie-break revision, run R16 |
+| base, run R17 | tie-break revision, run R17 |
 |---|---|
-| ![Routed base](runs/r16-base.png) | ![Routed tie-break revision](runs/r16-revision.png) |
+| ![Routed base](runs/r17-base.png) | ![Routed tie-break revision](runs/r17-revision.png) |
 
-*The routed layouts of run R16, the latest, with filler cells; R16 is a record run that
-signed off both revisions, not a release (see The tree now). Release 1.1's layouts are
+*The routed layouts of run R17, the latest, with filler cells; R17 is a record run, not a
+release, which signed off the base; the revision misses sign-off's `antenna` check on
+one net (see The tree now). Release 1.1's layouts are
 [runs/r11-routed.png](runs/r11-routed.png) and
 [runs/r12-revision.png](runs/r12-revision.png). Previous-frame window SRAMs along the
 north edge, next-frame ones along the south edge, bank 3 of both frames at the east edge
@@ -32,14 +33,20 @@ and the two vector SRAMs at the west edge, each pair a row apart.*
 |---|---|---|---|
 | 1.0 | 45ca654 | R7 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
 | 1.1 (clock gating) | e28c069 | R12 | `SIGNOFF PASS` on both revisions with `--release`, every project check passing |
-| 1.2 (tape-out readiness) | not yet | record run R16: `SIGNOFF PASS` on both revisions; every project check passes but the spare reach (150.4 and 150.6 um, over 150); no release run yet | see The tree now below |
+| 1.2 (tape-out readiness) | not yet | record run R17: `SIGNOFF PASS` on the base with every project check passing; the revision misses sign-off's `antenna` on one net; no release run yet | see The tree now below |
 
-## The tree now: run R16 (layout of commit 715b7f0)
+## The tree now: run R17 (layout of commit d5e72ae)
 
 Since release 1.1 the tree carries release 1.2's work (spare cells, SRAM-input ties and
 diodes, the stricter antenna deck as `make antenna-strict`, the current-density check,
 the `enable_row` run) and these changes on top of it:
 
+- **Spare clusters over every free site** (commit b58a390). The clusters are placed so
+  that every point every 5 um along the middle of every row lies within 140 um of a
+  cluster's place, and a cluster's cells are laid about that place, so that the cells
+  that the tree, repair and the ECO add later are covered too; the spare check's reach
+  is 137.0 um in both revisions, against 150 um
+  ([runs/r17-record.rst](runs/r17-record.rst)).
 - **SRAM pairs a row apart** (commits 7388cba and 715b7f0). Where previous-frame bank 3
   sat on next-frame bank 3, and the two vector SRAMs on each other, edge to edge at
   y = 638.82 um, the two SRAMs' own NWell and Metal2 shapes broke the kit's NW.b
@@ -70,48 +77,58 @@ the `enable_row` run) and these changes on top of it:
   step keeps the spare tie nets `dont_touch` (04f77fb). Causes and trials are in
   [runs/r15-record.rst](runs/r15-record.rst).
 
-R16 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit 715b7f0, from a build
-folder that held only the synthesis netlist (whose inputs are unchanged); the commits
-made during the run change only the SRAM joint check, which both revisions ran at
-2d6ac74. It ended
+R17 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit d5e72ae, from an empty
+build folder. It ended
 
     SIGNOFF PASS tillite_mvr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS tillite_mvr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL tillite_mvr_eco (not signed off): 29 passed; failed: antenna; not applicable: rebuilt, levels, faults, record
 
-and every project check passed on both revisions but one: floorplan (58 of 58) or the
-SRAMs at their base places, the SRAM joints (six windows each, no marker), scan shift
-through every chain, four-state simulation, clock targets and margins pass; the spare
-check **fails** on both, on the reach alone. One repair buffer on a window read address,
-north of `u_win_prev_3`, lies 150.4 um from the nearest full spare cluster in the base
-(`wire15090`) and 150.6 um in the revision (`wire23157`), over the 150 um target. The
-clusters are placed after global placement for the cells then present, and repair adds
-this buffer later. The miss stands in `signoff/pending` under the key `spare-check`, with
-its figures. R16 is a record run, not a release: the `--release` run, the hand-off views, `make
-slow-ir`, `make fast-ir` with `make current-density` and `make antenna-strict` were not
-run on it.
+Every project check passed on the base. On the revision every project check passed but
+the spare check, which failed on one item that is not the reach: an antenna diode of the
+ECO's mend step (`eco_diode_22`) stands on the scan-chain net of the spare flop
+`spare_66`, and the check counted it as a load off the chain. A diode passes no signal,
+so the check now leaves diodes out (commit 7cfec17); run again on R17's revision it
+passes (no failure).
 
-| target | specification or goal | base, R16 | tie-break revision, R16 | 1.1 (R12): base / revision |
+The revision is **not signed off**: sign-off's `antenna` fails on one net,
+`clknet_sram_delay_521358`, which clocks the vector SRAM `u_fetch.u_vec_odd` at its
+`A_CLK` pin, at a Metal3 ratio of 247.33 against 200. The pin faces the 43 um channel
+without rows below the vector SRAM, and the diodes that the steps add there are legalised
+83 to 98 um from the pin, beyond the flow's 80 um reach, and join the net through Metal4.
+The revision's last mend step routed the pin's Metal2 straight into a 240 um Metal3
+trunk, and its three rounds of diodes left the ratio as it was; the base's route of the
+same net passes (its Metal3 at the pin is 0.85 um long). Three trials on the revision's
+mended database, outside the flow, did not mend it: the net routed again after a whole
+global route and OpenROAD's jumper repair (`repair_antennas -jumper_only`, which found no
+violation on the global route), and after an incremental global route on Metal4 and
+Metal5 alone, took the same route; a whole global and detailed route on Metal4 and Metal5
+alone was stopped with 251 router violations after three passes. The miss stands in
+`signoff/pending` under `tillite_mvr_eco:antenna:nets`; with it listed, `signoff run
+signoff/tillite_mvr_eco.toml --only antenna` on R17's revision reads `OPEN`. R17 is a record run, not a release: the `--release`
+run, the hand-off views, `make slow-ir`, `make fast-ir` with `make current-density` and
+`make antenna-strict` were not run on it.
+
+| target | specification or goal | base, R17 | tie-break revision, R17 | 1.1 (R12): base / revision |
 |---|---|---|---|---|
-| power on the workload, typical | base at most 78.1 mW, revision at most 79.2 (1.1 plus 1%) | 75.88 mW | 76.71 mW | 77.33 / 78.43 |
-| power by group, typical (mW) | | clock 26.79, sequential 17.23, combinational 9.24, SRAMs 22.62 | clock 27.11, sequential 17.70, combinational 9.30, SRAMs 22.60 | 28.46, 17.16, 9.09, 22.62 / 28.99, 17.61, 9.23, 22.59 |
-| setup, sign-off, 5% OCV | slack >= 0 | slow +0.316 ns, typical +2.042, fast +2.948; TNS 0 | slow +0.343 ns, typical +2.144, fast +2.991; TNS 0 | slow +0.359 / +0.246 |
-| hold | slack >= 0 | slow +0.326, typical +0.181, fast +0.097 ns | slow +0.326, typical +0.163, fast +0.068 ns | fast +0.067 / +0.038 |
-| one-cycle path, project's margins check | base at least 1.5 ns, revision >= 0 | slow 1.580, typical 4.214, fast 5.665 ns | slow +0.464, typical +3.542, fast +5.226 ns | +1.515 / +0.314 |
-| hold at the window SRAMs' address | slack >= 0 | slow +0.511, typical +0.284, fast +0.162 ns | slow +0.357, typical +0.193, fast +0.104 ns | fast +0.120 / +0.098 |
+| power on the workload, typical | base at most 78.1 mW, revision at most 79.2 (1.1 plus 1%) | 75.82 mW | 76.75 mW | 77.33 / 78.43 |
+| power by group, typical (mW) | | clock 26.74, sequential 17.26, combinational 9.20, SRAMs 22.62 | clock 27.13, sequential 17.71, combinational 9.31, SRAMs 22.59 | 28.46, 17.16, 9.09, 22.62 / 28.99, 17.61, 9.23, 22.59 |
+| setup, sign-off, 5% OCV | slack >= 0 | slow +0.405 ns, typical +2.094, fast +2.960; TNS 0 | slow +0.421 ns, typical +2.080, fast +2.948; TNS 0 | slow +0.359 / +0.246 |
+| hold | slack >= 0 | slow +0.328, typical +0.186, fast +0.085 ns | slow +0.330, typical +0.179, fast +0.074 ns | fast +0.067 / +0.038 |
+| one-cycle path, project's margins check | base at least 1.5 ns, revision >= 0 | slow 1.694, typical 4.240, fast 5.679 ns | slow +0.426, typical +3.494, fast +5.203 ns | +1.515 / +0.314 |
+| hold at the window SRAMs' address | slack >= 0 | slow +0.629, typical +0.339, fast +0.187 ns | slow +0.481, typical +0.276, fast +0.148 ns | fast +0.120 / +0.098 |
+| antennas, sign-off | no net over the rule | passes | **fails: one net, 247.33 against 200** | pass / pass |
 | size after synthesis | at most 48,000 logic cells (32,000 planned) | 34,287 logic cells, 43,372 cells | 40,188 logic cells, 50,757 cells | 34,233 / 40,199 |
-| placed cells, cell area, utilisation | | 49,704, 905,894 um2, 56.44% | 56,434, 975,233 um2, 58.65% | 47,108, 883,422 um2, 55.72% / 53,779, 951,718 um2, 57.90% |
-| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,058 added, 11 moved, 22 resized, 4,429 removed; `frozen` 6 of 6 | 11,096 added, 16 moved |
-| `clk` skew and insertion at slow | reported against 1.1 | skew 0.672 ns (sign-off), insertion 1.830 to 2.496 ns (clock check) | skew 0.697 ns (sign-off), insertion 1.867 to 2.554 ns (clock check) | skew 0.655 ns, insertion 1.851 to 2.506 ns (base) |
-| static drop, chip feed points | at most 3% | VDD 1.50 mV, VSS 1.12 mV | VDD 1.49 mV, VSS 1.13 mV | 1.33 and 1.16 mV (base) |
+| placed cells, cell area, utilisation | | 49,772, 906,888 um2, 56.47% | 56,623, 977,552 um2, 58.73% | 47,108, 883,422 um2, 55.72% / 53,779, 951,718 um2, 57.90% |
+| ECO goals | at most 12,317 cells added and 150 moved | n/a | 11,168 added, 9 moved; `frozen` 6 of 6 | 11,096 added, 16 moved |
+| `clk` skew and insertion at slow | reported against 1.1 | skew 0.692 ns (sign-off), insertion 1.847 to 2.531 ns (clock check) | skew 0.718 ns (sign-off), insertion 1.850 to 2.558 ns (clock check) | skew 0.655 ns, insertion 1.851 to 2.506 ns (base) |
+| static drop, chip feed points | at most 3% | VDD 1.25 mV, VSS 1.06 mV | VDD 1.24 mV, VSS 1.06 mV | 1.33 and 1.16 mV (base) |
 | cycles per block, latency | at most 128 and 150 cycles | 110; 68 from a strip (bench), 73 from a vector | 110; 68 from a strip (bench), 73 from a vector | 110; 68 from a strip, 73 from a vector (both) |
-| scan chains | balanced but for `aclk` | 8 chains, 7,021 flops, 989 to 993 on `clk` | 8 chains, 7,115 flops, 1,000 to 1,006 on `clk` | longest 983 / 996 |
-| spare cells | kept, reach at most 150 um | 70 clusters, **150.4 um (missed)**, 2,240 of 2,240 pins with access | the base's 630 spare cells and 210 ties unchanged, **150.6 um (missed)** | none |
+| scan chains | balanced but for `aclk` | 8 chains, 7,026 flops, 988 to 994 on `clk` | 8 chains, 7,120 flops, 1,005 to 1,006 on `clk` | longest 983 / 996 |
+| spare cells | kept, reach at most 150 um | 75 clusters, 137.0 um, 2,400 of 2,400 pins with access | the base's 675 spare cells and 225 ties unchanged, 137.0 um; failed in R17 on an antenna diode on a spare chain net, passes on the same database with commit 7cfec17 | none |
 | SRAM joints, the kit's main and maximal decks | no marker | 6 windows, none | 6 windows, none | not checked |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30 and 19 of 20; lines 100%, branches 99.75% | 27 of 30 and 19 of 20; lines 100%, branches 99.76% | 27 of 30 and 18 of 20 |
 
-The skew is 17 ps over 1.1's at slow in the base, and its cause has not been traced. The
-worst VDD drop (1.50 mV at `clkbuf_5_28_0_clk`, 46 um west of `u_win_prev_3`) is above
-R15's 1.11 mV, well within the limit; its cause has not been traced either.
+The skew is 37 ps over 1.1's at slow in the base, and its cause has not been traced.
 
 ## Release 1.2, in progress
 
@@ -126,8 +143,10 @@ for the base and 79.2 mW for the revision, in `signoff/tillite_mvr.toml` and
 ([runs/r14-record.rst](runs/r14-record.rst)) ended on misses that later commits fixed;
 R15 ([runs/r15-record.rst](runs/r15-record.rst)) signed off both revisions with every
 project check passing, but its GDS broke the kit's rules where the back-to-back SRAMs
-met; R16, above, with the pairs a row apart, signed off both revisions and misses the
-spare reach by 0.4 and 0.6 um. Still open for 1.2: the spare reach, spare flops up to
+met; R16 ([runs/r16-record.rst](runs/r16-record.rst)), with the pairs a row apart,
+signed off both revisions and missed the spare reach by 0.4 and 0.6 um; R17, above,
+meets the reach in both and signs off the base, and its revision misses sign-off's
+`antenna` on one SRAM clock net. Still open for 1.2: that antenna net, spare flops up to
 about 500 um from the gate buffer that clocks them (R13 start 8: 498 um, median 68), the
 cause of the skew rise, then the `--release` run, `make handoff`, `make
 handoff-reports`, `make slow-ir`, `make fast-ir` with `make current-density`, and `make
@@ -140,9 +159,9 @@ nets again. The revision runs it as its fourth ECO step (`eco_4_mend`).
 
 - **Spare cells.** `flow/spares.tcl` puts clusters of spare cells (inverter, buffer,
   NAND2, NOR2, AND2, OR2, XOR2, MUX2 and a scan flop on the nearest small clock gate,
-  with their own ties) over the core after global placement, so that every logic cell
-  lies within 150 um of one; the
-  specification's section Spare cells gives the plan, and the integration notes tell the
+  with their own ties) over the core after global placement, so that every free site
+  lies within 140 um of a cluster and every logic cell, those placed later included,
+  within 150 um of a full one; the specification's section Spare cells gives the plan, and the integration notes tell the
   chip team how to use them. `make spare-check` reports them on each revision.
 - **SRAM inputs.** Each tied SRAM input gets a tie of its own beside the pin, every SRAM
   input keeps a diffusion within 80 um (a diode is added where repair or the ECO left
@@ -302,7 +321,7 @@ Release 1.0's layout put the revision's 90 new select flops into one scan chain 
 the rule's size, fill, the slow-corner drop and the chip grid, listed below, stood in 1.0
 as well; the stricter antenna deck found nothing on R3c's GDS and was not run on R7.
 
-## Closed and open (release 1.1 at commit e28c069, run R12; the tree at run R16)
+## Closed and open (release 1.1 at commit e28c069, run R12; the tree at run R17)
 
 Closed since 1.1: `BLOCKS` at `ENABLE` low and the window banks' corner assertion (RTL
 and the `ENABLE` sweep), sign-off's size bar at the planned 32,000 cells (both revisions
@@ -314,12 +333,14 @@ current-density`, and the `enable_row` run, which catches the column-gate mutant
 three misses (both power goals, the base's one-cycle margin, the revision's spare tie
 nets) are closed by record run R15. The back-to-back SRAMs' joints, where R15's GDS broke
 the kit's NW.b and M2.b rules, are closed by record run R16 and `make macro-joints`,
-which signed off both revisions; `signoff/pending` lists only the spare reach.
+which signed off both revisions. The spare reach, which R16 missed (150.4 um in the base
+and 150.6 um in the revision), is closed by commit b58a390 and record run R17 (137.0 um
+in both).
 
-Open for release 1.2: the spare reach (R16: 150.4 um in the base and 150.6 um in the
-revision, over 150), the release run and its hand-off, drop, antenna and current-density
-runs, and the updated integration figures (scan chains, ties, utilisation, spares) from
-it.
+Open for release 1.2: the revision's antenna net into `u_fetch.u_vec_odd`'s `A_CLK`
+(R17: 247.33 against 200), which `signoff/pending` lists, so the revision is not signed
+off; the release run and its hand-off, drop, antenna and current-density runs; and the
+updated integration figures (scan chains, ties, utilisation) from it.
 
 Closed: specification, interface, review tables, reference model, the RTL with its clock
 gates and the tie-break patch, the testbench with its twelve runs and the revision's
@@ -340,8 +361,9 @@ Open, and left as they are:
   ([runs/tie-break-eco.rst](runs/tie-break-eco.rst)).
 - The base's one-cycle path kept only 15 ps over its bound of 1.5 ns in R12 (+1.515 ns
   at slow) and missed it by 18 ps in R14 (1.482 ns), where the mend stage had moved a
-  buffer on it. R15, with that stage mended, has 1.760 ns, and R16 1.580 ns.
-- `clk` skew at slow is 0.672 ns in the base and 0.697 ns in the revision in R16 (0.655
+  buffer on it. R15, with that stage mended, has 1.760 ns, R16 1.580 ns and R17
+  1.694 ns.
+- `clk` skew at slow is 0.692 ns in the base and 0.718 ns in the revision in R17 (0.655
   and 0.665 ns in release 1.1), against 0.269 ns in 1.0, because gated flops clock after
   the gate; timing, the clock slew limits and the project's clock check (at most 0.851
   ns) pass with it.
@@ -354,7 +376,7 @@ Open, and left as they are:
   the revision two inside `u_win_prev_3` (256.4 and 216.6) and two hold delay cells on
   the loader's write data (202.9 and 201.0). None was traced to its pin or repaired
   ([runs/r12-release.rst](runs/r12-release.rst)).
-- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14 to R16) are
+- Mutants that survive the sign-off draw (three of 30 and one of 20 in R14 to R17) are
   listed in the verification plan with their reasons.
 - The block carries no metal or active fill and its GDS was not checked against the
   kit's density rules; fill and density are left to the chip (see the integration notes).
@@ -371,10 +393,12 @@ Open, and left as they are:
   2 M2.c1 markers at two vias inside a mirrored window SRAM's row decoder, which flat
   runs on a window cut there, with and without the block's shapes, do not give; not
   traced (R16's record).
-- The spare clusters are placed after global placement to reach every cell then present
-  within 140 um; the buffers that repair adds later are not counted, and in R16 one lies
-  150.4 um (base) and 150.6 um (revision) from the nearest full cluster, so `make
-  spare-check` fails on both. It was not fixed or tried.
+- The antenna diodes that the flow adds at an SRAM input are legalised into the nearest
+  free space, which below the vector SRAMs lies beyond the 43 um channel without rows
+  and, in R17, 83 to 98 um from the pin, beyond the 80 um reach that the flow asks of
+  them; every step then adds another to the same net. Whether such a pin passes the
+  antenna rule rests on the router's topology: in R17 it did in the base and not in the
+  revision (above).
 
 ## Using it
 
