@@ -147,15 +147,17 @@ the pin's Metal3 island holds the whole trunk and no diode; its three antenna ro
 added a diode each and routed the net again to the same wires (ratio 247.10, then
 247.33 three times).
 
-Three trials on a copy of the revision's ``eco_4_mend`` database, outside the flow,
-did not mend the net: the net's wires destroyed, then a whole global route, OpenROAD's
+Four trials on a copy of the revision's ``eco_4_mend`` database, outside the flow, did
+not mend the net: the net's wires destroyed, then a whole global route, OpenROAD's
 ``repair_antennas -jumper_only`` (which found no violation on the global route) and a
 detailed route gave the same wires; an incremental global route with the signal layers
 set to Metal4 and Metal5 gave the same wires; a whole global route and a detailed route
 with the layers set to Metal4 and Metal5 stood at 251 router violations after three
-passes and was stopped. The miss is listed in ``signoff/pending`` as
-``tillite_mvr_eco:antenna:nets``; ``signoff run signoff/tillite_mvr_eco.toml --only
-antenna`` on R17's revision then reads ``OPEN``.
+passes and was stopped. A fourth trial put a diode in the row nearest the pin (y =
+400.68 um) with the seven cells within 12 um of it free to move; legalisation put it at
+(123.4, 347.8), 100 um from the pin, and the trial was stopped before routing. The miss
+is listed in ``signoff/pending`` as ``tillite_mvr_eco:antenna:nets``; ``signoff run
+signoff/tillite_mvr_eco.toml --only antenna`` on R17's revision then reads ``OPEN``.
 
 The project's checks: the ten SRAMs at their base places (10 of 10); the SRAM joints,
 six windows, no marker of either deck; scan shift through 8 chains of 7,120 flops (1,005

@@ -97,16 +97,18 @@ without rows below the vector SRAM, and the diodes that the steps add there are 
 83 to 98 um from the pin, beyond the flow's 80 um reach, and join the net through Metal4.
 The revision's last mend step routed the pin's Metal2 straight into a 240 um Metal3
 trunk, and its three rounds of diodes left the ratio as it was; the base's route of the
-same net passes (its Metal3 at the pin is 0.85 um long). Three trials on the revision's
+same net passes (its Metal3 at the pin is 0.85 um long). Four trials on the revision's
 mended database, outside the flow, did not mend it: the net routed again after a whole
 global route and OpenROAD's jumper repair (`repair_antennas -jumper_only`, which found no
 violation on the global route), and after an incremental global route on Metal4 and
 Metal5 alone, took the same route; a whole global and detailed route on Metal4 and Metal5
-alone was stopped with 251 router violations after three passes. The miss stands in
-`signoff/pending` under `tillite_mvr_eco:antenna:nets`; with it listed, `signoff run
-signoff/tillite_mvr_eco.toml --only antenna` on R17's revision reads `OPEN`. R17 is a record run, not a release: the `--release`
-run, the hand-off views, `make slow-ir`, `make fast-ir` with `make current-density` and
-`make antenna-strict` were not run on it.
+alone was stopped with 251 router violations after three passes. A diode put in the row
+nearest the pin, with the cells round it free to move, was legalised 100 um away. The
+miss stands in `signoff/pending` under `tillite_mvr_eco:antenna:nets`; with it listed,
+`signoff run signoff/tillite_mvr_eco.toml --only antenna` on R17's revision reads `OPEN`.
+R17 is a record run, not a release: the `--release` run, the hand-off views, `make
+slow-ir`, `make fast-ir` with `make current-density` and `make antenna-strict` were not
+run on it.
 
 | target | specification or goal | base, R17 | tie-break revision, R17 | 1.1 (R12): base / revision |
 |---|---|---|---|---|
