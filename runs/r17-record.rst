@@ -155,9 +155,12 @@ set to Metal4 and Metal5 gave the same wires; a whole global route and a detaile
 with the layers set to Metal4 and Metal5 stood at 251 router violations after three
 passes and was stopped. A fourth trial put a diode in the row nearest the pin (y =
 400.68 um) with the seven cells within 12 um of it free to move; legalisation put it at
-(123.4, 347.8), 100 um from the pin, and the trial was stopped before routing. The miss
-is listed in ``signoff/pending`` as ``tillite_mvr_eco:antenna:nets``; ``signoff run
-signoff/tillite_mvr_eco.toml --only antenna`` on R17's revision then reads ``OPEN``.
+(123.4, 347.8), 100 um from the pin, and the trial was stopped before routing. With the
+fillers taken out of that database, no gap of a diode's width (1.44 um) lies within the
+flow's 80 um of the pin in any row; the nearest in a window of 80 um each way round it
+is at (154.6, 378.0), 99 um away. The miss is listed in ``signoff/pending`` as
+``tillite_mvr_eco:antenna:nets``; ``signoff run signoff/tillite_mvr_eco.toml --only
+antenna`` on R17's revision then reads ``OPEN``.
 
 The project's checks: the ten SRAMs at their base places (10 of 10); the SRAM joints,
 six windows, no marker of either deck; scan shift through 8 chains of 7,120 flops (1,005
