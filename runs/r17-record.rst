@@ -32,7 +32,8 @@ base's final database was written at 12:40, the revision's at 14:03, and the rev
 checks ended at 14:57. ``--record`` wrote both revisions' figures to
 ``runs/signoff.csv``, the revision's from its failing sign-off run. CI (``.ci/run`` in
 a fresh clone of d5e72ae with an empty HOME, ``THREADS=4``) passed in 18 minutes 33
-seconds beside the run's placement.
+seconds beside the run's placement. At da7ebc9, which adds the spare check's change and this
+record, it passed in 14 minutes 32 seconds.
 
 Base
 ----
