@@ -137,9 +137,9 @@ foreach index $indices {
     set scan_loads 0
     if {$chain ne "NULL"} {
       foreach iterm [$chain getITerms] {
+        set load [[$iterm getInst] getMaster]
         # An antenna diode that the flow put on the chain net passes no signal
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-          set load [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$load getName] ne "sg13g2_antennanp"} {
           if {[[$iterm getMTerm] getName] eq "SCD" || [regexp {^sg13g2_(buf|dlygate|and2)} [$load getName]]} {
             incr scan_loads
           } else {
